@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
+A second review of the plan added cases R2-1 to R2-5.
+Each finding below has its failing case, its severity, the fix now in :doc:`spec`, and the test or run that covers it.
+Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the top bench (``tb/top``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - One buffer read per eight symbols: a fragment completed by the eighth symbol of a word reaches the FIFO 14 cycles after the read.
+     - serious
+     - One buffer read for each symbol, latency 7 cycles, 8 with a bank wait.
+     - Lane bench, latency over every fragment in every run, and ``+case=all_bypass``.
+   * - DR-02
+     - Final states drained through the packer stall the next tile's symbols, latency 7 + N - D, possible deadlock.
+     - serious
+     - State file read by index, L at each state's first use, final states into the tile's own state group.
+     - Lane bench ``+case=bypass_edges``, tiles back to back; top workload throughput.
+   * - DR-03
+     - Groups counted only at 32 fragments: a tile's last partial group, and a lane's last tile, are never written.
+     - serious
+     - Every tile starts a group, each complete group is reported, partial groups are granted.
+     - Top bench ``+case=short_tiles``, one short tile to each lane then the stream stops.
+   * - DR-04
+     - A packer write of an even fragment meets a group read on the even bank and has no port.
+     - serious
+     - The write waits in a one-entry register and the read yields.
+     - Lane bench ``+grant=random`` runs; RTL assertions that no held write is overwritten.
+   * - DR-05
+     - A registered scan enable is itself on a chain and loads chain data in shift.
+     - serious
+     - Scan ports are not registered, ``scan_en`` is a buffer tree held at 0 in func.
+     - Scan shift simulation through every chain (after scan insertion).
+   * - DR-06
+     - ``rst_n`` in mid-burst: the NoC, not reset, completes the old burst with the next burst's beats.
+     - serious
+     - ``rst_n`` is the ARESETn of the stream and write master interfaces.
+     - Top bench ``+case=core_reset``.
+   * - DR-07
+     - Frame base read live: back-to-back frames or a register reset move tiles in flight.
+     - serious
+     - Settings committed as a set, latched at ``tuser``, carried by each tile.
+     - Top bench ``+case=frames`` and ``+case=axil_reset``.
+   * - DR-08
+     - ``tlast`` on beat 254 makes every later tile straddle two stream tiles.
+     - serious
+     - A tile ends at ``tlast`` or beat 255, short tiles are filled, discard through the next ``tlast``.
+     - Top bench ``+case=framing``.
+   * - DR-09
+     - A one-sided reset leaves a toggle copy unequal to its sender, giving a phantom interrupt or table write.
+     - serious
+     - Receiving copies follow their senders while either domain is in reset.
+     - Top bench ``+case=axil_reset`` and the reset-phase runs.
+   * - DR-10
+     - One lane streamed at a time gives 8 bytes a cycle, 2.4 G symbols/s on all-bypass content.
+     - serious
+     - Two lanes at once into two burst buffers, cut-through from the grant.
+     - Top bench ``+case=workload`` figure and ``+case=all_bypass``.
+   * - DR-11
+     - A separate ``axil_clk`` tree arrives about 210 ps before the late east ``clk`` leaves, failing hold on every register path.
+     - serious
+     - ``axil_clk`` tree balanced to the ``clk`` latency at the exchanging registers.
+     - Top clock-tree run and sign-off hold figures (not run yet).
+   * - DR-12
+     - The kit's 256 x 128 model ORs writes, corrupting a reused buffer half.
+     - minor
+     - Own models of both macro shapes.
+     - Every bench run longer than two tiles a lane.
+   * - DR-13
+     - A per-symbol toggle flips twice in one ``axil_clk`` cycle and is lost.
+     - minor
+     - Events counted in the ``clk`` domain and read as levels.
+     - Top bench counter reads in every case.
+   * - DR-14
+     - An error response returns after the tile's header was written as good.
+     - minor
+     - Header written after all the tile's responses, with the error flag.
+     - Top bench ``+case=errors``.
+   * - DR-15
+     - Outline sized without scan flip-flops and growth lands at 57 to 61%.
+     - minor
+     - Utilization defined on the placed database with scan flip-flops, outline sized for it.
+     - Floorplan check in CI on the placed lane.
+   * - R2-1
+     - A base of 40 bits takes two writes, and a ``tuser`` beat between them latches a half-written base.
+     - serious
+     - Next-frame registers take effect only through ``COMMIT``, as one set.
+     - Top bench ``+case=frames`` (base written without commit before a ``tuser`` beat).
+   * - R2-2
+     - Tiles of consecutive frames finish out of order, so a shared header count reports a frame done early.
+     - serious
+     - Frame contexts count their own headers, a frame closes at its count or the next ``tuser``.
+     - Top bench ``+case=frames`` and ``+case=workload``.
+   * - R2-3
+     - A missing ``tlast`` at a frame's end discards the next ``tuser`` beat and shifts the next frame.
+     - serious
+     - A ``tuser`` beat ends a discard and starts its frame, tiles beyond the count are dropped.
+     - Top bench ``+case=framing``.
+   * - R2-4
+     - Skew between the two clock ports is seen by no block-level check, and chains mix both ports without lock-up latches.
+     - serious
+     - 20 ps of port skew added to the uncertainty between the clocks, lock-up latches where a chain changes port.
+     - Top SDC; scan insertion and shift simulation (not built yet).
+   * - R2-5
+     - Enable and lane status take several channel stages, so a table write can be accepted after a tile has started.
+     - serious
+     - The intake acknowledges the disable behind its last tile record, and table writes wait for it.
+     - Top bench ``+case=tables``.

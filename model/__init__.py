@@ -1,0 +1,1 @@
+# Dateline-EC reference model

@@ -1,0 +1,421 @@
+# Test case generator
+
+import os
+import random
+import shutil
+import sys
+import time
+import zlib
+
+from . import latents
+from . import topcase as tc
+from .config import NUM_STATES
+from .frame import beats_from_symbols
+from .rans import (TABLE_ENTRIES, check_round_trip, default_tables, encode_tile,
+                   laplace_frequencies, table_from_frequencies, table_width)
+
+SEED = 20261222
+ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+LANE_FILES = ("tables.hex", "beats.hex", "expect.hex", "info.hex")
+TOP_FILES = ("tables.hex", "script.hex", "expect.hex", "errors.hex", "info.hex")
+
+TABLES = default_tables()
+
+
+def case_rng(name):
+    return random.Random(SEED + zlib.crc32(name.encode()))
+
+
+def clean_folder(folder, names):
+    if os.path.isdir(folder):
+        for entry in os.listdir(folder):
+            if entry not in names:
+                path = os.path.join(folder, entry)
+                shutil.rmtree(path) if os.path.isdir(path) else os.remove(path)
+    os.makedirs(folder, exist_ok=True)
+
+
+def report(kind, name, text):
+    print("gen_cases: %-4s %-13s %s" % (kind, name, text), flush=True)
+
+
+# Lane cases
+
+def write_lane_case(name, tiles):
+    folder = os.path.join(ROOT, "lane", name)
+    clean_folder(folder, LANE_FILES)
+    expect = []
+    counts = []
+    for t, symbols in enumerate(tiles):
+        coded = encode_tile(symbols, TABLES, NUM_STATES)
+        check_round_trip(symbols, coded, TABLES)
+        words = coded.word_fragments
+        for i, (fragment, step) in enumerate(zip(words, coded.word_fragment_steps)):
+            last = i == len(words) - 1
+            expect.append(fragment | (step << 64) | (int(last) << 77) | (t << 80))
+        for m in reversed(range(len(coded.state_fragments))):
+            fragment = coded.state_fragments[m]
+            step = coded.state_fragment_steps[m]
+            expect.append(fragment | (step << 64) | (1 << 76) | (int(m == 0) << 77) | (t << 80))
+        counts.append((len(words), coded.word_count))
+
+    with open(os.path.join(folder, "tables.hex"), "w") as out:
+        out.writelines("%016x\n" % word for word in TABLES)
+    with open(os.path.join(folder, "beats.hex"), "w") as out:
+        for symbols in tiles:
+            out.writelines("%032x\n" % beat for beat in beats_from_symbols(symbols))
+    with open(os.path.join(folder, "expect.hex"), "w") as out:
+        out.writelines("%024x\n" % line for line in expect)
+    with open(os.path.join(folder, "info.hex"), "w") as out:
+        out.write("%08x\n%08x\n%08x\n" % (len(tiles), NUM_STATES, len(expect)))
+        out.writelines("%08x\n" % ((fragments << 16) | words) for fragments, words in counts)
+    report("lane", name, "%d tiles, %d fragments, words %s" % (len(tiles), len(expect), [w for _, w in counts]))
+
+
+def lane_cases():
+    rng = case_rng("basic")
+    write_lane_case("basic", [latents.realistic_tile(rng, outside_rate=0.003) for _ in range(4)])
+
+    rng = case_rng("bypass_edges")
+    write_lane_case("bypass_edges", [latents.bypass_edge_tile(rng) for _ in range(3)])
+
+    rng = case_rng("all_bypass")
+    write_lane_case("all_bypass", [latents.all_bypass_tile(rng) for _ in range(2)])
+
+    write_lane_case("zero_words", [latents.zero_word_tile() for _ in range(2)])
+
+    rng = case_rng("mixed")
+    write_lane_case("mixed", [
+        latents.realistic_tile(rng, reserved_rate=0.05),
+        latents.max_word_tile(rng),
+        latents.zero_word_tile(),
+        latents.bypass_edge_tile(rng),
+        latents.all_bypass_tile(rng),
+        latents.realistic_tile(rng, 0, 8),
+    ])
+
+
+# Top cases
+
+def start_case(name):
+    case = tc.TopCase(name, TABLES, NUM_STATES)
+    case.both_reset()
+    case.wait_idle()
+    case.read(tc.ID, tc.ID_VALUE)
+    case.program_tables(TABLES)
+    return case
+
+
+def send_frame(case, tiles):
+    for t, symbols in enumerate(tiles):
+        case.send_tile(symbols, user=t == 0)
+
+
+def write_top_case(case, cut_tiles=0):
+    cut = sum(1 for record in case.records if record.image.cut and not record.optional)
+    if cut != cut_tiles:
+        raise ValueError("%s: %d tiles cut, expected %d" % (case.name, cut, cut_tiles))
+    lines, commands = case.write_files(os.path.join(ROOT, "top", case.name))
+    frames = len({id(record.tile.frame) for record in case.records})
+    report("top", case.name, "%d tiles in %d frames, %d expect lines, %d commands"
+           % (len(case.records), frames, lines, commands))
+
+
+def workload():
+    rng = case_rng("workload")
+    case = start_case("workload")
+    case.irq_enable(tc.IRQ_FRAME_DONE)
+    case.frame_settings(base=0x12_3400_0000, stride=4096, tiles=42)
+    case.enable()
+
+    tiles = [latents.realistic_tile(rng, reserved_rate=0.01) for _ in range(42)]
+    for t, symbols in enumerate(tiles):
+        if t == 12:
+            case.mark(1)
+        if t == len(tiles) - 6:
+            case.mark(2)
+        case.send_tile(symbols, user=t == 0)
+
+    case.finish_frames()
+    case.wait_irq(1)
+    case.check_counters()
+    write_top_case(case)
+
+
+def short_tiles():
+    rng = case_rng("short_tiles")
+    case = start_case("short_tiles")
+    case.irq_enable(tc.IRQ_FRAME_DONE)
+    case.frame_settings(base=0x0800_0000, stride=1024, tiles=6)
+    case.enable()
+
+    # Send one short tile to each lane, then stop the stream
+    lengths = (1, 17, 100, 128, 200, 255)
+    for t, length in enumerate(lengths):
+        case.send_tile(latents.realistic_tile(rng, 0, 20), user=t == 0, length=length)
+
+    case.wait_irq(1)
+    case.finish_frames()
+    case.check_counters()
+    for lane, record in enumerate(case.records):
+        coded_bytes = 8 * (len(encode_tile(record.tile.symbols, TABLES, NUM_STATES).word_fragments) + NUM_STATES // 2)
+        case.read(tc.LANE_SYMBOLS + tc.LANE_STEP * lane, 2048)
+        case.read(tc.LANE_BYTES + tc.LANE_STEP * lane, coded_bytes)
+    case.clear_irq(tc.IRQ_FRAME_DONE | tc.IRQ_WRITE_ERROR | tc.IRQ_FRAMING)
+    case.wait_irq(0)
+    case.read(tc.IRQ_STATUS, 0)
+    write_top_case(case)
+
+
+def frames():
+    rng = case_rng("frames")
+    case = start_case("frames")
+    case.irq_enable(tc.IRQ_FRAME_DONE | tc.IRQ_FRAMING)
+
+    # Frame 0 with a heavy first tile
+    case.frame_settings(base=0x0_4000_0000, stride=8192, tiles=3)
+    case.enable()
+    send_frame(case, [latents.max_word_tile(rng)] + [latents.realistic_tile(rng, 0, 12) for _ in range(2)])
+
+    # Frame 1 uses its committed set, not the base written after the commit
+    case.frame_settings(base=0xFF_FFFF_F000, stride=1024, tiles=3)
+    case.set_next(base=0x0_6000_0000)
+    case.read(tc.NEXT_BASE_LO, 0x6000_0000)
+    send_frame(case, [latents.realistic_tile(rng, 0, 12) for _ in range(3)])
+
+    # Frame 2 crosses 4 GB, and two refused commits leave its set in place
+    case.frame_settings(base=0x0_FFFF_F800, stride=1536, tiles=5)
+    case.set_next(base=0x0_7000_0000, stride=256)
+    case.commit()
+    case.read(tc.NEXT_STRIDE, 256)
+    case.set_next(stride=1536, tiles=0)
+    case.commit()
+    send_frame(case, [latents.realistic_tile(rng, 0, 16) for _ in range(3)])
+
+    # Frame 3 closes frame 2 early and drops the tiles beyond its count
+    case.frame_settings(base=0x0_5000_0000, stride=768, tiles=2)
+    send_frame(case, [latents.realistic_tile(rng, 0, 8) for _ in range(4)])
+
+    case.finish_frames()
+    case.check_counters()
+    write_top_case(case)
+
+
+def framing():
+    rng = case_rng("framing")
+    case = start_case("framing")
+    case.irq_enable(tc.IRQ_FRAME_DONE | tc.IRQ_FRAMING)
+    case.frame_settings(base=0x1000_0000, stride=2048, tiles=16)
+    case.enable()
+
+    def noise(count):
+        return [rng.getrandbits(128) for _ in range(count)]
+
+    # Discard beats before the first tuser
+    case.send_beats(noise(10), last_at=4)
+
+    # Short tile, then a missing tlast and a discard run through tlast
+    case.send_tile(latents.realistic_tile(rng), user=True)
+    case.send_tile(latents.realistic_tile(rng), length=100)
+    case.send_tile(latents.realistic_tile(rng))
+    case.send_tile(latents.realistic_tile(rng), last=False)
+    case.send_beats(noise(40), last_at=39)
+    case.send_tile(latents.realistic_tile(rng))
+
+    # Missing tlast again, and a tuser ends the discard run
+    case.send_tile(latents.realistic_tile(rng), last=False)
+    case.send_beats(noise(30))
+    case.frame_settings(base=0x1010_0000, stride=2048, tiles=2)
+    case.send_tile(latents.realistic_tile(rng), user=True)
+
+    # A tuser in mid-tile ends that tile as short
+    case.send_tile(latents.realistic_tile(rng), length=50, last=False)
+    case.frame_settings(base=0x1020_0000, stride=2048, tiles=1)
+    case.send_tile(latents.realistic_tile(rng), user=True)
+
+    case.finish_frames()
+    case.check_counters()
+    write_top_case(case)
+
+
+def errors():
+    rng = case_rng("errors")
+    case = start_case("errors")
+    base = 0x2000_0000
+    stride = 1536
+    case.irq_enable(tc.IRQ_WRITE_ERROR)
+
+    # Fail a word group, the state and header block, and a second word group
+    case.add_error_block(base + 1 * stride + stride - 256)
+    case.add_error_block(base + 3 * stride)
+    case.add_error_block(base + 4 * stride + stride - 512)
+
+    case.frame_settings(base=base, stride=stride, tiles=6)
+    case.enable()
+    send_frame(case, [latents.realistic_tile(rng, 8, 24) for _ in range(6)])
+    case.finish_frames()
+    case.wait_irq(1)
+    case.check_counters()
+
+    flagged = [record.tile.index for record in case.records if record.image.write_error]
+    if flagged != [1, 3, 4]:
+        raise ValueError("errors: write error flags on tiles %s" % flagged)
+    write_top_case(case)
+
+
+def all_bypass():
+    rng = case_rng("all_bypass")
+    case = start_case("all_bypass")
+    case.irq_enable(tc.IRQ_FRAME_DONE)
+    case.frame_settings(base=0x0_8000_0000, stride=8192, tiles=12)
+    case.enable()
+    tiles = [latents.all_bypass_tile(rng) for _ in range(10)]
+    tiles[3:3] = [latents.max_word_tile(rng)]
+    tiles.append(latents.max_word_tile(rng))
+    send_frame(case, tiles)
+
+    # One tile cut at stride 512
+    case.frame_settings(base=0x0_8100_0000, stride=512, tiles=1)
+    send_frame(case, [latents.all_bypass_tile(rng)])
+
+    case.finish_frames()
+    case.wait_irq(1)
+    case.check_counters()
+    write_top_case(case, cut_tiles=1)
+
+
+def core_reset():
+    rng = case_rng("core_reset")
+    case = start_case("core_reset")
+    case.frame_settings(base=0x3000_0000, stride=2048, tiles=4)
+    case.enable()
+    send_frame(case, [latents.realistic_tile(rng) for _ in range(4)])
+    case.finish_frames()
+    case.check_counters()
+    case.check_memory()
+    case.clear_irq(tc.IRQ_FRAME_DONE | tc.IRQ_WRITE_ERROR | tc.IRQ_FRAMING)
+
+    # Frame in flight, with the set for the frame after reset committed meanwhile
+    case.frame_settings(base=0x3100_0000, stride=2048, tiles=8)
+    send_frame(case, [latents.realistic_tile(rng) for _ in range(5)])
+    case.send_tile(latents.realistic_tile(rng), length=100, last=False)
+    case.frame_settings(base=0x3200_0000, stride=2048, tiles=4)
+    case.core_reset(16)
+
+    # Start the next frame in the first cycle after reset
+    tiles = [latents.realistic_tile(rng) for _ in range(4)]
+    case.send_tile(tiles[0], user=True, length=1, last=False)
+    case.read(tc.IRQ_STATUS, 0)
+    for register in (tc.FRAMES_DONE, tc.TILES_DONE, tc.DROPPED, tc.WRITE_ERRORS):
+        case.read(register, 0)
+    for lane in range(6):
+        case.read(tc.LANE_SYMBOLS + tc.LANE_STEP * lane, 0)
+        case.read(tc.LANE_BYTES + tc.LANE_STEP * lane, 0)
+    case.send_tile(tiles[0], first=1)
+    for symbols in tiles[1:]:
+        case.send_tile(symbols)
+
+    case.finish_frames()
+    case.check_counters()
+    write_top_case(case)
+
+
+def axil_reset():
+    rng = case_rng("axil_reset")
+    case = start_case("axil_reset")
+    case.irq_enable(tc.IRQ_FRAME_DONE | tc.IRQ_WRITE_ERROR | tc.IRQ_FRAMING)
+    case.frame_settings(base=0x4000_0000, stride=2048, tiles=6)
+    case.enable()
+    tiles = [latents.realistic_tile(rng) for _ in range(6)]
+    send_frame(case, tiles[:3])
+    case.send_tile(tiles[3], length=100, last=False)
+    case.axil_reset(4)
+
+    # Registers read their reset values from the first cycle after reset
+    case.read(tc.IRQ_STATUS, 0)
+    case.read(tc.CTRL, 0)
+    case.read(tc.IRQ_ENABLE, 0)
+    case.read(tc.NEXT_BASE_LO, 0)
+    case.read(tc.NEXT_STRIDE, 0)
+
+    # The current tile completes although ENABLE is now 0
+    case.send_tile(tiles[3], first=100)
+    case.irq_enable(tc.IRQ_FRAME_DONE)
+    case.enable()
+    for symbols in tiles[4:]:
+        case.send_tile(symbols)
+    case.finish_frames()
+    case.wait_irq(1)
+    case.check_counters()
+
+    # One more frame with a freshly written set
+    case.clear_irq(tc.IRQ_FRAME_DONE)
+    case.wait_irq(0)
+    case.frame_settings(base=0x4100_0000, stride=2048, tiles=3)
+    send_frame(case, [latents.realistic_tile(rng) for _ in range(3)])
+    case.finish_frames()
+    case.wait_irq(1)
+    case.check_counters()
+    write_top_case(case)
+
+
+def tables():
+    rng = case_rng("tables")
+    case = start_case("tables")
+    scale = 10
+    case.frame_settings(base=0x5000_0000, stride=2048, tiles=4)
+    case.enable()
+
+    # A replacement for one scale table, written only once the core is idle
+    replacement = [entry.pack() for entry in table_from_frequencies(laplace_frequencies(table_width(24)))]
+    first = scale * TABLE_ENTRIES
+
+    # Refuse a table write while the frame is encoded
+    tiles = [latents.realistic_tile(rng, scale - 2, scale + 2) for _ in range(4)]
+    send_frame(case, tiles[:2])
+    case.table_write(first + 15, replacement[15], accepted=False)
+    case.read(tc.TBL_ADDR, first + 15)
+    case.send_tile(tiles[2])
+
+    # Disable in mid-tile, then table writes are refused until idle
+    case.send_tile(tiles[3], length=128, last=False)
+    case.enable(False)
+    case.table_write(first + 16, replacement[16], accepted=False)
+    case.send_tile(tiles[3], first=128)
+    case.table_write(first + 16, replacement[16], accepted=False)
+    case.wait_idle()
+    case.read(tc.STATUS, tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK, tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK)
+    case.finish_frames()
+
+    # Rewrite the table while idle, and encode the next frame with it
+    old_table = list(case.table)
+    for n, word in enumerate(replacement):
+        case.table_write(first + n, word)
+    case.read(tc.TBL_ADDR, first + TABLE_ENTRIES)
+    case.enable()
+    case.frame_settings(base=0x5100_0000, stride=2048, tiles=3)
+    next_tiles = [latents.realistic_tile(rng, scale, scale) for _ in range(3)]
+    for symbols in next_tiles:
+        if encode_tile(symbols, old_table, NUM_STATES).words == encode_tile(symbols, case.table, NUM_STATES).words:
+            raise ValueError("tables: the new table does not change the coding")
+    send_frame(case, next_tiles)
+    case.finish_frames()
+    case.check_counters()
+    write_top_case(case)
+
+
+TOP_CASES = (workload, short_tiles, frames, framing, errors, all_bypass, core_reset, axil_reset, tables)
+
+
+def main():
+    began = time.time()
+    print("gen_cases: NUM_STATES %d, writing %s" % (NUM_STATES, ROOT), flush=True)
+    lane_cases()
+    for build in TOP_CASES:
+        build()
+    print("gen_cases: done in %.1f s" % (time.time() - began), flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

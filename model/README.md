@@ -1,0 +1,109 @@
+# Reference model
+
+The model encodes a tile exactly as a lane does and decodes it again, and it frames a latent stream and lays out the frame bitstream exactly as the top does. It follows the coding rules, tile framing and bitstream sections of the specification. The testbenches read the cases that it writes, so you rerun the generator whenever the coding rules or `NUM_STATES` change.
+
+| Module | Contents |
+| --- | --- |
+| `config.py` | `NUM_STATES`, the only sizing constant |
+| `rans.py` | scale tables, entry packing, tile encoder, fragment packing, decoder |
+| `frame.py` | intake framing, frame settings, slot layout, bursts, cut and error flags |
+| `latents.py` | synthetic tiles: Laplacian latents, bypass edges, all escapes, no words |
+| `topcase.py` | builder of top testbench scripts and expected memory images |
+| `gen_cases.py` | the lane and top cases |
+
+## Generating the cases
+
+Run the generator from the project root:
+
+```
+python3 -m model.gen_cases
+```
+
+It prints one line for each case folder that it writes under `tests/cases/lane/` and `tests/cases/top/`, and takes about two seconds. The output depends only on the fixed seed and `NUM_STATES`, so two runs give identical files. Every tile that it writes is decoded again and compared with its symbols before the files are written.
+
+## Running the tests
+
+```
+python3 -m pytest -v tests/test_model.py
+```
+
+The tests check the reciprocal against exact division for every frequency, round trips for 16, 32 and 48 states, the framing rules on short beat streams, the cut and error flags, and the burst layout. They also decode every tile of the committed case files from the files alone, so a case that no longer matches the model fails here before any simulation.
+
+## Scale tables
+
+Table `s` is a Laplacian of width 0.05 · 80^(s/31) values, discretized over -15 to +15 with the mass beyond ±15.5 on the escape entry. Every frequency is at least 1 and the rounding error goes to value 0. Table 0 gives value 0 a frequency of 4065 and every other entry 1, so a tile of zeros at scale 0 emits no word. Table 31 has width 4 and an escape frequency of 85.
+
+An escape in table 0 has frequency 1, so a tile of escapes at scale 0 emits the most words a tile can hold. With 32 states that is 3,584 words: one bypass word for each symbol, and 12 bits a symbol taken out of each state in 16-bit words, except that the first use of a state never renormalizes.
+
+## Lane case files
+
+Each folder under `tests/cases/lane/` holds four files of hex values, one value a line.
+
+| File | Line |
+| --- | --- |
+| `tables.hex` | table entry, 64 bits, at addresses 0 to 1023 |
+| `beats.hex` | beat `b` of tile `t` on line 256t + b, symbol 0 in bits 15:0 |
+| `expect.hex` | one fragment, 96 bits, in FIFO write order |
+| `info.hex` | tile count, `NUM_STATES`, lines of `expect.hex`, then one line for each tile |
+
+| `expect.hex` bits | Field |
+| --- | --- |
+| 63:0 | fragment |
+| 75:64 | step of the completing symbol (step `j` encodes symbol 2047 - j) |
+| 76 | state fragment |
+| 77 | last fragment of its kind in the tile |
+| 95:80 | tile number in the case |
+
+A tile's word fragments come first in index order, then its state fragments from `NUM_STATES/2 - 1` down to 0. The tile lines of `info.hex` hold the word fragment count in bits 31:16 and the word count in bits 15:0.
+
+| Case | Tiles | Content |
+| --- | --- | --- |
+| `basic` | 4 | Laplacian latents, scale index walking, a few escapes |
+| `bypass_edges` | 3 | escapes in the first and last 48 symbols of each tile |
+| `all_bypass` | 2 | every symbol an escape, random scales |
+| `zero_words` | 2 | zeros at scale 0, state groups only |
+| `mixed` | 6 | the above, a tile of 3,584 words, reserved bits set in some symbols |
+
+## Top case files
+
+Each folder under `tests/cases/top/` holds `tables.hex` (the tables that the script programs first), `script.hex`, `expect.hex`, `errors.hex` and `info.hex`.
+
+| `script.hex` opcode | Command | Fields |
+| --- | --- | --- |
+| 0x00 | END | |
+| 0x01 | BEAT | data is `tdata`, arg bit 0 `tlast`, bit 1 `tuser`, bits 23:8 idle cycles before the beat |
+| 0x02 | WRITE | arg bits 11:0 address, data bits 31:0 value, bits 35:32 `wstrb` (0 means 0xF), bits 41:40 expected BRESP |
+| 0x03 | READ | arg bits 11:0 address, data bits 31:0 expected value, bits 63:32 compare mask |
+| 0x04 | WAIT_FRAMES | poll `FRAMES_DONE` until at least data bits 31:0, time-out in data bits 63:32 (0 means 400,000 cycles) |
+| 0x05 | IDLE | wait arg `clk` cycles |
+| 0x06 | CORE_RESET | `rst_n` low for arg `clk` cycles |
+| 0x07 | AXIL_RESET | `s_axil_aresetn` low for arg `s_axil_aclk` cycles |
+| 0x08 | WAIT_IDLE | poll `STATUS.IDLE`, time-out as WAIT_FRAMES |
+| 0x09 | MARK | marker 1 opens and marker 2 closes the throughput window |
+| 0x0A | WAIT_IRQ | wait until `irq` equals data bit 0, time-out as WAIT_FRAMES |
+| 0x0B | BOTH_RESET | both resets low for arg cycles |
+| 0x0C | CHECK_MEMORY | every line flagged "before" must have been written |
+
+A line is 160 bits: opcode in bits 159:152, arg in bits 151:128 and data in bits 127:0.
+
+| `expect.hex` bits | Field |
+| --- | --- |
+| 127:0 | beat data |
+| 143:128 | byte strobes that must be written |
+| 183:144 | byte address, a multiple of 16 |
+| 184 | optional: the tile was in flight at a core reset |
+| 186 | before: written by the next CHECK_MEMORY |
+
+`errors.hex` lists 256-byte block addresses, 40 bits each, on which the memory model answers SLVERR. `info.hex` holds the line counts of `expect.hex`, `errors.hex` and `script.hex`, then `NUM_STATES`.
+
+| Case | What it drives |
+| --- | --- |
+| `workload` | 42 tiles of latents in one frame above 4 GB, back to back, markers after tile 12 and before tile 36 |
+| `short_tiles` | one short tile to each lane (1 to 255 beats), then the stream stops and the frame-done interrupt is awaited |
+| `frames` | four back-to-back frames, a base written without commit, two refused commits, a frame closed early by `tuser`, two tiles beyond a frame's count, frames at the top of the 40-bit space and across 4 GB |
+| `framing` | beats before the first `tuser`, early `tlast`, two missing `tlast`, a `tuser` during a discard and in mid-tile |
+| `errors` | SLVERR on a word group, on the state and header block, and on a second word group |
+| `all_bypass` | twelve tiles of escapes, then one tile cut at stride 512 |
+| `core_reset` | a checked frame, a core reset in mid-frame, and a frame from the first cycle after reset |
+| `axil_reset` | a register reset in mid-tile, the frame completed with its own settings, then one more frame |
+| `tables` | table writes refused while encoding and after a disable, then a new table used by the next frame |
