@@ -1,0 +1,143 @@
+// Core-side control at the east end
+
+module dl_control (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  output logic        core_ready,
+
+  // Register levels and request toggles
+  input  logic        axil_reset_n,
+  input  logic        enable,
+  input  logic [63:0] next_settings,
+  input  logic        commit_toggle,
+  input  logic        table_toggle,
+  input  logic [9:0]  table_addr,
+  input  logic [63:0] table_data,
+
+  // Commit handshake as seen by the registers
+  output logic        commit_seen,
+  output logic        commit_gen,
+  output logic        commit_echo,
+
+  // Sources of the westward channel
+  output logic        tbl_valid,
+  output logic [9:0]  tbl_addr,
+  output logic [63:0] tbl_data,
+  output logic [16:0] commit_level,
+  output logic        enable_level,
+  input  logic [9:0]  pulse_in,
+  output logic [9:0]  pulse_level,
+
+  // Levels from the record chain
+  input  logic        echo_in,
+  input  logic        disable_ack_in,
+  output logic        disable_ack,
+
+  // Settings of a frame that opens
+  input  logic        open_gen,
+  output logic [47:0] open_settings,
+
+  // Idle status
+  input  logic        east_empty,
+  output logic        idle
+);
+
+  logic [6:0]  ready_delay;
+  logic        both_reset;
+  logic        commit_event;
+  logic        table_event;
+  logic        table_seen;
+  logic [63:0] set_even;
+  logic [63:0] set_odd;
+
+  // Core-reset status. The delay matches the eight registers from the port
+  // to the last lane flip-flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_delay <= 7'd0;
+    end else begin
+      ready_delay <= {ready_delay[5:0], 1'b1};
+    end
+  end
+
+  assign core_ready = ready_delay[6];
+
+  // Commit toggle. The copy follows the registers at all times, and a
+  // difference is a commit only while the registers are out of reset. The
+  // committed sets are kept through a core reset and cleared only when both
+  // domains are in reset.
+  assign both_reset = !rst_n && !axil_reset_n;
+  assign commit_event = (commit_seen != commit_toggle) && axil_reset_n;
+
+  always_ff @(posedge clk) begin
+    commit_seen <= commit_toggle;
+    if (both_reset) begin
+      commit_gen <= 1'b0;
+    end else if (commit_event) begin
+      commit_gen <= !commit_gen;
+    end
+  end
+
+  dl_gated_register #(
+    .WIDTH (64)
+  ) u_set_even (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (both_reset || (commit_event && commit_gen)),
+    .d       (both_reset ? 64'd0 : next_settings),
+    .q       (set_even)
+  );
+
+  dl_gated_register #(
+    .WIDTH (64)
+  ) u_set_odd (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (both_reset || (commit_event && !commit_gen)),
+    .d       (both_reset ? 64'd0 : next_settings),
+    .q       (set_odd)
+  );
+
+  assign open_settings = open_gen ? set_odd[63:16] : set_even[63:16];
+
+  // Levels westward
+  always_ff @(posedge clk) begin
+    commit_level <= {commit_gen, commit_gen ? set_odd[15:0] : set_even[15:0]};
+    enable_level <= enable;
+    commit_echo <= echo_in;
+    disable_ack <= disable_ack_in;
+    idle <= disable_ack && east_empty;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pulse_level <= 10'd0;
+    end else begin
+      pulse_level <= pulse_in;
+    end
+  end
+
+  // Table write toggle, taken only while the core is out of reset
+  assign table_event = (table_seen != table_toggle) && axil_reset_n && core_ready;
+
+  always_ff @(posedge clk) begin
+    table_seen <= table_toggle;
+    if (!rst_n) begin
+      tbl_valid <= 1'b0;
+    end else begin
+      tbl_valid <= table_event;
+    end
+  end
+
+  dl_gated_register #(
+    .WIDTH (74)
+  ) u_table_entry (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (table_event),
+    .d       ({table_addr, table_data}),
+    .q       ({tbl_addr, tbl_data})
+  );
+
+endmodule

@@ -1,0 +1,383 @@
+// Latent stream intake
+
+module dl_intake (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Head of the skid buffer
+  input  logic         head_valid,
+  input  logic [127:0] head_data,
+  input  logic         head_last,
+  input  logic         head_user,
+  output logic         head_pop,
+  output logic         accept,
+
+  // Levels and pulses from the east end
+  input  logic         enable,
+  input  logic         committed_gen,
+  input  logic [15:0]  committed_tiles,
+  input  logic [3:0]   context_freed,
+  input  logic [5:0]   queue_credit,
+  input  logic [5:0]   buffer_release,
+
+  // Intake bus
+  output logic         beat_valid,
+  output logic [2:0]   beat_lane,
+  output logic         beat_last,
+  output logic [127:0] beat_data,
+
+  // Record to the east end
+  output logic [32:0]  record
+);
+
+  typedef enum logic [2:0] {
+    TILE_BOUNDARY,
+    TILE_KEEP,
+    TILE_DROP,
+    TILE_FILL,
+    TILE_RUN_FIRST,
+    TILE_RUN,
+    TILE_SKIP
+  } tile_state_t;
+
+  typedef enum logic [1:0] {
+    FRAME_NONE,
+    FRAME_OPEN,
+    FRAME_FULL
+  } frame_state_t;
+
+  tile_state_t  tile_state;
+  tile_state_t  tile_state_next;
+  frame_state_t frame_state;
+  frame_state_t frame_state_next;
+
+  logic [7:0]  beat_count;
+  logic [7:0]  beat_count_next;
+  logic [15:0] tile_index;
+  logic [15:0] tile_count;
+  logic [1:0]  frame_context;
+  logic [2:0]  tile_lane;
+  logic [3:0]  context_free;
+  logic [2:0]  last_lane;
+  logic [2:0]  lane_choice;
+  logic        lane_choice_valid;
+
+  logic [5:0]  buffer_available;
+  logic [5:0]  queue_available;
+  logic [5:0]  lane_start;
+  logic        round_robin_valid;
+  logic [2:0]  round_robin_choice;
+
+  logic        context_available;
+  logic [1:0]  new_context;
+  logic [3:0]  context_taken;
+
+  logic        emit;
+  logic        emit_fill;
+  logic        open_frame;
+  logic        start_tile;
+  logic        end_tile;
+  logic        tile_short;
+  logic        close_frame;
+  logic [1:0]  close_context;
+  logic        dropped;
+
+  logic [15:0] index_now;
+  logic [15:0] count_now;
+  logic [1:0]  context_now;
+  logic [2:0]  lane_now;
+  logic [15:0] index_after;
+
+  // Lane credits: two buffer halves and four tile-queue entries each
+  dl_credit_counter #(
+    .WIDTH   (2),
+    .INITIAL (2'd2)
+  ) u_buffer_credit [5:0] (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .take      (lane_start),
+    .give      (buffer_release),
+    .available (buffer_available)
+  );
+
+  dl_credit_counter #(
+    .WIDTH   (3),
+    .INITIAL (3'd4)
+  ) u_queue_credit [5:0] (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .take      (lane_start),
+    .give      (queue_credit),
+    .available (queue_available)
+  );
+
+  dl_round_robin u_lane_pick (
+    .request (buffer_available & queue_available),
+    .last    (last_lane),
+    .valid   (round_robin_valid),
+    .choice  (round_robin_choice)
+  );
+
+  // Pick the lane one cycle ahead. Tile starts are at least 256 cycles
+  // apart, so the pick is never stale when it is used.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_choice_valid <= 1'b0;
+      lane_choice <= 3'd0;
+    end else begin
+      lane_choice_valid <= round_robin_valid && !start_tile;
+      lane_choice <= round_robin_choice;
+    end
+  end
+
+  // Lowest free frame context
+  always_comb begin
+    casez (context_free)
+      4'b???1: new_context = 2'd0;
+      4'b??10: new_context = 2'd1;
+      4'b?100: new_context = 2'd2;
+      default: new_context = 2'd3;
+    endcase
+  end
+
+  assign context_available = |context_free;
+  assign context_taken = {3'd0, open_frame} << new_context;
+  assign lane_start = {5'd0, start_tile} << lane_now;
+
+  // Values of the tile that this cycle works on
+  assign index_now = open_frame ? 16'd0 : tile_index;
+  assign count_now = open_frame ? committed_tiles : tile_count;
+  assign context_now = open_frame ? new_context : frame_context;
+  assign lane_now = start_tile ? lane_choice : tile_lane;
+  assign index_after = index_now + 16'd1;
+
+  // Framing
+  always_comb begin
+    head_pop = 1'b0;
+    emit = 1'b0;
+    emit_fill = 1'b0;
+    open_frame = 1'b0;
+    start_tile = 1'b0;
+    end_tile = 1'b0;
+    tile_short = 1'b0;
+    close_frame = 1'b0;
+    close_context = context_now;
+    dropped = 1'b0;
+    tile_state_next = tile_state;
+    frame_state_next = frame_state;
+    beat_count_next = beat_count;
+
+    case (tile_state)
+      TILE_FILL: begin
+        emit = 1'b1;
+        emit_fill = 1'b1;
+        beat_count_next = beat_count + 8'd1;
+        if (beat_count == 8'd255) begin
+          tile_state_next = TILE_BOUNDARY;
+        end
+      end
+
+      TILE_KEEP: begin
+        if (head_valid && head_user) begin
+          end_tile = 1'b1;
+          tile_short = 1'b1;
+          tile_state_next = TILE_FILL;
+        end else if (head_valid) begin
+          head_pop = 1'b1;
+          emit = 1'b1;
+          beat_count_next = beat_count + 8'd1;
+          if (head_last || beat_count == 8'd255) begin
+            end_tile = 1'b1;
+            tile_short = beat_count != 8'd255;
+          end
+          if (head_last && beat_count != 8'd255) begin
+            tile_state_next = TILE_FILL;
+          end else if (head_last) begin
+            tile_state_next = TILE_BOUNDARY;
+          end else if (beat_count == 8'd255) begin
+            tile_state_next = TILE_RUN_FIRST;
+          end
+        end
+      end
+
+      TILE_DROP: begin
+        if (head_valid && head_user) begin
+          tile_state_next = TILE_BOUNDARY;
+        end else if (head_valid) begin
+          head_pop = 1'b1;
+          beat_count_next = beat_count + 8'd1;
+          if (head_last) begin
+            tile_state_next = TILE_BOUNDARY;
+          end else if (beat_count == 8'd255) begin
+            tile_state_next = TILE_RUN_FIRST;
+          end
+        end
+      end
+
+      // A discard run counts once, at its first discarded beat
+      TILE_RUN_FIRST: begin
+        if (head_valid && head_user) begin
+          tile_state_next = TILE_BOUNDARY;
+        end else if (head_valid) begin
+          head_pop = 1'b1;
+          dropped = 1'b1;
+          tile_state_next = head_last ? TILE_BOUNDARY : TILE_RUN;
+        end
+      end
+
+      TILE_RUN: begin
+        if (head_valid && head_user) begin
+          tile_state_next = TILE_BOUNDARY;
+        end else if (head_valid) begin
+          head_pop = 1'b1;
+          if (head_last) begin
+            tile_state_next = TILE_BOUNDARY;
+          end
+        end
+      end
+
+      // Beats before the first frame after reset are one discard run
+      TILE_SKIP: begin
+        if (head_valid && head_user) begin
+          tile_state_next = TILE_BOUNDARY;
+        end else if (head_valid) begin
+          head_pop = 1'b1;
+        end
+      end
+
+      default: begin
+        if (head_valid && head_user && frame_state == FRAME_OPEN) begin
+          close_frame = 1'b1;
+          frame_state_next = FRAME_NONE;
+        end else if (head_valid && head_user && frame_state == FRAME_FULL) begin
+          frame_state_next = FRAME_NONE;
+        end else if (head_valid && head_user) begin
+          if (enable && context_available && (committed_tiles == 16'd0 || lane_choice_valid)) begin
+            open_frame = 1'b1;
+            head_pop = 1'b1;
+            beat_count_next = 8'd1;
+            if (committed_tiles == 16'd0) begin
+              close_frame = 1'b1;
+              dropped = 1'b1;
+              frame_state_next = FRAME_FULL;
+              tile_state_next = head_last ? TILE_BOUNDARY : TILE_DROP;
+            end else begin
+              start_tile = 1'b1;
+              emit = 1'b1;
+              frame_state_next = FRAME_OPEN;
+              tile_state_next = head_last ? TILE_FILL : TILE_KEEP;
+              end_tile = head_last;
+              tile_short = head_last;
+            end
+          end
+        end else if (head_valid && enable && frame_state == FRAME_NONE) begin
+          head_pop = 1'b1;
+          dropped = 1'b1;
+          tile_state_next = TILE_SKIP;
+        end else if (head_valid && enable && frame_state == FRAME_FULL) begin
+          head_pop = 1'b1;
+          dropped = 1'b1;
+          beat_count_next = 8'd1;
+          tile_state_next = head_last ? TILE_BOUNDARY : TILE_DROP;
+        end else if (head_valid && enable && lane_choice_valid) begin
+          head_pop = 1'b1;
+          start_tile = 1'b1;
+          emit = 1'b1;
+          beat_count_next = 8'd1;
+          tile_state_next = head_last ? TILE_FILL : TILE_KEEP;
+          end_tile = head_last;
+          tile_short = head_last;
+        end
+      end
+    endcase
+
+    // Close the frame after its last tile
+    if (end_tile && index_after == count_now) begin
+      close_frame = 1'b1;
+      frame_state_next = FRAME_FULL;
+    end
+  end
+
+  // Frame and tile state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_state <= TILE_BOUNDARY;
+      frame_state <= FRAME_NONE;
+      beat_count <= 8'd0;
+      context_free <= 4'hf;
+      last_lane <= 3'd5;
+      accept <= 1'b0;
+    end else begin
+      tile_state <= tile_state_next;
+      frame_state <= frame_state_next;
+      beat_count <= beat_count_next;
+      context_free <= (context_free | context_freed) & ~context_taken;
+      if (start_tile) begin
+        last_lane <= lane_choice;
+      end
+      accept <= enable || tile_state_next != TILE_BOUNDARY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_frame) begin
+      frame_context <= new_context;
+      tile_count <= committed_tiles;
+    end
+    if (end_tile) begin
+      tile_index <= index_after;
+    end else if (open_frame) begin
+      tile_index <= 16'd0;
+    end
+    if (start_tile) begin
+      tile_lane <= lane_choice;
+    end
+  end
+
+  // Intake bus
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= emit;
+    end
+    beat_lane <= lane_now;
+    beat_last <= !start_tile && beat_count == 8'd255;
+  end
+
+  dl_gated_register #(
+    .WIDTH (128)
+  ) u_beat_data (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (emit),
+    .d       (emit_fill ? 128'd0 : head_data),
+    .q       (beat_data)
+  );
+
+  // Record: open, then tile, then close, in this order at the east end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record[0] <= 1'b0;
+      record[23] <= 1'b0;
+      record[26] <= 1'b0;
+      record[30] <= 1'b0;
+    end else begin
+      record[0] <= end_tile;
+      record[23] <= close_frame;
+      record[26] <= open_frame;
+      record[30] <= dropped;
+    end
+    record[3:1] <= lane_now;
+    record[5:4] <= context_now;
+    record[21:6] <= index_now;
+    record[22] <= tile_short;
+    record[25:24] <= close_context;
+    record[28:27] <= new_context;
+    record[29] <= committed_gen;
+    record[31] <= !enable && tile_state == TILE_BOUNDARY;
+    record[32] <= committed_gen;
+  end
+
+endmodule

@@ -1,0 +1,134 @@
+// Tile queue of one lane
+
+module dl_tile_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Tile record
+  input  logic         push,
+  input  logic [31:0]  push_slot,
+  input  logic [15:0]  push_index,
+  input  logic [1:0]   push_context,
+  input  logic         push_short,
+
+  // Word count with the tile's state group
+  input  logic         words_write,
+  input  logic [12:0]  words_in,
+
+  // Group grants
+  input  logic         grant,
+  input  logic         grant_state,
+  input  logic         grant_cut,
+  output logic         grant_valid,
+  output logic [1:0]   grant_slot,
+  output logic [1:0]   grant_context,
+  output logic [5:0]   group_index,
+
+  // Headers
+  input  logic         header_pick,
+  output logic         header_ready,
+  output logic [1:0]   header_slot,
+
+  // Write responses
+  input  logic         response,
+  input  logic [1:0]   response_slot,
+  input  logic         response_header,
+  input  logic         response_error,
+  output logic         popped,
+  output logic [1:0]   popped_context,
+
+  // Entry fields
+  output logic [127:0] slots,
+  output logic [63:0]  indexes,
+  output logic [7:0]   contexts,
+  output logic [3:0]   shorts,
+  output logic [51:0]  word_counts,
+  output logic [3:0]   cuts,
+  output logic [3:0]   errors,
+  output logic         empty
+);
+
+  logic [2:0]  tail;
+  logic [2:0]  ready;
+  logic [2:0]  granted;
+  logic [2:0]  header;
+  logic [2:0]  head;
+  logic [19:0] outstanding;
+  logic [3:0]  push_select;
+  logic [3:0]  words_select;
+  logic [3:0]  grant_data_select;
+  logic [3:0]  grant_cut_select;
+  logic [3:0]  response_select;
+
+  assign push_select = {3'd0, push} << tail[1:0];
+  assign words_select = {3'd0, words_write} << ready[1:0];
+  assign grant_data_select = {3'd0, grant && !grant_cut} << granted[1:0];
+  assign grant_cut_select = {3'd0, grant && grant_cut} << granted[1:0];
+  assign response_select = {3'd0, response && !response_header} << response_slot;
+
+  dl_tile_entry u_entry [3:0] (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .push           (push_select),
+    .push_slot      (push_slot),
+    .push_index     (push_index),
+    .push_context   (push_context),
+    .push_short     (push_short),
+    .words_write    (words_select),
+    .words_in       (words_in),
+    .grant_data     (grant_data_select),
+    .grant_cut      (grant_cut_select),
+    .response_data  (response_select),
+    .response_error (response_error),
+    .slot           (slots),
+    .index          (indexes),
+    .frame_context  (contexts),
+    .short_tile     (shorts),
+    .words          (word_counts),
+    .cut            (cuts),
+    .error          (errors),
+    .outstanding    (outstanding)
+  );
+
+  // Pointers: tail, word count, grant, header and head, in that order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= 3'd0;
+      ready <= 3'd0;
+      granted <= 3'd0;
+      header <= 3'd0;
+      head <= 3'd0;
+      group_index <= 6'd0;
+    end else begin
+      if (push) begin
+        tail <= tail + 3'd1;
+      end
+      if (words_write) begin
+        ready <= ready + 3'd1;
+      end
+      if (grant && grant_state) begin
+        granted <= granted + 3'd1;
+        group_index <= 6'd0;
+      end else if (grant) begin
+        group_index <= group_index + 6'd1;
+      end
+      if (header_pick) begin
+        header <= header + 3'd1;
+      end
+      if (response && response_header) begin
+        head <= head + 3'd1;
+      end
+    end
+  end
+
+  assign grant_valid = granted != tail;
+  assign grant_slot = granted[1:0];
+  assign grant_context = contexts[2 * granted[1:0] +: 2];
+  assign header_slot = header[1:0];
+  assign header_ready = header != granted && outstanding[5 * header[1:0] +: 5] == 5'd0;
+  assign popped = response && response_header;
+  assign popped_context = contexts[2 * head[1:0] +: 2];
+  assign empty = head == tail;
+
+endmodule

@@ -1,0 +1,264 @@
+// AXI4 write master
+
+module dl_write_master (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         core_ready,
+
+  // Burst creation
+  input  logic         create_valid,
+  input  logic         create_header,
+  input  logic         create_buffer,
+  input  logic [2:0]   create_lane,
+  input  logic [1:0]   create_slot,
+  input  logic [35:0]  create_addr,
+  input  logic [3:0]   create_len,
+  input  logic         create_odd,
+  output logic [3:0]   burst_free,
+
+  // Burst buffers
+  input  logic [255:0] buffer_data,
+  input  logic [9:0]   buffer_available,
+  output logic [1:0]   buffer_advance,
+
+  // Header fields of every tile queue entry
+  input  logic [383:0] tile_indexes,
+  input  logic [311:0] tile_words,
+  input  logic [23:0]  tile_shorts,
+  input  logic [23:0]  tile_cuts,
+  input  logic [23:0]  tile_errors,
+  input  logic [47:0]  tile_contexts,
+  input  logic [63:0]  numbers,
+  input  logic [7:0]   num_states,
+
+  // AXI4 write channels
+  output logic         m_axi_awvalid,
+  input  logic         m_axi_awready,
+  output logic [39:0]  m_axi_awaddr,
+  output logic [7:0]   m_axi_awlen,
+  output logic         m_axi_wvalid,
+  input  logic         m_axi_wready,
+  output logic [127:0] m_axi_wdata,
+  output logic [15:0]  m_axi_wstrb,
+  output logic         m_axi_wlast,
+  input  logic         m_axi_bvalid,
+  output logic         m_axi_bready,
+  input  logic [1:0]   m_axi_bresp,
+
+  // Write responses
+  output logic         response,
+  output logic [2:0]   response_lane,
+  output logic [1:0]   response_slot,
+  output logic         response_header,
+  output logic         response_error,
+
+  output logic         empty
+);
+
+  logic [3:0]        tail;
+  logic [3:0]        address_pointer;
+  logic [3:0]        data_pointer;
+  logic [7:0]        entry_select;
+  logic [7:0][47:0]  entries;
+  logic              address_header;
+  logic [4:0]        address_tile;
+  logic [39:0]       address_fields;
+  logic              data_odd;
+  logic [3:0]        data_len;
+  logic [3:0]        outstanding;
+
+  logic              address_ready;
+  logic              address_push;
+  logic [39:0]       address_out;
+
+  logic              data_ready;
+  logic              data_push;
+  logic [3:0]        data_beat;
+  logic              data_header;
+  logic              data_buffer;
+  logic [4:0]        data_available;
+  logic              beat_ready;
+  logic [127:0]      beat_data;
+  logic [15:0]       beat_strobe;
+  logic              beat_last;
+  logic [144:0]      data_out;
+
+  logic [5:0]        response_fifo [8];
+  logic [2:0]        response_tail;
+  logic [2:0]        response_head;
+  logic [5:0]        response_entry;
+  logic              bvalid_q;
+  logic              berror_q;
+
+  logic [4:0]        tile_select;
+  logic [1:0]        header_context;
+  logic [127:0]      header_beat;
+
+  // Burst queue: created, address issued, data sent
+  assign entry_select = {7'd0, create_valid} << tail[2:0];
+
+  dl_gated_register #(
+    .WIDTH (48)
+  ) u_entry [7:0] (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (entry_select),
+    .d       ({create_header, create_buffer, create_lane, create_slot, create_addr, create_len, create_odd}),
+    .q       (entries)
+  );
+
+  // Entry fields: header, buffer, lane and slot, address, length, odd
+  assign address_header = entries[address_pointer[2:0]][47];
+  assign address_tile = entries[address_pointer[2:0]][45:41];
+  assign address_fields = entries[address_pointer[2:0]][40:1];
+  assign data_header = entries[data_pointer[2:0]][47];
+  assign data_buffer = entries[data_pointer[2:0]][46];
+  assign tile_select = entries[data_pointer[2:0]][45:41];
+  assign data_len = entries[data_pointer[2:0]][4:1];
+  assign data_odd = entries[data_pointer[2:0]][0];
+  assign burst_free = 4'd8 - (tail - data_pointer);
+
+  // Address channel, at most eight bursts outstanding. The port registers
+  // load whenever they are empty or their burst is being taken.
+  assign address_ready = !m_axi_awvalid || m_axi_awready;
+  assign address_push = address_pointer != tail && address_ready && outstanding != 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_awvalid <= 1'b0;
+    end else if (address_ready) begin
+      m_axi_awvalid <= address_push;
+    end
+  end
+
+  dl_gated_register #(
+    .WIDTH (40)
+  ) u_address (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (address_push),
+    .d       (address_fields),
+    .q       (address_out)
+  );
+
+  assign m_axi_awaddr = {address_out[39:4], 4'd0};
+  assign m_axi_awlen = {4'd0, address_out[3:0]};
+
+  // Data channel follows the address order and never runs ahead of it
+  assign data_available = data_buffer ? buffer_available[9:5] : buffer_available[4:0];
+  assign beat_ready = data_header || data_available != 5'd0;
+  assign data_push = data_pointer != address_pointer && data_ready && beat_ready;
+
+  assign header_context = tile_contexts[2 * tile_select +: 2];
+  assign header_beat = {
+    32'd0,
+    numbers[16 * header_context +: 16],
+    num_states,
+    5'd0,
+    tile_errors[tile_select],
+    tile_cuts[tile_select],
+    tile_shorts[tile_select],
+    18'd0,
+    tile_words[13 * tile_select +: 13],
+    1'b0,
+    16'd0,
+    tile_indexes[16 * tile_select +: 16]
+  };
+
+  assign beat_data = data_header ? header_beat : (data_buffer ? buffer_data[255:128] : buffer_data[127:0]);
+  assign beat_strobe = (data_beat == 4'd0 && data_odd) ? 16'hff00 : 16'hffff;
+  assign beat_last = data_beat == data_len;
+  assign buffer_advance[0] = data_push && !data_header && !data_buffer;
+  assign buffer_advance[1] = data_push && !data_header && data_buffer;
+
+  assign data_ready = !m_axi_wvalid || m_axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_wvalid <= 1'b0;
+    end else if (data_ready) begin
+      m_axi_wvalid <= data_push;
+    end
+  end
+
+  dl_gated_register #(
+    .WIDTH (145)
+  ) u_data (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (data_push),
+    .d       ({beat_data, beat_strobe, beat_last}),
+    .q       (data_out)
+  );
+
+  assign m_axi_wdata = data_out[144:17];
+  assign m_axi_wstrb = data_out[16:1];
+  assign m_axi_wlast = data_out[0];
+
+  // Queue pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= 4'd0;
+      address_pointer <= 4'd0;
+      data_pointer <= 4'd0;
+      data_beat <= 4'd0;
+    end else begin
+      if (create_valid) begin
+        tail <= tail + 4'd1;
+      end
+      if (address_push) begin
+        address_pointer <= address_pointer + 4'd1;
+      end
+      if (data_push && beat_last) begin
+        data_pointer <= data_pointer + 4'd1;
+        data_beat <= 4'd0;
+      end else if (data_push) begin
+        data_beat <= data_beat + 4'd1;
+      end
+    end
+  end
+
+  // Responses return in address order on the single ID
+  always_ff @(posedge clk) begin
+    if (address_push) begin
+      response_fifo[response_tail] <= {address_tile, address_header};
+    end
+  end
+
+  assign response_entry = response_fifo[response_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+      bvalid_q <= 1'b0;
+      response_tail <= 3'd0;
+      response_head <= 3'd0;
+      outstanding <= 4'd0;
+    end else begin
+      m_axi_bready <= core_ready;
+      bvalid_q <= m_axi_bvalid && m_axi_bready;
+      if (address_push) begin
+        response_tail <= response_tail + 3'd1;
+      end
+      if (bvalid_q) begin
+        response_head <= response_head + 3'd1;
+      end
+      if (address_push && !bvalid_q) begin
+        outstanding <= outstanding + 4'd1;
+      end else if (bvalid_q && !address_push) begin
+        outstanding <= outstanding - 4'd1;
+      end
+    end
+    berror_q <= m_axi_bresp != 2'b00;
+  end
+
+  assign response = bvalid_q;
+  assign response_lane = response_entry[5:3];
+  assign response_slot = response_entry[2:1];
+  assign response_header = response_entry[0];
+  assign response_error = berror_q;
+
+  assign empty = tail == data_pointer && outstanding == 4'd0 && !m_axi_awvalid && !m_axi_wvalid;
+
+endmodule
