@@ -1,4 +1,4 @@
 # Model configuration
 
 # Interleaved states per lane. Change it here and rerun the case generator.
-NUM_STATES = 32
+NUM_STATES = 48

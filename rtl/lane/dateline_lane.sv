@@ -1,7 +1,7 @@
 // Dateline-EC lane
 
 module dateline_lane #(
-  parameter int NUM_STATES = 32
+  parameter int NUM_STATES = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,

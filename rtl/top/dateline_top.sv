@@ -121,13 +121,13 @@ module dateline_top (
   logic [5:0]   queue_response;
   logic [5:0]   queue_popped;
   logic [11:0]  queue_popped_context;
-  logic [767:0] queue_slots;
-  logic [383:0] queue_indexes;
-  logic [47:0]  queue_contexts;
-  logic [23:0]  queue_shorts;
-  logic [311:0] queue_words;
-  logic [23:0]  queue_cuts;
-  logic [23:0]  queue_errors;
+  logic [575:0] queue_slots;
+  logic [287:0] queue_indexes;
+  logic [35:0]  queue_contexts;
+  logic [17:0]  queue_shorts;
+  logic [233:0] queue_words;
+  logic [17:0]  queue_cuts;
+  logic [17:0]  queue_errors;
   logic [5:0]   queue_empty;
 
   // Fragment links at the east end

@@ -3,6 +3,7 @@
 module dl_group_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Link events
   input  logic        ready,
@@ -34,7 +35,9 @@ module dl_group_queue (
   output logic        empty
 );
 
-  logic [6:0]  entries [16];
+  logic [15:0][6:0] entries;
+  logic [15:0] write_select;
+  logic [15:0] read_select;
   logic [4:0]  tail;
   logic [4:0]  head;
   logic        busy;
@@ -44,8 +47,8 @@ module dl_group_queue (
   logic        fits_0;
   logic        fits_1;
 
-  // Group FIFO. Four tiles in flight per lane and the FIFO size of the
-  // lane bound the groups that wait here to 14.
+  // Group FIFO. Three tiles in flight per lane and the FIFO size of the
+  // lane bound the groups that wait here to 13.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= 5'd0;
@@ -67,14 +70,44 @@ module dl_group_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (ready) begin
-      entries[tail[3:0]] <= {ready_state, ready_count};
+    if (!rst_n) begin
+      read_select <= 16'd1;
+    end else if (grant) begin
+      read_select <= {read_select[14:0], read_select[15]};
     end
   end
 
+  assign write_select = {15'd0, ready} << tail[3:0];
+
+  dl_gated_register #(
+    .WIDTH (7)
+  ) u_entry [15:0] (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (write_select),
+    .d       ({ready_state, ready_count}),
+    .q       (entries)
+  );
+
   // Prepare the next grant a cycle ahead. The lane stays busy for longer
   // than that after a grant, so the prepared values are never stale.
-  assign head_entry = entries[head[3:0]];
+  assign head_entry =
+    (entries[0] & {7{read_select[0]}}) |
+    (entries[1] & {7{read_select[1]}}) |
+    (entries[2] & {7{read_select[2]}}) |
+    (entries[3] & {7{read_select[3]}}) |
+    (entries[4] & {7{read_select[4]}}) |
+    (entries[5] & {7{read_select[5]}}) |
+    (entries[6] & {7{read_select[6]}}) |
+    (entries[7] & {7{read_select[7]}}) |
+    (entries[8] & {7{read_select[8]}}) |
+    (entries[9] & {7{read_select[9]}}) |
+    (entries[10] & {7{read_select[10]}}) |
+    (entries[11] & {7{read_select[11]}}) |
+    (entries[12] & {7{read_select[12]}}) |
+    (entries[13] & {7{read_select[13]}}) |
+    (entries[14] & {7{read_select[14]}}) |
+    (entries[15] & {7{read_select[15]}});
   assign group_limit = group_limits[7 * tile_context +: 7];
 
   always_ff @(posedge clk) begin

@@ -89,7 +89,7 @@ module dl_intake (
   logic [2:0]  lane_now;
   logic [15:0] index_after;
 
-  // Lane credits: two buffer halves and four tile-queue entries each
+  // Lane credits: two buffer halves and three tile-queue entries each
   dl_credit_counter #(
     .WIDTH   (2),
     .INITIAL (2'd2)
@@ -103,7 +103,7 @@ module dl_intake (
 
   dl_credit_counter #(
     .WIDTH   (3),
-    .INITIAL (3'd4)
+    .INITIAL (3'd3)
   ) u_queue_credit [5:0] (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -21,7 +21,7 @@ module dl_merge (
   input  logic [35:0]  group_index,
   input  logic [5:0]   header_ready,
   input  logic [11:0]  header_slot,
-  input  logic [767:0] tile_slots,
+  input  logic [575:0] tile_slots,
   output logic [5:0]   grant_select,
   output logic         grant_state,
   output logic         grant_cut,
@@ -100,6 +100,7 @@ module dl_merge (
   logic [5:0]   pick_group;
   logic         pick_buffer;
   logic         pick_odd;
+  logic [4:0]   pick_entry;
   logic [31:0]  pick_tile_slot;
   logic [31:0]  block_offset;
   logic [3:0]   beat_offset;
@@ -110,6 +111,7 @@ module dl_merge (
   dl_group_queue u_group_queue [5:0] (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .ready         (link_ready),
     .ready_state   (link_ready_state),
     .ready_count   (link_ready_count),
@@ -272,7 +274,8 @@ module dl_merge (
   // Address stage: word group g lies in block stride/256 - 1 - g of the
   // slot, the state group at offset 16 and the header at offset 0. The
   // block is stride + ~g, because ~g is -g - 1.
-  assign pick_tile_slot = tile_slots[32 * {pick_lane, pick_slot} +: 32];
+  assign pick_entry = 5'(3 * pick_lane) + {3'd0, pick_slot};
+  assign pick_tile_slot = tile_slots[32 * pick_entry +: 32];
   assign block_offset = (pick_header || pick_state) ? 32'd0 : {16'd0, pick_stride} + {26'h3ffffff, ~pick_group};
   assign beat_offset = pick_header ? 4'd0 : (pick_state ? 4'd1 : 4'(5'd16 - pick_beats));
 

@@ -39,13 +39,13 @@ module dl_tile_queue (
   output logic [1:0]   popped_context,
 
   // Entry fields
-  output logic [127:0] slots,
-  output logic [63:0]  indexes,
-  output logic [7:0]   contexts,
-  output logic [3:0]   shorts,
-  output logic [51:0]  word_counts,
-  output logic [3:0]   cuts,
-  output logic [3:0]   errors,
+  output logic [95:0]  slots,
+  output logic [47:0]  indexes,
+  output logic [5:0]   contexts,
+  output logic [2:0]   shorts,
+  output logic [38:0]  word_counts,
+  output logic [2:0]   cuts,
+  output logic [2:0]   errors,
   output logic         empty
 );
 
@@ -54,20 +54,20 @@ module dl_tile_queue (
   logic [2:0]  granted;
   logic [2:0]  header;
   logic [2:0]  head;
-  logic [19:0] outstanding;
-  logic [3:0]  push_select;
-  logic [3:0]  words_select;
-  logic [3:0]  grant_data_select;
-  logic [3:0]  grant_cut_select;
-  logic [3:0]  response_select;
+  logic [14:0] outstanding;
+  logic [2:0]  push_select;
+  logic [2:0]  words_select;
+  logic [2:0]  grant_data_select;
+  logic [2:0]  grant_cut_select;
+  logic [2:0]  response_select;
 
-  assign push_select = {3'd0, push} << tail[1:0];
-  assign words_select = {3'd0, words_write} << ready[1:0];
-  assign grant_data_select = {3'd0, grant && !grant_cut} << granted[1:0];
-  assign grant_cut_select = {3'd0, grant && grant_cut} << granted[1:0];
-  assign response_select = {3'd0, response && !response_header} << response_slot;
+  assign push_select = {2'd0, push} << tail[1:0];
+  assign words_select = {2'd0, words_write} << ready[1:0];
+  assign grant_data_select = {2'd0, grant && !grant_cut} << granted[1:0];
+  assign grant_cut_select = {2'd0, grant && grant_cut} << granted[1:0];
+  assign response_select = {2'd0, response && !response_header} << response_slot;
 
-  dl_tile_entry u_entry [3:0] (
+  dl_tile_entry u_entry [2:0] (
     .clk            (clk),
     .scan_en        (scan_en),
     .push           (push_select),
@@ -91,6 +91,11 @@ module dl_tile_queue (
     .outstanding    (outstanding)
   );
 
+  // Three entries. A pointer is an entry number and a wrap bit.
+  function automatic logic [2:0] next_pointer(input logic [2:0] pointer);
+    return (pointer[1:0] == 2'd2) ? {!pointer[2], 2'd0} : pointer + 3'd1;
+  endfunction
+
   // Pointers: tail, word count, grant, header and head, in that order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,22 +107,22 @@ module dl_tile_queue (
       group_index <= 6'd0;
     end else begin
       if (push) begin
-        tail <= tail + 3'd1;
+        tail <= next_pointer(tail);
       end
       if (words_write) begin
-        ready <= ready + 3'd1;
+        ready <= next_pointer(ready);
       end
       if (grant && grant_state) begin
-        granted <= granted + 3'd1;
+        granted <= next_pointer(granted);
         group_index <= 6'd0;
       end else if (grant) begin
         group_index <= group_index + 6'd1;
       end
       if (header_pick) begin
-        header <= header + 3'd1;
+        header <= next_pointer(header);
       end
       if (response && response_header) begin
-        head <= head + 3'd1;
+        head <= next_pointer(head);
       end
     end
   end

@@ -23,12 +23,12 @@ module dl_write_master (
   output logic [1:0]   buffer_advance,
 
   // Header fields of every tile queue entry
-  input  logic [383:0] tile_indexes,
-  input  logic [311:0] tile_words,
-  input  logic [23:0]  tile_shorts,
-  input  logic [23:0]  tile_cuts,
-  input  logic [23:0]  tile_errors,
-  input  logic [47:0]  tile_contexts,
+  input  logic [287:0] tile_indexes,
+  input  logic [233:0] tile_words,
+  input  logic [17:0]  tile_shorts,
+  input  logic [17:0]  tile_cuts,
+  input  logic [17:0]  tile_errors,
+  input  logic [35:0]  tile_contexts,
   input  logic [63:0]  numbers,
   input  logic [7:0]   num_states,
 
@@ -61,6 +61,13 @@ module dl_write_master (
   logic [3:0]        data_pointer;
   logic [7:0]        entry_select;
   logic [7:0][47:0]  entries;
+  logic [7:0]        address_select;
+  logic [7:0]        data_select;
+  // Each reader uses only its own fields of an entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0]       address_entry;
+  logic [47:0]       data_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic              address_header;
   logic [4:0]        address_tile;
   logic [39:0]       address_fields;
@@ -108,15 +115,51 @@ module dl_write_master (
     .q       (entries)
   );
 
+  // Both readers keep a one-hot copy of their pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_select <= 8'd1;
+      data_select <= 8'd1;
+    end else begin
+      if (address_push) begin
+        address_select <= {address_select[6:0], address_select[7]};
+      end
+      if (data_push && beat_last) begin
+        data_select <= {data_select[6:0], data_select[7]};
+      end
+    end
+  end
+
+  assign address_entry =
+    (entries[0] & {48{address_select[0]}}) |
+    (entries[1] & {48{address_select[1]}}) |
+    (entries[2] & {48{address_select[2]}}) |
+    (entries[3] & {48{address_select[3]}}) |
+    (entries[4] & {48{address_select[4]}}) |
+    (entries[5] & {48{address_select[5]}}) |
+    (entries[6] & {48{address_select[6]}}) |
+    (entries[7] & {48{address_select[7]}});
+
+  assign data_entry =
+    (entries[0] & {48{data_select[0]}}) |
+    (entries[1] & {48{data_select[1]}}) |
+    (entries[2] & {48{data_select[2]}}) |
+    (entries[3] & {48{data_select[3]}}) |
+    (entries[4] & {48{data_select[4]}}) |
+    (entries[5] & {48{data_select[5]}}) |
+    (entries[6] & {48{data_select[6]}}) |
+    (entries[7] & {48{data_select[7]}});
+
   // Entry fields: header, buffer, lane and slot, address, length, odd
-  assign address_header = entries[address_pointer[2:0]][47];
-  assign address_tile = entries[address_pointer[2:0]][45:41];
-  assign address_fields = entries[address_pointer[2:0]][40:1];
-  assign data_header = entries[data_pointer[2:0]][47];
-  assign data_buffer = entries[data_pointer[2:0]][46];
-  assign tile_select = entries[data_pointer[2:0]][45:41];
-  assign data_len = entries[data_pointer[2:0]][4:1];
-  assign data_odd = entries[data_pointer[2:0]][0];
+  assign address_header = address_entry[47];
+  assign address_tile = address_entry[45:41];
+  assign address_fields = address_entry[40:1];
+  assign data_header = data_entry[47];
+  assign data_buffer = data_entry[46];
+  assign tile_select = 5'(3 * data_entry[45:43]) + {3'd0, data_entry[42:41]};
+  assign data_len = data_entry[4:1];
+  assign data_odd = data_entry[0];
+
   assign burst_free = 4'd8 - (tail - data_pointer);
 
   // Address channel, at most eight bursts outstanding. The port registers
