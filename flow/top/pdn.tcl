@@ -1,0 +1,47 @@
+# Dateline-EC top power grid
+
+source flow/common/load.tcl
+
+# Connect every supply pin, the lanes' too
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the standard-cell grid of the channels and end regions
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Add the upper straps over the whole die
+# M7 straps are 0.544 um at a 10.8 um pitch, about 11% of the M7 tracks,
+# which leaves the rest of M7 to the top's signals.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 6.0 -extend_to_boundary
+
+# Join the layers
+# Vias between M6 and M7, and between M8 and M9, need a wider cut pitch than
+# pdngen's default arrays, which break the via spacing rules of the deck.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Drop the M7 straps onto the lanes' M6 supply pins
+define_pdn_grid -macro -name lane -cells dateline_lane -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# Give M8 and M9 their resistance
+# The platform leaves both at zero, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+source flow/common/check_supply.tcl
+write_db $::env(OUT_DB)
