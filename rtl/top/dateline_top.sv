@@ -84,8 +84,8 @@ module dateline_top (
 
   // Channel ends
   logic        east_tbl_valid;
-  logic [9:0]  east_tbl_addr;
-  logic [63:0] east_tbl_data;
+  logic [9:0]  east_tbl_addr_n;
+  logic [63:0] east_tbl_data_n;
   logic [16:0] east_commit;
   logic        east_enable;
   logic [9:0]  east_pulse;
@@ -112,10 +112,12 @@ module dateline_top (
 
   // Tile queues
   logic [5:0]   queue_push;
-  logic [5:0]   queue_grant_valid;
   logic [11:0]  queue_grant_slot;
   logic [11:0]  queue_grant_context;
   logic [35:0]  queue_group_index;
+  logic [5:0]   queue_group_valid;
+  logic [5:0]   queue_group_state;
+  logic [35:0]  queue_group_count;
   logic [5:0]   queue_header_ready;
   logic [11:0]  queue_header_slot;
   logic [5:0]   queue_response;
@@ -145,7 +147,7 @@ module dateline_top (
   logic         grant_state;
   logic         grant_cut;
   logic [5:0]   header_pick;
-  logic [3:0]   burst_free;
+  logic         burst_retire;
   logic         create_valid;
   logic         create_header;
   logic         create_buffer;
@@ -214,7 +216,9 @@ module dateline_top (
   logic [5:0][3:0]   lane_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // North channel, eastward from the intake and westward from the east end
+  // North channel, eastward from the intake and westward from the east end.
+  // The beat data at index 6 and the table entry at index 6 are complements.
+
   // The bus leaves the last stage only as lane 5's data and last bit
   /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0]        beat_valid;
@@ -269,6 +273,7 @@ module dateline_top (
   ) u_stream (
     .clk       (clk),
     .rst_n     (intake_rst_n),
+    .scan_en   (scan_en),
     .accept    (intake_accept && core_rst_n),
     .in_valid  (s_axis_tvalid),
     .in_ready  (s_axis_tready),
@@ -297,7 +302,7 @@ module dateline_top (
     .beat_valid      (beat_valid[6]),
     .beat_lane       (beat_lane[6]),
     .beat_last       (beat_last[6]),
-    .beat_data       (beat_data[6]),
+    .beat_data_n     (beat_data[6]),
     .record          (record[6])
   );
 
@@ -307,7 +312,8 @@ module dateline_top (
   // the eastward bus and the east side of the westward bus.
 
   dl_channel_stage #(
-    .LANE (3'd0)
+    .LANE          (3'd0),
+    .BEAT_INVERTED (1'b1)
   ) u_stage0 (
     .clk            (clk),
     .reset_in_n     (west_reset_n[1]),
@@ -492,7 +498,8 @@ module dateline_top (
   );
 
   dl_channel_stage #(
-    .LANE (3'd5)
+    .LANE           (3'd5),
+    .TABLE_INVERTED (1'b1)
   ) u_stage5 (
     .clk            (clk),
     .reset_in_n     (west_reset_n[6]),
@@ -530,8 +537,8 @@ module dateline_top (
 
   assign west_reset_n[6] = core_rst_n;
   assign west_tbl_valid[6] = east_tbl_valid;
-  assign west_tbl_addr[6] = east_tbl_addr;
-  assign west_tbl_data[6] = east_tbl_data;
+  assign west_tbl_addr[6] = east_tbl_addr_n;
+  assign west_tbl_data[6] = east_tbl_data_n;
   assign west_commit[6] = east_commit;
   assign west_enable[6] = east_enable;
   assign west_pulse[6] = east_pulse;
@@ -898,8 +905,8 @@ module dateline_top (
     .commit_gen     (commit_gen),
     .commit_echo    (commit_echo),
     .tbl_valid      (east_tbl_valid),
-    .tbl_addr       (east_tbl_addr),
-    .tbl_data       (east_tbl_data),
+    .tbl_addr_n     (east_tbl_addr_n),
+    .tbl_data_n     (east_tbl_data_n),
     .commit_level   (east_commit),
     .enable_level   (east_enable),
     .pulse_in       ({queue_popped, freed}),
@@ -952,15 +959,19 @@ module dateline_top (
     .push_index      (tile_index),
     .push_context    (tile_context),
     .push_short      (tile_short),
-    .words_write     (link_ready & link_ready_state),
-    .words_in        (link_ready_words),
+    .ready           (link_ready),
+    .ready_state     (link_ready_state),
+    .ready_count     (link_ready_count),
+    .ready_words     (link_ready_words),
     .grant           (grant_select),
     .grant_state     (grant_state),
     .grant_cut       (grant_cut),
-    .grant_valid     (queue_grant_valid),
     .grant_slot      (queue_grant_slot),
     .grant_context   (queue_grant_context),
     .group_index     (queue_group_index),
+    .group_valid     (queue_group_valid),
+    .group_state     (queue_group_state),
+    .group_count     (queue_group_count),
     .header_pick     (header_pick),
     .header_ready    (queue_header_ready),
     .header_slot     (queue_header_slot),
@@ -985,14 +996,13 @@ module dateline_top (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .link_ready       (link_ready),
-    .link_ready_state (link_ready_state),
-    .link_ready_count (link_ready_count),
     .link_valid       (link_valid),
     .link_data        (link_data),
     .link_last        (link_last),
     .link_grant       (link_grant),
-    .tile_valid       (queue_grant_valid),
+    .group_valid      (queue_group_valid),
+    .group_state      (queue_group_state),
+    .group_count      (queue_group_count),
     .tile_slot        (queue_grant_slot),
     .tile_context     (queue_grant_context),
     .group_index      (queue_group_index),
@@ -1005,7 +1015,7 @@ module dateline_top (
     .header_pick      (header_pick),
     .strides          (strides),
     .group_limits     (group_limits),
-    .burst_free       (burst_free),
+    .burst_retire     (burst_retire),
     .create_valid     (create_valid),
     .create_header    (create_header),
     .create_buffer    (create_buffer),
@@ -1035,7 +1045,7 @@ module dateline_top (
     .create_addr      (create_addr),
     .create_len       (create_len),
     .create_odd       (create_odd),
-    .burst_free       (burst_free),
+    .burst_retire     (burst_retire),
     .buffer_data      (buffer_data),
     .buffer_available (buffer_available),
     .buffer_advance   (buffer_advance),

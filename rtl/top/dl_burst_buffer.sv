@@ -66,36 +66,45 @@ module dl_burst_buffer (
 
   assign write_select = {31'd0, write} << {write_beat[3:0], write_upper};
 
+  // The halves hold the complement of the data, because the kit's
+  // flip-flop has only an inverted output. The one-hot read restores it.
   dl_gated_register #(
     .WIDTH (64)
   ) u_half [31:0] (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (write_select),
-    .d       (write_data),
+    .d       (~write_data),
     .q       (halves)
   );
 
   assign beats = halves;
-  assign read_data =
-    (beats[0] & {128{read_select[0]}}) |
-    (beats[1] & {128{read_select[1]}}) |
-    (beats[2] & {128{read_select[2]}}) |
-    (beats[3] & {128{read_select[3]}}) |
-    (beats[4] & {128{read_select[4]}}) |
-    (beats[5] & {128{read_select[5]}}) |
-    (beats[6] & {128{read_select[6]}}) |
-    (beats[7] & {128{read_select[7]}}) |
-    (beats[8] & {128{read_select[8]}}) |
-    (beats[9] & {128{read_select[9]}}) |
-    (beats[10] & {128{read_select[10]}}) |
-    (beats[11] & {128{read_select[11]}}) |
-    (beats[12] & {128{read_select[12]}}) |
-    (beats[13] & {128{read_select[13]}}) |
-    (beats[14] & {128{read_select[14]}}) |
-    (beats[15] & {128{read_select[15]}});
+  assign read_data = ~(
+      (beats[0] & {128{read_select[0]}}) |
+      (beats[1] & {128{read_select[1]}}) |
+      (beats[2] & {128{read_select[2]}}) |
+      (beats[3] & {128{read_select[3]}}) |
+      (beats[4] & {128{read_select[4]}}) |
+      (beats[5] & {128{read_select[5]}}) |
+      (beats[6] & {128{read_select[6]}}) |
+      (beats[7] & {128{read_select[7]}}) |
+      (beats[8] & {128{read_select[8]}}) |
+      (beats[9] & {128{read_select[9]}}) |
+      (beats[10] & {128{read_select[10]}}) |
+      (beats[11] & {128{read_select[11]}}) |
+      (beats[12] & {128{read_select[12]}}) |
+      (beats[13] & {128{read_select[13]}}) |
+      (beats[14] & {128{read_select[14]}}) |
+      (beats[15] & {128{read_select[15]}})
+  );
   assign available = write_beat - read_beat;
-  assign free = 5'd16 - (reserved - read_beat);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free <= 5'd16;
+    end else begin
+      free <= 5'd16 - (reserved - read_beat);
+    end
+  end
   assign empty = reserved == read_beat;
 
 endmodule

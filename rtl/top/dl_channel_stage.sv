@@ -1,7 +1,9 @@
 // North channel register stage at one lane
 
 module dl_channel_stage #(
-  parameter logic [2:0] LANE = 3'd0
+  parameter logic [2:0] LANE           = 3'd0,
+  parameter bit         BEAT_INVERTED  = 1'b0,
+  parameter bit         TABLE_INVERTED = 1'b0
 ) (
   input  logic         clk,
 
@@ -63,12 +65,12 @@ module dl_channel_stage #(
     beat_valid_out <= beat_valid_in;
     beat_lane_out <= beat_lane_in;
     beat_last_out <= beat_last_in;
-    beat_data_out <= beat_data_in;
+    beat_data_out <= BEAT_INVERTED ? ~beat_data_in : beat_data_in;
     lane_valid <= beat_valid_in && (beat_lane_in == LANE);
     stat_out <= stat_in | stat_own;
     tbl_valid_out <= tbl_valid_in;
-    tbl_addr_out <= tbl_addr_in;
-    tbl_data_out <= tbl_data_in;
+    tbl_addr_out <= TABLE_INVERTED ? ~tbl_addr_in : tbl_addr_in;
+    tbl_data_out <= TABLE_INVERTED ? ~tbl_data_in : tbl_data_in;
     release_out <= release_in | release_own;
   end
 

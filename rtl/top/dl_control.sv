@@ -22,8 +22,8 @@ module dl_control (
 
   // Sources of the westward channel
   output logic        tbl_valid,
-  output logic [9:0]  tbl_addr,
-  output logic [63:0] tbl_data,
+  output logic [9:0]  tbl_addr_n,
+  output logic [63:0] tbl_data_n,
   output logic [16:0] commit_level,
   output logic        enable_level,
   input  logic [9:0]  pulse_in,
@@ -130,14 +130,15 @@ module dl_control (
     end
   end
 
+  // Send the complement to the first channel stage, which inverts it back
   dl_gated_register #(
     .WIDTH (74)
   ) u_table_entry (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (table_event),
-    .d       ({table_addr, table_data}),
-    .q       ({tbl_addr, tbl_data})
+    .d       (~{table_addr, table_data}),
+    .q       ({tbl_addr_n, tbl_data_n})
   );
 
 endmodule

@@ -33,6 +33,12 @@ module dl_counters (
   logic [31:0]       sum;
   logic [31:0]       turn_count;
   logic [8:0]        turn_pending;
+  logic [31:0]       turn_count_q;
+  logic [8:0]        turn_pending_q;
+  logic [15:0]       add_turn;
+  logic [15:0]       write_turn;
+  logic [16:0]       lower_sum;
+  logic [15:0]       upper_count;
 
   // Split the lane events: symbol read, word fragment, state fragment
   assign symbol_steps = {lane_stat[15], lane_stat[12], lane_stat[9], lane_stat[6], lane_stat[3], lane_stat[0]};
@@ -45,7 +51,7 @@ module dl_counters (
   assign global_steps = {write_error, dropped_event, tile_done, frame_done};
 
   // Each counter takes its turn at one shared adder every 16 cycles, so a
-  // count reads up to 16 cycles late. The events meanwhile wait in small
+  // count reads up to 18 cycles late. The events meanwhile wait in small
   // accumulators: at most 16 symbols, 256 bytes or 16 global events.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +111,6 @@ module dl_counters (
   assign pending[14] = {4'd0, global_pending[14:10]};
   assign pending[15] = {4'd0, global_pending[19:15]};
 
-  // Counter storage; reset writes zero into every counter at once
   assign turn_count =
     (counts[0] & {32{flush[0]}}) |
     (counts[1] & {32{flush[1]}}) |
@@ -142,14 +147,32 @@ module dl_counters (
     (pending[14] & {9{flush[14]}}) |
     (pending[15] & {9{flush[15]}});
 
-  assign sum = turn_count + {23'd0, turn_pending};
+  // Read the counter whose turn it is, add the lower half a cycle later and
+  // the upper half a cycle after that, then write both halves together. A
+  // counter's next turn is 16 cycles away, so the write always lands first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_turn <= 16'd0;
+      write_turn <= 16'd0;
+    end else begin
+      add_turn <= flush;
+      write_turn <= add_turn;
+    end
+    turn_count_q <= turn_count;
+    turn_pending_q <= turn_pending;
+    lower_sum <= {1'b0, turn_count_q[15:0]} + {8'd0, turn_pending_q};
+    upper_count <= turn_count_q[31:16];
+  end
 
+  assign sum = {upper_count + {15'd0, lower_sum[16]}, lower_sum[15:0]};
+
+  // Counter storage; reset writes zero into every counter at once
   dl_gated_register #(
     .WIDTH (32)
   ) u_count [15:0] (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (rst_n ? flush : 16'hffff),
+    .enable  (rst_n ? write_turn : 16'hffff),
     .d       (rst_n ? sum : 32'd0),
     .q       (counts)
   );

@@ -22,7 +22,7 @@ module dl_frame_context (
 );
 
   logic        closed;
-  logic [15:0] pending;
+  logic [4:0]  pending;
 
   // Life of the context
   always_ff @(posedge clk) begin
@@ -43,18 +43,19 @@ module dl_frame_context (
     end
   end
 
-  // Accepted tiles whose header response has not returned
+  // Accepted tiles whose header response has not returned. They all sit in
+  // the tile queues, which hold 18 tiles.
   always_ff @(posedge clk) begin
     if (open) begin
-      pending <= 16'd0;
+      pending <= 5'd0;
     end else if (tile && !header_done) begin
-      pending <= pending + 16'd1;
+      pending <= pending + 5'd1;
     end else if (header_done && !tile) begin
-      pending <= pending - 16'd1;
+      pending <= pending - 5'd1;
     end
   end
 
-  assign finished = in_use && closed && pending == 16'd0;
+  assign finished = in_use && closed && pending == 5'd0;
 
   // Settings. The group limit is the number of word groups that fit in a
   // slot, stride/256 - 1, held at 64 when more fit than a tile can have.

@@ -49,6 +49,16 @@ module dl_frame_table (
   logic [1:0]  close_context;
   logic [127:0] next_slots;
   logic [31:0]  tile_next_slot;
+  logic [15:0]  tile_stride;
+  logic         early_tile;
+  logic         early_close;
+  logic [2:0]   early_lane;
+  logic [1:0]   early_context;
+  logic [15:0]  early_index;
+  logic         early_short;
+  logic [1:0]   early_close_context;
+  logic         done_valid;
+  logic [1:0]   done_context;
 
   assign open_valid = record[26];
   assign open_context = record[28:27];
@@ -56,31 +66,52 @@ module dl_frame_table (
   assign dropped = record[30];
   assign framing = record[30] || (record[0] && record[22]);
 
-  // Opens take effect one cycle before the tile and close fields of the
-  // same record, so a one-tile frame opens, counts and closes in order.
+  // Opens take effect two cycles before the tile and close fields of the
+  // same record, so a one-tile frame opens, counts and closes in order. The
+  // slot is read in the cycle between, and tiles are 256 cycles apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      early_tile <= 1'b0;
+      early_close <= 1'b0;
       tile_valid <= 1'b0;
       close_valid <= 1'b0;
       frame_number <= 16'd0;
     end else begin
-      tile_valid <= record[0];
-      close_valid <= record[23];
+      early_tile <= record[0];
+      early_close <= record[23];
+      tile_valid <= early_tile;
+      close_valid <= early_close;
       if (open_valid) begin
         frame_number <= frame_number + 16'd1;
       end
     end
-    tile_lane <= record[3:1];
-    tile_context <= record[5:4];
-    tile_index <= record[21:6];
-    tile_short <= record[22];
-    close_context <= record[25:24];
+    early_lane <= record[3:1];
+    early_context <= record[5:4];
+    early_index <= record[21:6];
+    early_short <= record[22];
+    early_close_context <= record[25:24];
+    tile_lane <= early_lane;
+    tile_context <= early_context;
+    tile_index <= early_index;
+    tile_short <= early_short;
+    close_context <= early_close_context;
+    tile_slot <= next_slots[32 * early_context +: 32];
+    tile_stride <= strides[16 * early_context +: 16];
   end
 
   assign open_select = {3'd0, open_valid} << open_context;
   assign tile_select = {3'd0, tile_valid} << tile_context;
   assign close_select = {3'd0, close_valid} << close_context;
-  assign done_select = {3'd0, header_done} << header_context;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= header_done;
+    end
+    done_context <= header_context;
+  end
+
+  assign done_select = {3'd0, done_valid} << done_context;
 
   dl_frame_context u_context [3:0] (
     .clk             (clk),
@@ -104,8 +135,7 @@ module dl_frame_table (
   );
 
   // One adder serves every context, since one tile arrives at a time
-  assign tile_slot = next_slots[32 * tile_context +: 32];
-  assign tile_next_slot = tile_slot + {16'd0, strides[16 * tile_context +: 16]};
+  assign tile_next_slot = tile_slot + {16'd0, tile_stride};
 
   // Report one finished frame a cycle
   always_comb begin

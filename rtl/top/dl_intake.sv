@@ -25,7 +25,7 @@ module dl_intake (
   output logic         beat_valid,
   output logic [2:0]   beat_lane,
   output logic         beat_last,
-  output logic [127:0] beat_data,
+  output logic [127:0] beat_data_n,
 
   // Record to the east end
   output logic [32:0]  record
@@ -54,12 +54,19 @@ module dl_intake (
 
   logic [7:0]  beat_count;
   logic [7:0]  beat_count_next;
+  logic        last_beat;
   logic [15:0] tile_index;
-  logic [15:0] tile_count;
+  logic [15:0] tiles_left;
+  logic        last_tile;
+  logic        settings_gen;
+  logic [15:0] settings_tiles;
+  logic        settings_zero;
+  logic        settings_one;
   logic [1:0]  frame_context;
   logic [2:0]  tile_lane;
   logic [3:0]  context_free;
-  logic [2:0]  last_lane;
+  logic [5:0]  lane_mask;
+  logic [5:0]  lane_choice_mask;
   logic [2:0]  lane_choice;
   logic        lane_choice_valid;
 
@@ -68,6 +75,11 @@ module dl_intake (
   logic [5:0]  lane_start;
   logic        round_robin_valid;
   logic [2:0]  round_robin_choice;
+  logic [5:0]  round_robin_mask;
+  // The intake keeps the pick as a lane number
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]  round_robin_grant;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic        context_available;
   logic [1:0]  new_context;
@@ -84,7 +96,6 @@ module dl_intake (
   logic        dropped;
 
   logic [15:0] index_now;
-  logic [15:0] count_now;
   logic [1:0]  context_now;
   logic [2:0]  lane_now;
   logic [15:0] index_after;
@@ -113,10 +124,12 @@ module dl_intake (
   );
 
   dl_round_robin u_lane_pick (
-    .request (buffer_available & queue_available),
-    .last    (last_lane),
-    .valid   (round_robin_valid),
-    .choice  (round_robin_choice)
+    .request       (buffer_available & queue_available),
+    .priority_mask (lane_mask),
+    .valid         (round_robin_valid),
+    .grant         (round_robin_grant),
+    .choice        (round_robin_choice),
+    .next_mask     (round_robin_mask)
   );
 
   // Pick the lane one cycle ahead. Tile starts are at least 256 cycles
@@ -128,6 +141,7 @@ module dl_intake (
     end else begin
       lane_choice_valid <= round_robin_valid && !start_tile;
       lane_choice <= round_robin_choice;
+      lane_choice_mask <= round_robin_mask;
     end
   end
 
@@ -145,12 +159,30 @@ module dl_intake (
   assign context_taken = {3'd0, open_frame} << new_context;
   assign lane_start = {5'd0, start_tile} << lane_now;
 
+  // Committed settings from the east end, with the compares made ahead
+  always_ff @(posedge clk) begin
+    settings_gen <= committed_gen;
+    settings_tiles <= committed_tiles;
+    settings_zero <= committed_tiles == 16'd0;
+    settings_one <= committed_tiles == 16'd1;
+  end
+
+  // Tiles left in the frame, and whether the next tile is its last
+  always_ff @(posedge clk) begin
+    if (open_frame) begin
+      tiles_left <= settings_tiles - {15'd0, end_tile};
+      last_tile <= end_tile ? (settings_tiles == 16'd2) : settings_one;
+    end else if (end_tile) begin
+      tiles_left <= tiles_left - 16'd1;
+      last_tile <= tiles_left == 16'd2;
+    end
+  end
+
   // Values of the tile that this cycle works on
   assign index_now = open_frame ? 16'd0 : tile_index;
-  assign count_now = open_frame ? committed_tiles : tile_count;
   assign context_now = open_frame ? new_context : frame_context;
   assign lane_now = start_tile ? lane_choice : tile_lane;
-  assign index_after = index_now + 16'd1;
+  assign index_after = open_frame ? 16'd1 : tile_index + 16'd1;
 
   // Framing
   always_comb begin
@@ -173,7 +205,7 @@ module dl_intake (
         emit = 1'b1;
         emit_fill = 1'b1;
         beat_count_next = beat_count + 8'd1;
-        if (beat_count == 8'd255) begin
+        if (last_beat) begin
           tile_state_next = TILE_BOUNDARY;
         end
       end
@@ -187,15 +219,15 @@ module dl_intake (
           head_pop = 1'b1;
           emit = 1'b1;
           beat_count_next = beat_count + 8'd1;
-          if (head_last || beat_count == 8'd255) begin
+          if (head_last || last_beat) begin
             end_tile = 1'b1;
-            tile_short = beat_count != 8'd255;
+            tile_short = !last_beat;
           end
-          if (head_last && beat_count != 8'd255) begin
+          if (head_last && !last_beat) begin
             tile_state_next = TILE_FILL;
           end else if (head_last) begin
             tile_state_next = TILE_BOUNDARY;
-          end else if (beat_count == 8'd255) begin
+          end else if (last_beat) begin
             tile_state_next = TILE_RUN_FIRST;
           end
         end
@@ -209,7 +241,7 @@ module dl_intake (
           beat_count_next = beat_count + 8'd1;
           if (head_last) begin
             tile_state_next = TILE_BOUNDARY;
-          end else if (beat_count == 8'd255) begin
+          end else if (last_beat) begin
             tile_state_next = TILE_RUN_FIRST;
           end
         end
@@ -222,7 +254,11 @@ module dl_intake (
         end else if (head_valid) begin
           head_pop = 1'b1;
           dropped = 1'b1;
-          tile_state_next = head_last ? TILE_BOUNDARY : TILE_RUN;
+          if (head_last) begin
+            tile_state_next = TILE_BOUNDARY;
+          end else begin
+            tile_state_next = TILE_RUN;
+          end
         end
       end
 
@@ -253,20 +289,28 @@ module dl_intake (
         end else if (head_valid && head_user && frame_state == FRAME_FULL) begin
           frame_state_next = FRAME_NONE;
         end else if (head_valid && head_user) begin
-          if (enable && context_available && (committed_tiles == 16'd0 || lane_choice_valid)) begin
+          if (enable && context_available && (settings_zero || lane_choice_valid)) begin
             open_frame = 1'b1;
             head_pop = 1'b1;
             beat_count_next = 8'd1;
-            if (committed_tiles == 16'd0) begin
+            if (settings_zero) begin
               close_frame = 1'b1;
               dropped = 1'b1;
               frame_state_next = FRAME_FULL;
-              tile_state_next = head_last ? TILE_BOUNDARY : TILE_DROP;
+              if (head_last) begin
+                tile_state_next = TILE_BOUNDARY;
+              end else begin
+                tile_state_next = TILE_DROP;
+              end
             end else begin
               start_tile = 1'b1;
               emit = 1'b1;
               frame_state_next = FRAME_OPEN;
-              tile_state_next = head_last ? TILE_FILL : TILE_KEEP;
+              if (head_last) begin
+                tile_state_next = TILE_FILL;
+              end else begin
+                tile_state_next = TILE_KEEP;
+              end
               end_tile = head_last;
               tile_short = head_last;
             end
@@ -279,13 +323,21 @@ module dl_intake (
           head_pop = 1'b1;
           dropped = 1'b1;
           beat_count_next = 8'd1;
-          tile_state_next = head_last ? TILE_BOUNDARY : TILE_DROP;
+          if (head_last) begin
+            tile_state_next = TILE_BOUNDARY;
+          end else begin
+            tile_state_next = TILE_DROP;
+          end
         end else if (head_valid && enable && lane_choice_valid) begin
           head_pop = 1'b1;
           start_tile = 1'b1;
           emit = 1'b1;
           beat_count_next = 8'd1;
-          tile_state_next = head_last ? TILE_FILL : TILE_KEEP;
+          if (head_last) begin
+            tile_state_next = TILE_FILL;
+          end else begin
+            tile_state_next = TILE_KEEP;
+          end
           end_tile = head_last;
           tile_short = head_last;
         end
@@ -293,7 +345,7 @@ module dl_intake (
     endcase
 
     // Close the frame after its last tile
-    if (end_tile && index_after == count_now) begin
+    if (end_tile && (open_frame ? settings_one : last_tile)) begin
       close_frame = 1'b1;
       frame_state_next = FRAME_FULL;
     end
@@ -305,16 +357,18 @@ module dl_intake (
       tile_state <= TILE_BOUNDARY;
       frame_state <= FRAME_NONE;
       beat_count <= 8'd0;
+      last_beat <= 1'b0;
       context_free <= 4'hf;
-      last_lane <= 3'd5;
+      lane_mask <= 6'd0;
       accept <= 1'b0;
     end else begin
       tile_state <= tile_state_next;
       frame_state <= frame_state_next;
       beat_count <= beat_count_next;
+      last_beat <= beat_count_next == 8'd255;
       context_free <= (context_free | context_freed) & ~context_taken;
       if (start_tile) begin
-        last_lane <= lane_choice;
+        lane_mask <= lane_choice_mask;
       end
       accept <= enable || tile_state_next != TILE_BOUNDARY;
     end
@@ -323,7 +377,6 @@ module dl_intake (
   always_ff @(posedge clk) begin
     if (open_frame) begin
       frame_context <= new_context;
-      tile_count <= committed_tiles;
     end
     if (end_tile) begin
       tile_index <= index_after;
@@ -343,17 +396,19 @@ module dl_intake (
       beat_valid <= emit;
     end
     beat_lane <= lane_now;
-    beat_last <= !start_tile && beat_count == 8'd255;
+    beat_last <= !start_tile && last_beat;
   end
 
+  // Send the complement to the first channel stage, which inverts it back
+  // without an inverter between the two registers
   dl_gated_register #(
     .WIDTH (128)
   ) u_beat_data (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (emit),
-    .d       (emit_fill ? 128'd0 : head_data),
-    .q       (beat_data)
+    .d       (emit_fill ? {128{1'b1}} : ~head_data),
+    .q       (beat_data_n)
   );
 
   // Record: open, then tile, then close, in this order at the east end
@@ -375,9 +430,9 @@ module dl_intake (
     record[22] <= tile_short;
     record[25:24] <= close_context;
     record[28:27] <= new_context;
-    record[29] <= committed_gen;
+    record[29] <= settings_gen;
     record[31] <= !enable && tile_state == TILE_BOUNDARY;
-    record[32] <= committed_gen;
+    record[32] <= settings_gen;
   end
 
 endmodule

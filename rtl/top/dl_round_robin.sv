@@ -2,33 +2,43 @@
 
 module dl_round_robin (
   input  logic [5:0] request,
-  input  logic [2:0] last,
+  input  logic [5:0] priority_mask,
   output logic       valid,
-  output logic [2:0] choice
+  output logic [5:0] grant,
+  output logic [2:0] choice,
+  output logic [5:0] next_mask
 );
 
-  logic [11:0] doubled;
-  logic [5:0]  rotated;
-  logic [2:0]  offset;
-  logic [3:0]  sum;
+  logic [5:0] masked;
+  logic [5:0] candidates;
 
-  // Rotate so that the lane after the last pick comes first
-  assign doubled = {request, request};
-  assign rotated = doubled[4'd1 + {1'b0, last} +: 6];
+  // Lanes after the last pick come first, then the others from lane 0
+  assign masked = request & priority_mask;
+  assign candidates = (masked != 6'd0) ? masked : request;
 
   always_comb begin
-    casez (rotated)
-      6'b?????1: offset = 3'd0;
-      6'b????10: offset = 3'd1;
-      6'b???100: offset = 3'd2;
-      6'b??1000: offset = 3'd3;
-      6'b?10000: offset = 3'd4;
-      default:   offset = 3'd5;
+    casez (candidates)
+      6'b?????1: grant = 6'b000001;
+      6'b????10: grant = 6'b000010;
+      6'b???100: grant = 6'b000100;
+      6'b??1000: grant = 6'b001000;
+      6'b?10000: grant = 6'b010000;
+      6'b100000: grant = 6'b100000;
+      default:   grant = 6'b000000;
     endcase
   end
 
-  assign sum = {1'b0, last} + 4'd1 + {1'b0, offset};
-  assign choice = (sum >= 4'd6) ? 3'(sum - 4'd6) : sum[2:0];
   assign valid = |request;
+  assign choice = {grant[4] | grant[5], grant[2] | grant[3], grant[1] | grant[3] | grant[5]};
+
+  // Mask of the lanes after the one picked now
+  assign next_mask = {
+    |grant[4:0],
+    |grant[3:0],
+    |grant[2:0],
+    |grant[1:0],
+    grant[0],
+    1'b0
+  };
 
 endmodule

@@ -5,6 +5,7 @@ module dl_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             accept,
   input  logic             in_valid,
   output logic             in_ready,
@@ -39,16 +40,25 @@ module dl_skid_buffer #(
     end
   end
 
-  // Head and spare entries
-  always_ff @(posedge clk) begin
-    if (head_free && spare_valid) begin
-      out_data <= spare_data;
-    end else if (head_free && take) begin
-      out_data <= in_data;
-    end
-    if (!head_free && take) begin
-      spare_data <= in_data;
-    end
-  end
+  // Head and spare entries, each loaded through its clock gate
+  dl_gated_register #(
+    .WIDTH (WIDTH)
+  ) u_head (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (head_free && (spare_valid || take)),
+    .d       (spare_valid ? spare_data : in_data),
+    .q       (out_data)
+  );
+
+  dl_gated_register #(
+    .WIDTH (WIDTH)
+  ) u_spare (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (!head_free && take),
+    .d       (in_data),
+    .q       (spare_data)
+  );
 
 endmodule

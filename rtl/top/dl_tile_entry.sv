@@ -10,6 +10,10 @@ module dl_tile_entry (
   input  logic        push_short,
   input  logic        words_write,
   input  logic [12:0] words_in,
+  input  logic        ready_full,
+  input  logic        ready_partial,
+  input  logic [4:0]  ready_count,
+  input  logic        grant_word,
   input  logic        grant_data,
   input  logic        grant_cut,
   input  logic        response_data,
@@ -21,7 +25,11 @@ module dl_tile_entry (
   output logic [12:0] words,
   output logic        cut,
   output logic        error,
-  output logic [4:0]  outstanding
+  output logic [4:0]  outstanding,
+  output logic [5:0]  full_groups,
+  output logic        partial_group,
+  output logic [4:0]  partial_count,
+  output logic        state_group
 );
 
   // Tile fields from its record
@@ -44,6 +52,36 @@ module dl_tile_entry (
     .d       (words_in),
     .q       (words)
   );
+
+  // Complete groups not yet granted. A tile's groups complete in a fixed
+  // order: full word groups, at most one partial word group, the state group.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      full_groups <= 6'd0;
+      partial_group <= 1'b0;
+      state_group <= 1'b0;
+    end else begin
+      if (ready_full && !(grant_word && full_groups != 6'd0)) begin
+        full_groups <= full_groups + 6'd1;
+      end else if (grant_word && full_groups != 6'd0 && !ready_full) begin
+        full_groups <= full_groups - 6'd1;
+      end
+      if (ready_partial) begin
+        partial_group <= 1'b1;
+      end else if (grant_word && full_groups == 6'd0) begin
+        partial_group <= 1'b0;
+      end
+      if (words_write) begin
+        state_group <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_partial) begin
+      partial_count <= ready_count;
+    end
+  end
 
   // Progress of the tile's data bursts
   always_ff @(posedge clk) begin

@@ -15,7 +15,7 @@ module dl_write_master (
   input  logic [35:0]  create_addr,
   input  logic [3:0]   create_len,
   input  logic         create_odd,
-  output logic [3:0]   burst_free,
+  output logic         burst_retire,
 
   // Burst buffers
   input  logic [255:0] buffer_data,
@@ -63,6 +63,8 @@ module dl_write_master (
   logic [7:0][47:0]  entries;
   logic [7:0]        address_select;
   logic [7:0]        data_select;
+  logic [7:0]        data_select_next;
+  logic [47:0]       data_entry_next;
   // Each reader uses only its own fields of an entry
   /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0]       address_entry;
@@ -89,7 +91,7 @@ module dl_write_master (
   logic [127:0]      beat_data;
   logic [15:0]       beat_strobe;
   logic              beat_last;
-  logic [144:0]      data_out;
+  logic [143:0]      data_out;
 
   logic [5:0]        response_fifo [8];
   logic [2:0]        response_tail;
@@ -99,8 +101,10 @@ module dl_write_master (
   logic              berror_q;
 
   logic [4:0]        tile_select;
-  logic [1:0]        header_context;
+  logic [33:0]       header_tile;
   logic [127:0]      header_beat;
+  logic [1:0]        head_moved;
+  logic [1:0]        head_unissued;
 
   // Burst queue: created, address issued, data sent
   assign entry_select = {7'd0, create_valid} << tail[2:0];
@@ -124,9 +128,7 @@ module dl_write_master (
       if (address_push) begin
         address_select <= {address_select[6:0], address_select[7]};
       end
-      if (data_push && beat_last) begin
-        data_select <= {data_select[6:0], data_select[7]};
-      end
+      data_select <= data_select_next;
     end
   end
 
@@ -140,15 +142,23 @@ module dl_write_master (
     (entries[6] & {48{address_select[6]}}) |
     (entries[7] & {48{address_select[7]}});
 
-  assign data_entry =
-    (entries[0] & {48{data_select[0]}}) |
-    (entries[1] & {48{data_select[1]}}) |
-    (entries[2] & {48{data_select[2]}}) |
-    (entries[3] & {48{data_select[3]}}) |
-    (entries[4] & {48{data_select[4]}}) |
-    (entries[5] & {48{data_select[5]}}) |
-    (entries[6] & {48{data_select[6]}}) |
-    (entries[7] & {48{data_select[7]}});
+  // The head entry of the data channel is held in a register, loaded with
+  // the entry that the pointer moves to
+  assign data_select_next = (data_push && beat_last) ? {data_select[6:0], data_select[7]} : data_select;
+
+  assign data_entry_next =
+    (entries[0] & {48{data_select_next[0]}}) |
+    (entries[1] & {48{data_select_next[1]}}) |
+    (entries[2] & {48{data_select_next[2]}}) |
+    (entries[3] & {48{data_select_next[3]}}) |
+    (entries[4] & {48{data_select_next[4]}}) |
+    (entries[5] & {48{data_select_next[5]}}) |
+    (entries[6] & {48{data_select_next[6]}}) |
+    (entries[7] & {48{data_select_next[7]}});
+
+  always_ff @(posedge clk) begin
+    data_entry <= data_entry_next;
+  end
 
   // Entry fields: header, buffer, lane and slot, address, length, odd
   assign address_header = address_entry[47];
@@ -160,7 +170,7 @@ module dl_write_master (
   assign data_len = data_entry[4:1];
   assign data_odd = data_entry[0];
 
-  assign burst_free = 4'd8 - (tail - data_pointer);
+  assign burst_retire = data_push && beat_last;
 
   // Address channel, at most eight bursts outstanding. The port registers
   // load whenever they are empty or their burst is being taken.
@@ -190,24 +200,42 @@ module dl_write_master (
 
   // Data channel follows the address order and never runs ahead of it
   assign data_available = data_buffer ? buffer_available[9:5] : buffer_available[4:0];
-  assign beat_ready = data_header || data_available != 5'd0;
+  assign beat_ready = data_header ? (head_moved == 2'b00 && head_unissued == 2'b00) : data_available != 5'd0;
   assign data_push = data_pointer != address_pointer && data_ready && beat_ready;
 
-  assign header_context = tile_contexts[2 * tile_select +: 2];
-  assign header_beat = {
-    32'd0,
-    numbers[16 * header_context +: 16],
-    num_states,
-    5'd0,
-    tile_errors[tile_select],
-    tile_cuts[tile_select],
-    tile_shorts[tile_select],
-    18'd0,
-    tile_words[13 * tile_select +: 13],
-    1'b0,
-    16'd0,
-    tile_indexes[16 * tile_select +: 16]
-  };
+  // Build the header beat in two register stages: the tile's fields, then
+  // its frame number. The stages follow the head entry two cycles late, so a
+  // header waits two cycles after the pointer moves and after its address is
+  // issued (a new entry can become the head before that).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_moved <= 2'b00;
+      head_unissued <= 2'b11;
+    end else begin
+      head_moved <= {head_moved[0], data_push && beat_last};
+      head_unissued <= {head_unissued[0], data_pointer == address_pointer};
+    end
+    header_tile <= {
+      tile_contexts[2 * tile_select +: 2],
+      tile_errors[tile_select],
+      tile_cuts[tile_select],
+      tile_shorts[tile_select],
+      tile_words[13 * tile_select +: 13],
+      tile_indexes[16 * tile_select +: 16]
+    };
+    header_beat <= {
+      32'd0,
+      numbers[16 * header_tile[33:32] +: 16],
+      num_states,
+      5'd0,
+      header_tile[31:29],
+      18'd0,
+      header_tile[28:16],
+      1'b0,
+      16'd0,
+      header_tile[15:0]
+    };
+  end
 
   assign beat_data = data_header ? header_beat : (data_buffer ? buffer_data[255:128] : buffer_data[127:0]);
   assign beat_strobe = (data_beat == 4'd0 && data_odd) ? 16'hff00 : 16'hffff;
@@ -225,19 +253,27 @@ module dl_write_master (
     end
   end
 
+  // The last flag has a reset, so that it is never unknown at the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_wlast <= 1'b0;
+    end else if (data_push) begin
+      m_axi_wlast <= beat_last;
+    end
+  end
+
   dl_gated_register #(
-    .WIDTH (145)
+    .WIDTH (144)
   ) u_data (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (data_push),
-    .d       ({beat_data, beat_strobe, beat_last}),
+    .d       ({beat_data, beat_strobe}),
     .q       (data_out)
   );
 
-  assign m_axi_wdata = data_out[144:17];
-  assign m_axi_wstrb = data_out[16:1];
-  assign m_axi_wlast = data_out[0];
+  assign m_axi_wdata = data_out[143:16];
+  assign m_axi_wstrb = data_out[15:0];
 
   // Queue pointers
   always_ff @(posedge clk) begin
@@ -296,12 +332,19 @@ module dl_write_master (
     berror_q <= m_axi_bresp != 2'b00;
   end
 
-  assign response = bvalid_q;
-  assign response_lane = response_entry[5:3];
-  assign response_slot = response_entry[2:1];
-  assign response_header = response_entry[0];
-  assign response_error = berror_q;
+  // Hand each response on from a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response <= 1'b0;
+    end else begin
+      response <= bvalid_q;
+    end
+    response_lane <= response_entry[5:3];
+    response_slot <= response_entry[2:1];
+    response_header <= response_entry[0];
+    response_error <= berror_q;
+  end
 
-  assign empty = tail == data_pointer && outstanding == 4'd0 && !m_axi_awvalid && !m_axi_wvalid;
+  assign empty = tail == data_pointer && outstanding == 4'd0 && !response && !m_axi_awvalid && !m_axi_wvalid;
 
 endmodule
