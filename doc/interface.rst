@@ -143,6 +143,9 @@ Offset   Name                Access   Fields
 All registers reset to 0.
 Counters are 32 bits, wrap at 2^32, live in the ``clk`` domain and reset with ``rst_n``.
 You read them as levels.
+The counters share one adder that serves each of them every 16 cycles, so a count can be up to 18 ``clk`` cycles behind its events.
+The interrupt is not delayed.
+A ``COMMIT`` write is answered once the intake holds the new set, about 16 ``clk`` cycles after the write.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,10 @@ Lane partition     ``dateline_lane``  ``u_lane0`` to ``u_lane5``   24,000 each
 Top                ``dateline_top``   one                         16,000 own
 =================  ================  ==========================  ==============
 
+``NUM_STATES`` is 48.
+The first synthesis gave 14,268 lane cells at 16 states, 15,097 at 32 and 15,908 at 48, so 48 is the setting nearest the planned 24,000 cells.
+The lane is still below its plan because the table, symbol buffer and FIFO are macros and the state file is the only part that grows with the setting.
+
 Both levels are hardened.
 The lane is hardened once and placed six times.
 The modes are ``func`` (functional) and ``shift`` (scan shift).
@@ -176,10 +180,13 @@ Every byte of a slot is written at most once.
 Bandwidth
 ~~~~~~~~~
 
-The write data channel carries 16 bytes a cycle when two lanes stream at once.
+Two lanes stream into the two burst buffers at once, each at one fragment a cycle.
+A link is idle for ``L`` cycles between groups while the next grant travels out and the first fragment comes back, 5 to 9 cycles by the lane's link stages.
+Two links then deliver about ``16 * 32 / (32 + L)`` bytes a cycle, 12 to 14.
 A tile of ``b`` bits a symbol needs ``2048 * b / 8`` bytes of words, ``4 * NUM_STATES`` bytes of states and a 16-byte header.
-Six lanes at one symbol a cycle need ``6 * b / 8`` bytes a cycle plus about 0.5 bytes a cycle of states and headers.
-So 6.4 G symbols/s holds up to about 20 bits a symbol, and 5.0 G symbols/s (4.7 symbols a cycle) up to about 26.
+Six lanes at one symbol a cycle need ``6 * b / 8`` bytes a cycle plus about 0.6 bytes a cycle of states and headers.
+So 6.4 G symbols/s holds up to about 16 bits a symbol, and 5.0 G symbols/s (4.7 symbols a cycle) up to about 20.
+These bounds are estimates from the link timing, and the all-bypass run has not measured them.
 Above those rates the lanes slow down by back-pressure and no data is lost.
 
 Tile framing
@@ -197,10 +204,15 @@ The intake takes one beat a cycle when ``s_axis_tready`` is high.
   A ``tuser`` beat ends the discard and starts its frame normally.
 - Beats before the first ``tuser`` beat after reset are discarded.
 - A tile whose index reaches the frame's tile count is discarded whole.
-- Each discarded tile and each discard run counts in ``DROPPED`` and sets ``IRQ_STATUS.FRAMING``.
+- Each discarded tile and each discard run counts once in ``DROPPED`` and sets ``IRQ_STATUS.FRAMING``.
   A short tile also sets ``IRQ_STATUS.FRAMING``.
+  The beats before the first ``tuser`` beat form one run.
+  A run after a beat 255 without ``tlast`` is counted at its first discarded beat, and a ``tuser`` beat that ends it before any beat was discarded leaves it uncounted.
+  A tile beyond the tile count is counted once, whatever its length.
+- A beat with both ``tuser`` and ``tlast`` is a one-beat short tile.
 
 Tiles are assigned to lanes in turn, each to the next lane that has a free symbol-buffer half and room for one more tile in flight.
+A lane has at most three tiles in flight, from the intake's record to the header response.
 The lane that encodes a tile has no effect on the bitstream.
 
 .. _frame-settings:
@@ -214,6 +226,7 @@ A ``tuser`` beat latches the last committed set, so a frame always uses one comp
 A commit with a stride below 512 bytes or a tile count of 0 is refused with SLVERR and the committed set stays as it was.
 Each tile carries its frame's settings to the write master, so a later commit, a register write and a reset of ``s_axil_aresetn`` alone never move a tile in flight.
 
+The ``COMMIT`` response is held until the intake has taken the new set, about 16 ``clk`` cycles, so every ``tuser`` beat after the response uses it.
 The settings live in a frame context from the frame's ``tuser`` beat until the frame is done.
 Up to four frames can be in flight.
 A ``tuser`` beat that finds no free context waits, with ``s_axis_tready`` low.
@@ -275,16 +288,20 @@ Fragment FIFO
 ~~~~~~~~~~~~~
 
 The FIFO holds 256 fragments in two 128 x 64 banks, even entries in one bank and odd entries in the other.
+Word groups use a ring of ``256 - NUM_STATES`` entries, and two state slots of ``NUM_STATES / 2`` entries each take the rest.
+The state group has a slot of its own because its first fragment is written before the tile's last word group is known.
 Fragments are stored in groups.
 A word group holds up to 32 word fragments of one tile, and every tile starts a new word group.
 A state group holds the ``NUM_STATES / 2`` state fragments of one tile.
 A group is complete when its last fragment is written.
 The lane reports each complete group with one pulse on ``frag_ready``, in the order in which the groups complete.
-With the pulse it gives the group's kind, its number of fragments and, for a state group, the number of words of the tile.
+With the pulse it gives the group's kind, its number of fragments and, for a state group, the number of words of the tile (0 with a word group).
+A tile without words has no word group.
 The top can therefore issue a burst's address as soon as it grants the group.
 
 The pipeline after the buffer read never stalls.
-Buffer reads stop while the FIFO is nearly full, and the threshold leaves room for every word and state that is still in the pipeline.
+Buffer reads stop while the word ring holds ``256 - NUM_STATES - 6`` fragments or more, and while both state slots are taken at a tile's symbol ``NUM_STATES - 1``.
+The flag is registered from the occupancy, so the symbols read in the last nine cycles can still make at most six fragments (18 words, plus 3 waiting in the packer, with at most one tile end).
 A write that meets a read on the same bank waits in a one-entry register and the read yields for that cycle, so no fragment is lost.
 
 Fragment link
@@ -322,6 +339,9 @@ Registers         east     AXI4-Lite slave, settings, table window, counters, in
 ================  =======  ======================================================================
 
 Every functional top port is registered at the block edge.
+The north channel has one register stage at each lane, so every signal between the intake and the east region passes six stages.
+The fragment links have a register stage about every 300 um: 3, 3, 2, 2, 1 and 1 stages for lanes 0 to 5 in each direction, the east register included.
+The lane event outputs are on the lanes' north edges, so the events travel on the north channel, releases west to the intake and the other events east to the counters.
 The latent stream enters through a two-entry skid buffer, so ``s_axis_tready`` comes from a register.
 The intake bus has no back-pressure.
 The intake starts a tile only toward a lane that has reported a free symbol-buffer half and has room for one more tile in flight.
@@ -376,7 +396,9 @@ Both resets are active low and synchronous to their clocks, because ASAP7 has no
 ``rst_n`` is also the ARESETn of the latent stream and of the write master interface, so the NPU port and the NoC port reset with the block and no burst or response is left half done.
 
 The top registers ``rst_n`` once, sends it west along the north channel with one register stage for each lane, and each lane registers it again.
-The last flip-flop of lane 5 therefore enters reset 8 cycles after ``rst_n`` falls and leaves it 8 cycles after ``rst_n`` rises.
+Lane ``k`` is reset through ``8 - k`` registers, its own included, so lane 0 at the west end is the last to enter reset, 8 cycles after ``rst_n`` falls, and the last to leave it, 8 cycles after ``rst_n`` rises.
+The intake leaves reset together with lane 0.
+The east units and the skid buffer at the west end take their reset from the ``rst_n`` port register, so the ports stop in the second cycle of a reset.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -391,14 +413,15 @@ The register file resets in one cycle, and the ``clk`` domain needs two ``axil_c
 Behaviour in reset
 ~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, and until the whole core has left reset (the core-reset status, 8 cycles after ``rst_n`` rises):
+From the second ``clk`` edge that samples ``rst_n`` low, and until the whole core has left reset (the core-reset status, 8 cycles after ``rst_n`` rises):
 
 - ``s_axis_tready`` is low.
 - ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low.
 - Table writes are answered with SLVERR.
 - ``STATUS.CORE_RESET`` is 1, and counters read 0.
 
-While ``s_axil_aresetn`` is low, the AXI4-Lite ready and valid outputs are low and ``irq`` is low.
+The register file takes ``s_axil_aresetn`` itself as its synchronous reset.
+From the first ``axil_clk`` edge that samples it low, the AXI4-Lite ready and valid outputs are low and ``irq`` is low.
 
 A reset of one domain alone:
 
@@ -408,15 +431,19 @@ A reset of one domain alone:
 - ``s_axil_aresetn`` alone clears the registers and the interrupt state.
   Tiles and frames in flight finish with the settings they started with.
   The committed set in the core is not changed by the reset, but the next commit hands over the reset values of the next-frame registers unless software writes them first.
+- Both together clear the committed set as well.
+  A ``tuser`` beat before the next commit finds a tile count of 0, so the whole frame is discarded.
   ``CTRL.ENABLE`` returns to 0, so the intake stops after its current tile.
 
 Disable and table writes
 ------------------------
 
 Clearing ``CTRL.ENABLE`` stops the intake at the end of its current tile.
+While the enable is 0 the intake takes no first beat of a tile, but it finishes a tile in progress and a discard run, and it still takes the beats before the first frame.
+``s_axis_tready`` then stays high until the skid buffer is full, so up to two more beats can be taken.
 The intake then acknowledges the disable.
 The acknowledge travels to the registers behind the last tile's record, through at least as many register stages as any lane status.
-``STATUS.IDLE`` is 1 when the disable is acknowledged, no tile is in any lane, the crossbar is empty and the write master has no write outstanding.
+``STATUS.IDLE`` is 1 when ``CTRL.ENABLE`` is 0, the disable is acknowledged, no tile is in any lane, the crossbar is empty and the write master has no write outstanding.
 A table write is accepted only while ``STATUS.IDLE`` is 1 and the core is out of reset.
 Otherwise it is answered with SLVERR and nothing is written.
 
