@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test cases model-test bench-lane bench-top mutants-lane mutants-top early-lane early-top ci signoff
+.PHONY: all test cases model-test bench-lane bench-top mutants-lane mutants-top ci signoff
 
 all: test
 
@@ -23,22 +23,20 @@ bench-top:
 	$(SIGNOFF) run signoff/dateline_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
 
 mutants-lane:
-	$(SIGNOFF) run signoff/dateline_lane.toml --only mutants --out build/signoff/ci_lane_mutants
+	$(SIGNOFF) run signoff/dateline_lane.toml --only mutants -j 4 --out build/signoff/ci_lane_mutants
 
 mutants-top:
-	$(SIGNOFF) run signoff/dateline_top.toml --only mutants --out build/signoff/ci_top_mutants
-
-# Constraints and taps before routing
-early-lane: place-lane
-	$(SIGNOFF) run signoff/dateline_lane.toml --early build/dateline_lane/place.odb --out build/signoff/ci_lane_early
-
-early-top: synth-top
-	$(SIGNOFF) run signoff/dateline_top.toml --early build/dateline_top/synth.v --out build/signoff/ci_top_early
+	$(SIGNOFF) run signoff/dateline_top.toml --only mutants -j 4 --out build/signoff/ci_top_mutants
 
 # Checks that run on every landing
-test: model-test bench-lane bench-top
+test: model-test bench-lane bench-top mutants-lane mutants-top ci-flow
 
 ci: test
 
--include flow/flow.mk
--include flow/top/top.mk
+# Every level as far as the flow reaches, then the whole sign-off of each
+signoff: place-lane views-lane place-top
+	-$(SIGNOFF) run signoff/dateline_lane.toml
+	-$(SIGNOFF) run signoff/dateline_top.toml
+
+include flow/flow.mk
+include flow/top/top.mk

@@ -4,8 +4,10 @@ import argparse
 import fnmatch
 import json
 import os
+import re
 import sys
 import tomllib
+from pathlib import Path
 
 try:
     import odb
@@ -304,14 +306,73 @@ def check_lane_orientations(layout):
         report("lane", f"orient {inst.getName()}"[:28], f"{inst.getOrient()}, pins {side}", inward, "facing inward")
 
 
+def layer_number(name):
+    return int(name[1:]) if name and re.fullmatch(r"M\d+", name) else -1
+
+
+def script_values(text):
+    values = dict(re.findall(r"^\s*set\s+(\w+)\s+([\d.]+)\s*$", text, re.M))
+    return lambda word: float(values.get(word[1:], "nan")) if word.startswith("$") else float(word)
+
+
+def check_settings(targets, root):
+    lane, top = targets["lane"], targets["top"]
+
+    # Utilization target of the lane outline
+    found = re.search(r"^LANE_UTIL\s*\??=\s*([\d.]+)", (root / "flow.mk").read_text(), re.M)
+    setting = 100 * float(found.group(1)) if found else None
+    report("flow", "lane utilization setting", f"{setting:g} %" if found else "unset",
+           setting == lane["utilization_pct"], f"target {lane['utilization_pct']:g}")
+
+    # Routing layers of every placement script
+    for level, names in (("lane", ["lane/global_place.tcl", "lane/place.tcl"]), ("top", ["top/floorplan.tcl"])):
+        for name in names:
+            ranges = re.findall(r"set_routing_layers\s+-signal\s+\w+-(\w+)(?:\s+-clock\s+\w+-(\w+))?",
+                                (root / name).read_text())
+            highest = [layer for pair in ranges for layer in pair if layer]
+            wanted = targets[level]["signal_top_layer"]
+            report("flow", f"routing {level} {Path(name).stem}", " ".join(highest) or "unset",
+                   bool(highest) and all(layer == wanted for layer in highest), f"up to {wanted}")
+
+    # Supply pins and straps of each grid
+    for level, name in (("lane", "lane/pdn.tcl"), ("top", "top/pdn.tcl")):
+        text = (root / name).read_text()
+        pins = re.findall(r"define_pdn_grid\s[^\n]*-pins\s+(\w+)", text)
+        straps = set(re.findall(r"add_pdn_stripe\s[^\n]*-layer\s+(\w+)", text))
+        wanted = targets[level]["supply_top_layer"]
+        highest = max(straps, key=layer_number, default="none")
+        report("flow", f"supply grid {level}", f"pins {' '.join(pins) or 'unset'}, straps up to {highest}",
+               pins == [wanted] and highest == wanted, f"on {wanted}")
+
+    # Row keep-outs around the macros
+    for level, name in (("lane", "lane/floorplan.tcl"), ("top", "top/floorplan.tcl")):
+        text = (root / name).read_text()
+        value = script_values(text)
+        halos = [value(word) for word in re.findall(r"-halo_width_[xy]\s+(\S+)", text)]
+        minimum = targets[level]["keepout_um"]
+        report("flow", f"keep-out halos {level}", " ".join(f"{halo:g}" for halo in halos) or "unset",
+               len(halos) == 2 and min(halos) >= minimum, f"at least {minimum:g} um")
+
+    # Scan chains of the lane
+    found = re.search(r"SCAN_CHAINS\)\s*:\s*(\d+)", (root / "common/scan_stitch.tcl").read_text())
+    overrides = re.findall(r"SCAN_CHAINS=(\d+)", (root / "flow.mk").read_text())
+    chains = int(overrides[0]) if overrides else int(found.group(1)) if found else None
+    report("flow", "lane scan chains setting", f"{chains}", chains == lane["scan_chains"],
+           f"{lane['scan_chains']} expected")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--targets", default="flow/floorplan_targets.json")
+    parser.add_argument("--flow", default="flow", help="folder of the flow scripts whose settings are checked")
     parser.add_argument("--lane")
     parser.add_argument("--top")
     args = parser.parse_args()
     with open(args.targets) as file:
         targets = json.load(file)
+
+    # Flow settings
+    check_settings(targets, Path(args.flow))
 
     # Placed lane, always required
     lane = targets["lane"]

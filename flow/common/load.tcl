@@ -1,6 +1,7 @@
 # OpenROAD session
 # Variables: KIT_DIR, IN_DB (the previous checkpoint; none at the floorplan), EXTRA_LEFS, CORNERS (default SS),
-# VT_FLAVOURS (default LVT RVT SLVT), EXTRA_LIBS (Liberty read at every corner)
+# VT_FLAVOURS (default LVT RVT SLVT), EXTRA_LIBS (Liberty read at every corner), EXTRA_LIBS_<corner> (Liberty of
+# that corner only, such as a hardened block's view)
 
 source $::env(KIT_DIR)/kit.tcl
 set_thread_count 4
@@ -21,6 +22,10 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
     }
 }
 set extra_libs [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}]
+proc corner_libs {corner} {
+    set name EXTRA_LIBS_$corner
+    return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
 
 # Read Liberty by corner; the macros have one typical view for every corner
 if {[llength $corners] > 1} {
@@ -29,11 +34,11 @@ if {[llength $corners] > 1} {
         foreach vt $flavours {
             foreach lib $kit(libs,$corner,$vt) { read_liberty -corner $corner $lib }
         }
-        foreach lib [concat $kit(macro_libs) $extra_libs] { read_liberty -corner $corner $lib }
+        foreach lib [concat $kit(macro_libs) $extra_libs [corner_libs $corner]] { read_liberty -corner $corner $lib }
     }
 } else {
     foreach vt $flavours {
         foreach lib $kit(libs,$corners,$vt) { read_liberty $lib }
     }
-    foreach lib [concat $kit(macro_libs) $extra_libs] { read_liberty $lib }
+    foreach lib [concat $kit(macro_libs) $extra_libs [corner_libs $corners]] { read_liberty $lib }
 }

@@ -1,6 +1,7 @@
 """Layout picture.
 
-Variables, as -rd arguments to klayout -zz: boxes (from picture.tcl), png (picture to write), title.
+Variables, as -rd arguments to klayout -zz: boxes (from picture.tcl), png (picture to write), width (pixels,
+default 1200; the height follows the die).
 """
 
 import pya
@@ -25,13 +26,20 @@ layout.dbu = 0.001
 top = layout.create_cell("picture")
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(STYLES)}
 count = 0
+die = None
 with open(boxes) as lines:
     for line in lines:
         kind, *numbers = line.split()
         x0, y0, x1, y1 = (round(float(number) * 1000) for number in numbers)
         top.shapes(layers[kind]).insert(pya.Box(x0, y0, x1, y1))
+        if kind == "die":
+            die = (x1 - x0, y1 - y0)
         count += 1
 print(f"picture: {count} boxes from {boxes}")
+
+# Size the picture to the die, with a small margin
+pixels_wide = int(globals().get("width", 1200))
+pixels_high = round(pixels_wide * die[1] / die[0]) + 16 if die else pixels_wide
 
 # Draw the layers in order, macros and pins on top
 view = pya.LayoutView()
@@ -51,5 +59,5 @@ for kind, (frame, fill, width, filled) in STYLES.items():
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1200, 1200)
-print(f"picture: wrote {png}")
+view.save_image(png, pixels_wide, pixels_high)
+print(f"picture: wrote {png}, {pixels_wide} x {pixels_high}")

@@ -11,18 +11,68 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
     -digits 1 > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.txt
 
-# List the worst endpoints with their start and logic depth
-set worst [open $reports/worst_paths.txt w]
-puts $worst [format "%8s %5s  %s" slack_ps depth "start -> end"]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
-    set cells {}
-    foreach point [get_property $path_end points] {
-        set owner [get_full_name [[get_property $point pin] instance]]
-        if {$owner ne ""} { lappend cells $owner }
+# List the worst path of each pair of start and end registers, with its depth and where its cells sit
+# A level can define path_region {x y} to name the part of the die that a cell is in.
+set groups {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [$path_end pin]]
+    set key [regsub -all {\[\d+\]} "$start $end" {[*]}]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {[dict exists $groups $key]} {
+        if {$slack < 0} { dict set groups $key failing [expr {[dict get $groups $key failing] + 1}] }
+        continue
     }
-    puts $worst [format "%8.1f %5d  %s -> %s" [sta::time_sta_ui [$path_end slack]] \
-        [expr {[llength [lsort -unique $cells]] - 2}] [get_full_name [get_property $path_end startpoint]] \
-        [get_full_name [$path_end pin]]]
+    if {[dict size $groups] >= 20} continue
+
+    # Place every cell of the path, block pins and ports by their own shapes
+    set cells {}
+    set places {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL"} {
+            set box [[lindex [[sta::sta_to_db_port [$pin port]] getBPins] 0] getBBox]
+            set owner [get_full_name $pin]
+        } elseif {[[[$term getInst] getMaster] isBlock]} {
+            set box [$term getBBox]
+            set owner [[$term getInst] getName]
+        } else {
+            set box [[$term getInst] getBBox]
+            set owner [[$term getInst] getName]
+        }
+        if {$owner eq [lindex $cells end]} continue
+        lappend cells $owner
+        lappend places [list [expr {([$box xMin] + [$box xMax]) / (2 * $um)}] [expr {([$box yMin] + [$box yMax]) / (2 * $um)}]]
+    }
+    set wire 0.0
+    foreach from [lrange $places 0 end-1] to [lrange $places 1 end] {
+        set wire [expr {$wire + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set where [format "(%.0f %.0f) -> (%.0f %.0f)" {*}[lindex $places 0] {*}[lindex $places end]]
+    if {[llength [info procs path_region]]} {
+        set runs {}
+        foreach place $places {
+            lassign $place x y
+            set region [path_region $x $y]
+            if {[llength $runs] && [lindex $runs end 0] eq $region} {
+                lset runs end 1 [expr {min([lindex $runs end 1], $x)}]
+                lset runs end 2 [expr {max([lindex $runs end 2], $x)}]
+            } else {
+                lappend runs [list $region $x $x]
+            }
+        }
+        append where ", " [join [lmap run $runs { format "%s x %.0f-%.0f" {*}$run }] " > "]
+    }
+    dict set groups $key [dict create slack $slack depth [expr {[llength $cells] - 2}] wire $wire \
+        failing [expr {$slack < 0}] text "$start -> $end, $where"]
+}
+set worst [open $reports/worst_paths.txt w]
+puts $worst [format "%8s %5s %8s %7s  %s" slack_ps depth wire_um failing "start -> end, places"]
+dict for {key group} $groups {
+    dict with group {
+        puts $worst [format "%8.1f %5d %8.0f %7d  %s" $slack $depth $wire $failing $text]
+    }
 }
 close $worst
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.txt

@@ -1,5 +1,5 @@
 # Synthesis
-# Variables: DESIGN, RTL_FILES, MACROS, PARAMS, CLOCK_PS, OUT_DIR, KIT_DIR
+# Variables: DESIGN, RTL_FILES, MACROS, PARAMS, CLOCK_PS, OUT_DIR, KIT_DIR, BLACK_BOX_LIBS (hardened blocks)
 
 yosys -import
 
@@ -17,8 +17,9 @@ foreach lib $libs { lappend lib_args -liberty $lib }
 set dont_use_args {}
 foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
 
-# Read cells and macros as black boxes
-foreach lib [concat $libs $kit(macro_libs)] {
+# Read cells, macros and hardened blocks as black boxes
+set blocks [expr {[info exists ::env(BLACK_BOX_LIBS)] ? $::env(BLACK_BOX_LIBS) : ""}]
+foreach lib [concat $libs $kit(macro_libs) $blocks] {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 set macros $::env(MACROS)
@@ -58,7 +59,7 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 # Check and report
 tee -o $out/synth_check.txt check -mapped -assert
 set stat_args $lib_args
-foreach lib $kit(macro_libs) { lappend stat_args -liberty $lib }
+foreach lib [concat $kit(macro_libs) $blocks] { lappend stat_args -liberty $lib }
 tee -o $out/synth_stat.txt stat {*}$stat_args
 tee -q -o $out/synth_stat.json stat -json {*}$stat_args
 

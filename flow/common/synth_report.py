@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Synthesis cell count.
 
-Variables: KIT_DIR (macro set, default build/kit); arguments: the stat JSON of
-Yosys and the report to write.
+Variables: KIT_DIR (macro set, default build/kit), BLACK_BOX_LEFS (abstracts
+of hardened blocks); arguments: the stat JSON of Yosys and the report to write.
 """
 
 import json
@@ -56,16 +56,20 @@ def main():
     # Read cell areas and macro outlines
     areas = liberty_areas(sorted((kit / "lib" / "SS").glob("*.lib")))
     macro_sizes = lef_sizes(sorted((kit / "macros").glob("*.lef")))
+    block_sizes = lef_sizes(os.environ.get("BLACK_BOX_LEFS", "").split())
 
     # Count cells by kind
     macros = {name: count for name, count in counts.items() if name in macro_sizes}
-    unknown = [name for name in counts if "_ASAP7_" not in name and name not in macro_sizes]
+    blocks = {name: count for name, count in counts.items() if name in block_sizes}
+    unknown = [name for name in counts if "_ASAP7_" not in name and name not in macro_sizes and name not in blocks]
     if unknown:
         sys.exit(f"synth_report: cells outside the kit: {' '.join(unknown)}")
+    macro_sizes.update(block_sizes)
     cells = sum(count for name, count in counts.items() if name not in macro_sizes)
     flops = {name: count for name, count in counts.items() if name.startswith(("DFF", "SDF"))}
     gates = sum(count for name, count in counts.items() if name.startswith("ICG"))
     macro_area = sum(macro_sizes[name] * count for name, count in macros.items())
+    block_area = sum(block_sizes[name] * count for name, count in blocks.items())
     cell_area = sum(areas[name] * count for name, count in counts.items() if name not in macro_sizes)
 
     # Add the scan twin of every flip-flop
@@ -80,9 +84,11 @@ def main():
         f"flip_flops {sum(flops.values())}",
         f"clock_gates {gates}",
         f"macros {sum(macros.values())} ({', '.join(f'{count} {name}' for name, count in sorted(macros.items()))})",
+        f"blocks {sum(blocks.values())} ({', '.join(f'{count} {name}' for name, count in sorted(blocks.items()))})",
         f"cell_area_um2 {cell_area:.1f}",
         f"cell_area_scan_um2 {cell_area + scan_delta:.1f}",
         f"macro_area_um2 {macro_area:.1f}",
+        f"block_area_um2 {block_area:.1f}",
     ]
     Path(report_path).write_text("\n".join(lines) + "\n")
     print("\n".join(f"synth: {line}" for line in lines))

@@ -39,6 +39,27 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Name the part of the die that a cell on a reported path is in
+set lane_boxes [lsort -integer -index 0 [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [list [[$inst getBBox] xMin] [$inst getBBox] [$inst getName]] : [continue]}
+}]]
+set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set lanes_west [expr {[[lindex $lane_boxes 0 1] xMin] / $um}]
+set lanes_east [expr {[[lindex $lane_boxes end 1] xMax] / $um}]
+set lanes_south [expr {[[lindex $lane_boxes 0 1] yMin] / $um}]
+set lanes_north [expr {[[lindex $lane_boxes 0 1] yMax] / $um}]
+proc path_region {x y} {
+    if {$x < $::lanes_west} { return intake }
+    if {$x > $::lanes_east} { return east }
+    if {$y > $::lanes_north} { return north }
+    if {$y < $::lanes_south} { return south }
+    foreach entry $::lane_boxes {
+        set box [lindex $entry 1]
+        if {$x * $::um >= [$box xMin] && $x * $::um <= [$box xMax]} { return [lindex $entry 2] }
+    }
+    return gap
+}
+
 # Report timing, utilization and cells
 estimate_parasitics -placement
 set reports $::env(REPORT_DIR)

@@ -1,62 +1,62 @@
-# Dateline-EC top level: floorplan, grid and placement
+# Dateline-EC top level: synthesis, floorplan, grid, placement and picture
 
-TOP_BUILD := build/dateline_top
-TOP_VIEWS := build/dateline_lane/views
-TOP_KIT := build/kit
-OPENROAD ?= openroad
-KLAYOUT ?= klayout
+TOP := $(BUILD)/dateline_top
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := flow/sdc/dateline_top.func.sdc
+LANE_LEF := $(LANE_VIEWS)/dateline_lane.lef
+LANE_SLOW := $(LANE_VIEWS)/dateline_lane_SS.lib
 
-TOP_SESSION := KIT_DIR=$(TOP_KIT) FLOW_HOME=$(FLOW_HOME) \
-	EXTRA_LEFS=$(TOP_VIEWS)/dateline_lane.lef EXTRA_LIBS=$(TOP_VIEWS)/dateline_lane_SS.lib
-TOP_RUN = $(OPENROAD) -exit -no_init -threads 4 -log $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null
+# Every session reads the lane's abstract, and its Liberty at each corner that it loads
+TOP_SESSION := EXTRA_LEFS=$(LANE_LEF) $(foreach corner,SS FF TT,EXTRA_LIBS_$(corner)=$(LANE_VIEWS)/dateline_lane_$(corner).lib)
 
-.PHONY: floorplan-top grid-top place-top picture-top check-floorplan top-stamps-always
+.PHONY: synth-top floorplan-top grid-top place-top picture-top check-floorplan
 
-# Rewrite a stamp only when the content of its inputs changes
-define top_stamp
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out top-stamps-always,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
-endef
+# Synthesis with the lane as a black box, from its slow view
+synth-top: $(TOP)/synth.v
+
+$(TOP)/stamps/synth: $(KIT_DIR)/manifest.txt $(LANE_LEF) $(LANE_SLOW) FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(SYNTH) $(LANE_LEF) $(LANE_SLOW) -- $(CLOCK_PS)
+
+$(TOP)/synth.v: $(TOP)/stamps/synth
+	$(call synth_stage,$(TOP),dateline_top,$(TOP_RTL),MACROS= PARAMS= BLACK_BOX_LIBS=$(LANE_SLOW) BLACK_BOX_LEFS=$(LANE_LEF))
 
 # Floorplan: die, lanes, keep-outs, taps and pins
-$(TOP_BUILD)/stamps/floorplan: flow/top/floorplan.tcl flow/common/load.tcl flow/common/check_macros.tcl \
-		$(TOP_BUILD)/synth.v $(TOP_VIEWS)/dateline_lane.lef $(TOP_VIEWS)/dateline_lane_SS.lib \
-		$(TOP_KIT)/manifest.txt top-stamps-always
-	$(top_stamp)
+floorplan-top: $(TOP)/floorplan.odb
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/stamps/floorplan
-	@mkdir -p $(TOP_BUILD)/logs
-	NETLIST=$(TOP_BUILD)/synth.v OUT_DB=$@ $(TOP_SESSION) $(call TOP_RUN,floorplan,flow/top/floorplan.tcl)
+$(TOP)/stamps/floorplan: $(TOP)/synth.v FORCE
+	@$(STAMP) $@ $< flow/top/floorplan.tcl flow/common/check_macros.tcl $(LANE_LEF) $(LANE_SLOW) $(SESSION)
+
+$(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
+	$(call openroad_stage,$(TOP),floorplan,flow/top/floorplan.tcl,NETLIST=$(TOP)/synth.v OUT_DB=$@ $(TOP_SESSION))
 
 # Power grid
-$(TOP_BUILD)/stamps/grid: flow/top/pdn.tcl flow/common/check_supply.tcl $(TOP_BUILD)/floorplan.odb top-stamps-always
-	$(top_stamp)
+grid-top: $(TOP)/grid.odb
 
-$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/stamps/grid
-	IN_DB=$(TOP_BUILD)/floorplan.odb OUT_DB=$@ SUPPLY_LAYER=M9 $(TOP_SESSION) \
-		$(call TOP_RUN,grid,flow/top/pdn.tcl)
+$(TOP)/stamps/grid: $(TOP)/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/top/pdn.tcl flow/common/check_supply.tcl $(LANE_SLOW) $(SESSION)
+
+$(TOP)/grid.odb: $(TOP)/stamps/grid
+	$(call openroad_stage,$(TOP),grid,flow/top/pdn.tcl,IN_DB=$(TOP)/floorplan.odb OUT_DB=$@ SUPPLY_LAYER=M9 \
+		$(TOP_SESSION))
 
 # Placement with scan flip-flops, repair and legalization
-$(TOP_BUILD)/stamps/place: flow/top/place.tcl flow/common/rc.tcl flow/common/scan_swap.tcl flow/common/read_sdc.tcl \
-		flow/common/report.tcl flow/common/picture.tcl flow/sdc/dateline_top.func.sdc $(TOP_BUILD)/grid.odb \
-		top-stamps-always
-	$(top_stamp)
+place-top: $(TOP)/place.odb $(TOP)/place.png
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/stamps/place
-	IN_DB=$(TOP_BUILD)/grid.odb OUT_DB=$@ SDC=flow/sdc/dateline_top.func.sdc REPORT_DIR=$(TOP_BUILD)/reports \
-		PICTURE_BOXES=$(TOP_BUILD)/place.boxes $(TOP_SESSION) $(call TOP_RUN,place,flow/top/place.tcl)
+$(TOP)/stamps/place: $(TOP)/grid.odb FORCE
+	@$(STAMP) $@ $< flow/top/place.tcl flow/common/scan_swap.tcl flow/common/report.tcl flow/common/picture.tcl \
+		$(TIMING) $(TOP_SDC) $(LANE_SLOW) $(SESSION)
 
-# Layout picture of the placed top
-$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/common/picture.py
-	$(KLAYOUT) -zz -rd boxes=$(TOP_BUILD)/place.boxes -rd png=$@ -rd title="dateline_top placed" \
-		-r flow/common/picture.py
+# The generated clock on s_axil_aclk has no path from clk inside the block, so STA-1062 is expected
+$(TOP)/place.odb: $(TOP)/stamps/place
+	$(call openroad_stage,$(TOP),place,flow/top/place.tcl,IN_DB=$(TOP)/grid.odb OUT_DB=$@ SDC=$(TOP_SDC) \
+		SDC_EXPECTED=STA-1062 PICTURE_BOXES=$(TOP)/place.boxes $(TOP_SESSION))
 
-floorplan-top: $(TOP_BUILD)/floorplan.odb
-grid-top: $(TOP_BUILD)/grid.odb
-place-top: $(TOP_BUILD)/place.odb
-picture-top: $(TOP_BUILD)/place.png
+# Layout picture, as wide as it is readable at 6 to 1
+picture-top: $(TOP)/place.png
 
-# Floorplan and scan targets on the placed lane, and on the placed top when built
+$(TOP)/place.png: $(TOP)/place.odb flow/common/picture.py
+	$(KLAYOUT) -zz -r flow/common/picture.py -rd boxes=$(TOP)/place.boxes -rd png=$@ -rd width=1800
+
+# Settings, the placed lane, and the placed top when built, against the floorplan and scan targets
 check-floorplan: place-lane
 	$(OPENROAD) -python -exit scripts/check_floorplan.py
