@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow that decided something.
+WNS, TNS and hold are at SS (hold also at FF where given) with OCV and ideal clocks, because no clock tree has been built yet.
+Overflow and DRC counts need global and detailed routing, which no run has reached.
+Area is the core area of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Record
+   * - L1
+     - lane, 32 states
+     - RTL 29e0e8f, flow not yet committed
+     - placement
+     - +8.4
+     - 0
+     - +9.0
+     - not routed
+     - not routed
+     - 16,669
+     - :doc:`lane_place`
+   * - L2
+     - lane, 48 states
+     - 2dd451e
+     - placement
+     - +11.0
+     - 0
+     - +9.0 (FF -15.8)
+     - not routed
+     - not routed
+     - 17,250
+     - :doc:`lane_place`
+   * - T1
+     - top, stand-in lane view
+     - RTL and flow not yet committed
+     - placement
+     - -487.9
+     - -285,094
+     - -169.8
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`top_place`
+   * - T2
+     - top, lane view L2
+     - RTL 8e6a2c2, flow not yet committed
+     - placement
+     - -419.1
+     - -151,135
+     - +10.1
+     - not routed
+     - not routed
+     - 140,048
+     - :doc:`top_place`
+   * - T3
+     - top, lane view L2
+     - 2dd451e
+     - placement
+     - -339.1
+     - -3,065
+     - +9.8 (FF -1.7)
+     - not routed
+     - not routed
+     - 140,048
+     - :doc:`top_place`
