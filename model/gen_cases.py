@@ -17,7 +17,7 @@ from .rans import (TABLE_ENTRIES, check_round_trip, default_tables, encode_tile,
 SEED = 20261222
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 LANE_FILES = ("tables.hex", "beats.hex", "expect.hex", "info.hex")
-TOP_FILES = ("tables.hex", "script.hex", "expect.hex", "errors.hex", "info.hex")
+TOP_FILES = ("tables.hex", "script.hex", "expect.hex", "errors.hex", "frames.hex", "info.hex")
 
 TABLES = default_tables()
 
@@ -115,7 +115,9 @@ def write_top_case(case, cut_tiles=0):
     cut = sum(1 for record in case.records if record.image.cut and not record.optional)
     if cut != cut_tiles:
         raise ValueError("%s: %d tiles cut, expected %d" % (case.name, cut, cut_tiles))
-    lines, commands = case.write_files(os.path.join(ROOT, "top", case.name))
+    folder = os.path.join(ROOT, "top", case.name)
+    clean_folder(folder, TOP_FILES)
+    lines, commands = case.write_files(folder)
     frames = len({id(record.tile.frame) for record in case.records})
     report("top", case.name, "%d tiles in %d frames, %d expect lines, %d commands"
            % (len(case.records), frames, lines, commands))
@@ -142,6 +144,14 @@ def workload():
     write_top_case(case)
 
 
+def drain_and_resume(case):
+    # Stop the intake and wait for idle, which the core must reach whatever tiles each lane has finished
+    case.enable(False)
+    case.wait_idle(timeout=4000)
+    case.read(tc.STATUS, tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK, tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK | tc.STATUS_FRAMES_IN_FLIGHT)
+    case.enable()
+
+
 def short_tiles():
     rng = case_rng("short_tiles")
     case = start_case("short_tiles")
@@ -164,7 +174,25 @@ def short_tiles():
     case.clear_irq(tc.IRQ_FRAME_DONE | tc.IRQ_WRITE_ERROR | tc.IRQ_FRAMING)
     case.wait_irq(0)
     case.read(tc.IRQ_STATUS, 0)
-    write_top_case(case)
+    drain_and_resume(case)
+
+    # Three cut tiles for each lane, so each of a lane's three tiles in flight is cut once
+    lane_tiles = [[record] for record in case.records]
+    case.frame_settings(base=0x0900_0000, stride=512, tiles=18)
+    for t in range(18):
+        case.send_tile(latents.max_word_tile(rng), user=t == 0, length=40)
+        lane_tiles[t % 6].append(case.records[-1])
+    case.wait_irq(1)
+    case.finish_frames()
+    case.check_counters()
+
+    # Lanes are taken in turn while every lane keeps up, so each lane's counts are known
+    for lane, records in enumerate(lane_tiles):
+        coded = [encode_tile(record.tile.symbols, TABLES, NUM_STATES) for record in records]
+        case.read(tc.LANE_SYMBOLS + tc.LANE_STEP * lane, 2048 * len(records))
+        case.read(tc.LANE_BYTES + tc.LANE_STEP * lane, sum(8 * (len(c.word_fragments) + NUM_STATES // 2) for c in coded))
+    drain_and_resume(case)
+    write_top_case(case, cut_tiles=18)
 
 
 def frames():
@@ -195,6 +223,31 @@ def frames():
     # Frame 3 closes frame 2 early and drops the tiles beyond its count
     case.frame_settings(base=0x0_5000_0000, stride=768, tiles=2)
     send_frame(case, [latents.realistic_tile(rng, 0, 8) for _ in range(4)])
+
+    # Frames of 1 to 3 tiles that open with a one-beat tile, each followed by a tile beyond its count
+    for count in (1, 2, 3):
+        case.frame_settings(base=0x0_5100_0000 + count * 0x10_0000, stride=1024, tiles=count)
+        for t in range(count):
+            case.send_tile(latents.realistic_tile(rng, 0, 8), user=t == 0, length=1 if t < 2 else 64)
+        case.send_tile(latents.realistic_tile(rng, 0, 8), length=64)
+
+    # Counts of 256 and more, closed by the next tuser beat
+    for n, count in enumerate((0x100, 0x101, 0x1FF)):
+        case.frame_settings(base=0x0_5200_0000 + n * 0x10_0000, stride=1024, tiles=count)
+        send_frame(case, [latents.realistic_tile(rng, 0, 8) for _ in range(2)])
+
+    # Consecutive frames of six tiles, one frame of a single tile among them, so that
+    # every frame context holds at least five tiles in flight once
+    for n, count in enumerate((6, 6, 1, 6, 6, 6, 6)):
+        case.frame_settings(base=0x0_5300_0000 + n * 0x10_0000, stride=1024, tiles=count)
+        for t in range(count):
+            case.send_tile(latents.realistic_tile(rng, 0, 12), user=t == 0, length=32)
+
+    # Five heavy tiles, then a light frame on the idle lane that finishes first
+    case.frame_settings(base=0x0_5400_0000, stride=8192, tiles=5)
+    send_frame(case, [latents.max_word_tile(rng) for _ in range(5)])
+    case.frame_settings(base=0x0_5500_0000, stride=1024, tiles=1)
+    send_frame(case, [latents.zero_word_tile()])
 
     case.finish_frames()
     case.check_counters()
@@ -233,6 +286,12 @@ def framing():
     case.frame_settings(base=0x1020_0000, stride=2048, tiles=1)
     case.send_tile(latents.realistic_tile(rng), user=True)
 
+    # A frame of more than 256 short tiles, and one tile beyond its count
+    count = 264
+    case.frame_settings(base=0x1100_0000, stride=1024, tiles=count)
+    for t in range(count + 1):
+        case.send_tile(latents.reciprocal_tile(rng, 64), user=t == 0, length=rng.randint(16, 64))
+
     case.finish_frames()
     case.check_counters()
     write_top_case(case)
@@ -260,6 +319,7 @@ def errors():
     flagged = [record.tile.index for record in case.records if record.image.write_error]
     if flagged != [1, 3, 4]:
         raise ValueError("errors: write error flags on tiles %s" % flagged)
+
     write_top_case(case)
 
 
@@ -273,6 +333,13 @@ def all_bypass():
     tiles[3:3] = [latents.max_word_tile(rng)]
     tiles.append(latents.max_word_tile(rng))
     send_frame(case, tiles)
+
+    # Frames of six tiles of the most words, each drained before the next, so that every
+    # lane ends a heavy tile under back-pressure five times
+    for n in range(5):
+        case.frame_settings(base=0x0_8200_0000 + n * 0x10_0000, stride=8192, tiles=6)
+        send_frame(case, [latents.max_word_tile(rng) for _ in range(6)])
+        case.finish_frames()
 
     # One tile cut at stride 512
     case.frame_settings(base=0x0_8100_0000, stride=512, tiles=1)
@@ -401,10 +468,34 @@ def tables():
     send_frame(case, next_tiles)
     case.finish_frames()
     case.check_counters()
+
+    # Latents back to back with only the address channel stalled, so addresses queue up
+    # in the write master while the data channel keeps draining
+    case.stall(address=60, data=0)
+    case.frame_settings(base=0x5200_0000, stride=4096, tiles=24)
+    send_frame(case, [latents.realistic_tile(rng, reserved_rate=0.01) for _ in range(24)])
+    case.finish_frames()
+    case.stall()
+    case.check_counters()
     write_top_case(case)
 
 
-TOP_CASES = (workload, short_tiles, frames, framing, errors, all_bypass, core_reset, axil_reset, tables)
+def one_beat_after_full():
+    rng = case_rng("one_beat_after_full")
+    case = start_case("one_beat_after_full")
+    case.frame_settings(base=0x6000_0000, stride=1024, tiles=4)
+    case.enable()
+
+    # A one-beat tile in the cycle after beat 255 of a full tile, twice
+    for n, length in enumerate((256, 1, 256, 1)):
+        case.send_tile(latents.realistic_tile(rng, 0, 8), user=n == 0, length=length)
+    case.finish_frames()
+    case.check_counters()
+    write_top_case(case)
+
+
+TOP_CASES = (workload, short_tiles, frames, framing, errors, all_bypass, core_reset, axil_reset, tables,
+             one_beat_after_full)
 
 
 def main():

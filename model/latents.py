@@ -51,3 +51,14 @@ def zero_word_tile():
 def max_word_tile(rng):
     # Escapes at scale 0 have frequency 1, the most words a tile can emit
     return all_bypass_tile(rng, scale=0)
+
+
+def reciprocal_tile(rng, beats, rare_rate=0.2):
+    # Rare values push a state up and common values then divide it near its top,
+    # so the states span their range at every scale and each reciprocal bit is used
+    symbols = [make_symbol(0, 0)] * TILE_SYMBOLS
+    for k in range(8 * beats):
+        magnitude = rng.choice((5, 6, 7)) if rng.random() < rare_rate else rng.choice((0, 1))
+        value = -magnitude if rng.random() < 0.5 else magnitude
+        symbols[k] = make_symbol(value, rng.randrange(TABLE_COUNT))
+    return symbols

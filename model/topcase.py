@@ -20,6 +20,7 @@ OP_MARK = 0x09
 OP_WAIT_IRQ = 0x0A
 OP_BOTH_RESET = 0x0B
 OP_CHECK_MEMORY = 0x0C
+OP_STALL = 0x0D
 
 # Register offsets
 ID = 0x000
@@ -60,6 +61,9 @@ WORD_MASK = 0xFFFFFFFF
 # Wait after a commit before the next tuser beat, in clk cycles
 COMMIT_SETTLE = 8
 
+# Marks a frame line of frames.hex; header lines hold an address below 2^40
+FRAME_LINE = 1 << 47
+
 
 @dataclass
 class Record:
@@ -83,6 +87,7 @@ class TopCase:
         self.epoch = 0
         self.taken = 0
         self.frames_done_earlier = 0
+        self.earlier_frames = []
         self.next_base = 0
         self.next_stride = 0
         self.next_tiles = 0
@@ -116,6 +121,13 @@ class TopCase:
     def wait_frames(self, count, timeout=0):
         self.command(OP_WAIT_FRAMES, 0, (timeout << 32) | count)
 
+    def stall(self, address=None, data=None):
+        # Percent of cycles with AWREADY and WREADY low; no values return to the run's +stall
+        if address is None:
+            self.command(OP_STALL)
+        else:
+            self.command(OP_STALL, 0, 1 << 16 | data << 8 | address)
+
     def end(self):
         self.command(OP_END)
 
@@ -143,6 +155,7 @@ class TopCase:
         for record in self.records:
             if record.epoch == self.epoch and not record.before:
                 record.optional = True
+        self.earlier_frames.extend((self.epoch, frame) for frame in self.intake.frames)
         self.intake.reset()
         self.taken = 0
         self.epoch += 1
@@ -292,6 +305,16 @@ class TopCase:
             raise ValueError("%s: two expected beats share an address" % self.name)
         return lines
 
+    def frame_lines(self):
+        # One line for each frame, then one for each of its headers
+        frames = self.earlier_frames + [(self.epoch, frame) for frame in self.intake.frames]
+        lines = []
+        for epoch, frame in frames:
+            headers = [record.tile.address for record in self.records if record.tile.frame is frame]
+            lines.append(FRAME_LINE | (epoch & 0xFF) << 16 | len(headers))
+            lines.extend(sorted(headers))
+        return lines
+
     def check_regions(self):
         regions = []
         for record in self.records:
@@ -323,7 +346,10 @@ class TopCase:
                 out.write("%048x\n" % value)
         with open(os.path.join(folder, "errors.hex"), "w") as out:
             out.writelines("%010x\n" % block for block in blocks)
+        frame_lines = self.frame_lines()
+        with open(os.path.join(folder, "frames.hex"), "w") as out:
+            out.writelines("%012x\n" % line for line in frame_lines)
         with open(os.path.join(folder, "info.hex"), "w") as out:
-            for value in (len(lines), len(blocks), len(self.commands), self.num_states):
+            for value in (len(lines), len(blocks), len(self.commands), self.num_states, len(frame_lines)):
                 out.write("%08x\n" % value)
         return len(lines), len(self.commands)

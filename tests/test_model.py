@@ -96,6 +96,19 @@ def test_zero_words():
     assert len(coded.state_fragments) == NUM_STATES // 2
 
 
+def test_reciprocal_tile():
+    rng = random.Random(9)
+    symbols = latents.reciprocal_tile(rng, 64)
+    encode(symbols)
+    assert all(s == 0 for s in symbols[8 * 64:])
+
+    # The entries used hold every reciprocal bit both set and clear
+    entries = {rans.symbol_scale(s) * 32 + rans.entry_index(rans.symbol_value(s)) for s in symbols[:8 * 64]}
+    reciprocals = [rans.unpack_entry(TABLES[e]).rcp for e in entries]
+    for bit in range(32):
+        assert {r >> bit & 1 for r in reciprocals} == {0, 1}, "bit %d" % bit
+
+
 def test_corrupt_word_is_detected():
     rng = random.Random(4)
     symbols = latents.realistic_tile(rng)
@@ -297,6 +310,26 @@ def test_header_fields():
     assert [b.kind for b in image.bursts] == ["state", "header"]
 
 
+# Frame list of a top case
+
+def test_frame_lines():
+    case = tc.TopCase("frame_lines", TABLES, NUM_STATES)
+    case.both_reset()
+    case.frame_settings(base=0x10000, stride=1024, tiles=2)
+    case.send_tile(latents.zero_word_tile(), user=True)
+    case.send_tile(latents.zero_word_tile())
+    case.frame_settings(base=0x20000, stride=1024, tiles=0x101)
+    case.send_tile(latents.zero_word_tile(), user=True)
+    case.core_reset()
+    case.frame_settings(base=0x30000, stride=1024, tiles=1)
+    case.send_tile(latents.zero_word_tile(), user=True)
+    case.send_tile(latents.zero_word_tile())
+    frame = tc.FRAME_LINE
+    assert case.frame_lines() == [frame | 1 << 16 | 2, 0x10000, 0x10400,
+                                  frame | 1 << 16 | 1, 0x20000,
+                                  frame | 2 << 16 | 1, 0x30000]
+
+
 # Generated case files
 
 def read_hex(path):
@@ -398,7 +431,8 @@ def test_top_case_files(name):
     expect = read_hex(os.path.join(folder, "expect.hex"))
     commands = read_hex(os.path.join(folder, "script.hex"))
     blocks = set(read_hex(os.path.join(folder, "errors.hex")))
-    assert info == [len(expect), len(blocks), len(commands), NUM_STATES]
+    frame_file = read_hex(os.path.join(folder, "frames.hex"))
+    assert info == [len(expect), len(blocks), len(commands), NUM_STATES, len(frame_file)]
     assert commands[-1] >> 152 == tc.OP_END
 
     # Build a byte map of the required memory image
@@ -418,10 +452,28 @@ def test_top_case_files(name):
     def read_bytes(address, count):
         return int.from_bytes(bytes(memory[address + n] for n in range(count)), "little")
 
+    # Every header belongs to exactly one frame, and the headers of a frame share its number
+    headers = {line >> 144 & (1 << 40) - 1: line for line in expect}
+    listed = set()
+    position = 0
+    while position < len(frame_file):
+        assert frame_file[position] >> 47 == 1 and frame_file[position] >> 24 & 0x7FFFFF == 0
+        count = frame_file[position] & 0xFFFF
+        addresses = frame_file[position + 1:position + 1 + count]
+        assert len(addresses) == count and not any(a >> 47 for a in addresses)
+        numbers = set()
+        for address in addresses:
+            assert address in headers and address not in listed
+            listed.add(address)
+            numbers.add(headers[address] >> 80 & 0xFFFF)
+        assert len(numbers) <= 1
+        position += 1 + count
+
     # Decode every required tile from the image
     decoded = 0
     for tile, table in replay_script(commands):
         slot = tile.address
+        assert slot in listed
         if slot in optional:
             continue
         stride = tile.frame.settings.stride

@@ -14,6 +14,8 @@ module dateline_top_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXIL_RESET_CYCLES = 4;
   localparam int PROBE_OFFSETS = 24;
+  localparam int WATCH_INTERVAL = 24;
+  localparam real WORKLOAD_RATE_FRACTION = 0.97;
 
   // Register map
   localparam logic [11:0] REG_ID           = 12'h000;
@@ -51,6 +53,7 @@ module dateline_top_tb;
   localparam logic [7:0] OP_WAIT_IRQ     = 8'h0A;
   localparam logic [7:0] OP_BOTH_RESET   = 8'h0B;
   localparam logic [7:0] OP_CHECK_MEMORY = 8'h0C;
+  localparam logic [7:0] OP_STALL        = 8'h0D;
 
   typedef enum int {RESET_CORE, RESET_AXIL, RESET_BOTH} reset_kind_t;
   typedef enum int {ACCESS_WRITE, ACCESS_COMMIT, ACCESS_TABLE} access_kind_t;
@@ -121,6 +124,7 @@ module dateline_top_tb;
   string   case_folder;
   string   probe = "";
   string   start = "";
+  string   test = "";
   int      stall_percent = 0;
   int      reset_phase = 0;
   int      seed = 1;
@@ -134,6 +138,7 @@ module dateline_top_tb;
   int           script_total;
   int           expect_total;
   int           error_total;
+  int           frame_lines;
   int           num_states;
 
   // Register shadows, as software wrote them
@@ -163,6 +168,13 @@ module dateline_top_tb;
   bit      probe_done = 1'b0;
   bit      irq_must_be_low = 1'b0;
   logic [1:0] last_resp;
+
+  // Frame-done watch
+  int      script_epoch = 0;
+  bit      watch_on = 1'b0;
+  bit      read_busy = 1'b0;
+  longint  frames_done_reads = 0;
+  logic [31:0] frames_done_seen = '0;
 
   // Throughput window
   realtime mark_time [2];
@@ -349,8 +361,8 @@ module dateline_top_tb;
     for (int i = 0; i < 8; i++) begin
       info[i] = '1;
     end
-    $readmemh({case_folder, "/info.hex"}, info, 0, 3);
-    for (int i = 0; i < 4; i++) begin
+    $readmemh({case_folder, "/info.hex"}, info, 0, 4);
+    for (int i = 0; i < 5; i++) begin
       if (info[i] == '1) begin
         fail($sformatf("%s/info.hex line %0d missing", case_folder, i));
       end
@@ -359,6 +371,7 @@ module dateline_top_tb;
     error_total = int'(info[1]);
     script_total = int'(info[2]);
     num_states = int'(info[3]);
+    frame_lines = int'(info[4]);
     if (script_total == 0 || script_total > MAX_SCRIPT) begin
       fail($sformatf("script of %0d lines", script_total));
     end
@@ -385,8 +398,9 @@ module dateline_top_tb;
     end
 
     u_memory.load(case_folder, expect_total, error_total);
-    $display("%s case %s: %0d commands, %0d expected lines, %0d error blocks, NUM_STATES %0d",
-             now(), case_name, script_total, expect_total, error_total, num_states);
+    u_memory.load_frames(case_folder, frame_lines);
+    $display("%s case %s: %0d commands, %0d expected lines, %0d error blocks, %0d frames, NUM_STATES %0d",
+             now(), case_name, script_total, expect_total, error_total, u_memory.frame_total, num_states);
   endtask
 
   // Track what software has written
@@ -456,13 +470,55 @@ module dateline_top_tb;
     writes_checked++;
   endtask
 
+  // The frame-done watch shares the read channel, so every read takes it in turn
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     bit aborted;
+    while (read_busy) begin
+      @(negedge clk);
+    end
+    read_busy = 1'b1;
     u_master.read(address, data, aborted);
+    read_busy = 1'b0;
     if (aborted) begin
       fail($sformatf("read of %h cut by a reset", address));
     end
+    if (address == REG_FRAMES_DONE) begin
+      check_frames_done(data);
+    end
   endtask
+
+  // FRAMES_DONE never counts a frame before all its headers are written
+  task automatic check_frames_done(input logic [31:0] value);
+    int complete;
+    complete = u_memory.frames_complete(script_epoch);
+    frames_done_reads++;
+    if (value > 32'(complete)) begin
+      fail($sformatf("FRAMES_DONE reads %0d while %0d frames have all their headers written", value, complete));
+    end
+    if (value != frames_done_seen) begin
+      $display("%s FRAMES_DONE %0d, %0d frames complete in memory", now(), value, complete);
+      frames_done_seen = value;
+    end
+  endtask
+
+  task automatic pause_watch();
+    watch_on = 1'b0;
+    while (read_busy) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Poll FRAMES_DONE while the script streams and waits
+  initial begin
+    logic [31:0] data;
+    forever begin
+      wait (watch_on);
+      wait_cycles(WATCH_INTERVAL);
+      if (watch_on && !read_busy) begin
+        reg_read(REG_FRAMES_DONE, data);
+      end
+    end
+  end
 
   task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
     logic [31:0] data;
@@ -512,6 +568,8 @@ module dateline_top_tb;
 
   // Reset commands of the script
   task automatic core_reset(input int cycles);
+    script_epoch++;
+    frames_done_seen = '0;
     align_reset_phase();
     set_core_reset(1'b1);
     wait_cycles(cycles - 1);
@@ -529,6 +587,8 @@ module dateline_top_tb;
   endtask
 
   task automatic both_reset(input int cycles);
+    script_epoch++;
+    frames_done_seen = '0;
     align_reset_phase();
     core_hold = 1'b1;
     set_axil_reset(1'b1);
@@ -544,11 +604,14 @@ module dateline_top_tb;
     logic [31:0] data;
     longint total;
     int slot;
+    bit watching;
     if (marker != 1 && marker != 2) begin
       $display("%s mark %0d", now(), marker);
       return;
     end
     slot = marker - 1;
+    watching = watch_on;
+    pause_watch();
     u_master.align();
     mark_time[slot] = $realtime;
     mark_beats[slot] = u_stream.beats_accepted;
@@ -559,6 +622,7 @@ module dateline_top_tb;
     end
     mark_symbols[slot] = total;
     mark_seen[slot] = 1'b1;
+    watch_on = watching;
     $display("%s mark %0d: %0d symbols read by the lanes, %0d beats taken", now(), marker, total, mark_beats[slot]);
     if (marker == 2 && mark_seen[0]) begin
       report_throughput();
@@ -580,6 +644,11 @@ module dateline_top_tb;
     $display("FIGURE window_end_ns %0.1f", mark_time[1]);
     $display("%s stream side over the same window: %0.4f G symbols/s (%0d beats in %0.1f ns)",
              now(), stream_rate, mark_beats[1] - mark_beats[0], window);
+
+    // Six lanes take one symbol a cycle each while the stream keeps up
+    if (test == "workload" && lane_rate < WORKLOAD_RATE_FRACTION * 6.0 / period_ns) begin
+      fail($sformatf("%0.4f G symbols/s, below %0.0f%% of six symbols a cycle", lane_rate, 100.0 * WORKLOAD_RATE_FRACTION));
+    end
   endtask
 
   // Find the table entry that the case uses most
@@ -908,12 +977,15 @@ module dateline_top_tb;
       end
       @(negedge clk);
     end
+    pause_watch();
     u_memory.check_end(required, optional_written, optional_missing);
     $display("%s end: %0d commands, %0d tiles sent, %0d resets, %0d register reads and %0d writes checked",
              now(), commands_done, tiles_sent, resets_applied, reads_checked, writes_checked);
     $display("%s end: %0d bursts, %0d beats, %0d responses (%0d errors); %0d required lines written once, %0d optional written, %0d optional missing",
              now(), u_memory.bursts_taken, u_memory.beats_written, u_memory.responses_given,
              u_memory.error_responses, required, optional_written, optional_missing);
+    $display("%s end: %0d frames in the case, %0d complete in memory since the last core reset, %0d finished before an earlier frame, FRAMES_DONE read %0d times",
+             now(), u_memory.frame_total, u_memory.frames_complete(script_epoch), u_memory.frames_out_of_order, frames_done_reads);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -940,6 +1012,12 @@ module dateline_top_tb;
 
       if (opcode == OP_BEAT && probe != "" && !probe_done) begin
         probe_before_stream();
+      end
+      if (opcode == OP_BEAT) begin
+        watch_on = 1'b1;
+      end
+      if (opcode == OP_CORE_RESET || opcode == OP_AXIL_RESET || opcode == OP_BOTH_RESET) begin
+        pause_watch();
       end
 
       case (opcode)
@@ -1016,6 +1094,16 @@ module dateline_top_tb;
           $display("%s memory checkpoint: %0d lines written", now(), checked);
         end
 
+        OP_STALL: begin
+          if (data[16]) begin
+            u_memory.set_stalls(int'(data[7:0]), int'(data[15:8]));
+            $display("%s memory stalls: address %0d%%, data %0d%%", now(), data[7:0], data[15:8]);
+          end else begin
+            u_memory.set_stalls(-1, -1);
+            $display("%s memory stalls: %0d%% on both channels", now(), stall_percent);
+          end
+        end
+
         default: begin
           fail($sformatf("script line %0d: unknown opcode %h", n, opcode));
         end
@@ -1039,6 +1127,7 @@ module dateline_top_tb;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("reset_phase=%d", reset_phase));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test));
     if (case_name == "") begin
       fail("no +case given");
     end

@@ -2,7 +2,8 @@
 
 module dl_tb_axi_memory #(
   parameter int MAX_LINES  = 131072,
-  parameter int MAX_ERRORS = 1024
+  parameter int MAX_ERRORS = 1024,
+  parameter int MAX_FRAMES = 4096
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -53,6 +54,15 @@ module dl_tb_axi_memory #(
   int           line_of_address [longint unsigned];
   int           line_total = 0;
   int           error_total = 0;
+
+  // Frames and their header lines, from frames.hex
+  logic [47:0]  frame_file [MAX_FRAMES];
+  int           frame_total = 0;
+  int           frame_epoch [MAX_FRAMES];
+  int           frame_headers [MAX_FRAMES];
+  int           frame_written [MAX_FRAMES];
+  int           frame_of_line [int];
+  longint       frames_out_of_order = 0;
 
   burst_t       address_queue [$];
   beat_t        data_queue [$];
@@ -144,6 +154,86 @@ module dl_tb_axi_memory #(
     end
   endtask
 
+  // Load the frames and point each header line at its frame
+  task automatic load_frames(input string folder, input int file_lines);
+    int line;
+    int index;
+    longint unsigned key;
+    if (file_lines > MAX_FRAMES) begin
+      fail($sformatf("frames.hex of %0d lines, more than the model holds", file_lines));
+    end
+    for (int i = 0; i < file_lines; i++) begin
+      frame_file[i] = '1;
+    end
+    if (file_lines > 0) begin
+      $readmemh({folder, "/frames.hex"}, frame_file, 0, file_lines - 1);
+    end
+    line = 0;
+    frame_total = 0;
+    while (line < file_lines) begin
+      if (frame_file[line] == '1 || !frame_file[line][47]) begin
+        fail($sformatf("frames.hex line %0d is not a frame line", line));
+      end
+      frame_epoch[frame_total] = int'(frame_file[line][23:16]);
+      frame_headers[frame_total] = int'(frame_file[line][15:0]);
+      frame_written[frame_total] = 0;
+      line++;
+      for (int h = 0; h < frame_headers[frame_total]; h++) begin
+        if (line >= file_lines || frame_file[line] == '1 || frame_file[line][47]) begin
+          fail($sformatf("frames.hex line %0d is not a header of frame %0d", line, frame_total));
+        end
+        key = longint'(frame_file[line][39:4]);
+        if (!line_of_address.exists(key)) begin
+          fail($sformatf("frames.hex header %h of frame %0d has no expected line", frame_file[line][39:0], frame_total));
+        end
+        index = line_of_address[key];
+        if (frame_of_line.exists(index)) begin
+          fail($sformatf("frames.hex lists header %h twice", frame_file[line][39:0]));
+        end
+        frame_of_line[index] = frame_total;
+        line++;
+      end
+      frame_total++;
+    end
+  endtask
+
+  // Count a header line once, and note a frame that completes before an earlier one
+  task automatic note_header(input int index);
+    int frame;
+    int earlier;
+    if (!frame_of_line.exists(index) || write_count[index] != 1) begin
+      return;
+    end
+    frame = frame_of_line[index];
+    frame_written[frame]++;
+    if (frame_written[frame] != frame_headers[frame]) begin
+      return;
+    end
+    earlier = -1;
+    for (int f = 0; f < frame; f++) begin
+      if (frame_epoch[f] == frame_epoch[frame] && frame_written[f] < frame_headers[f]) begin
+        earlier = f;
+        break;
+      end
+    end
+    if (earlier >= 0) begin
+      frames_out_of_order++;
+      $display("[%0.1f ns] frame %0d has all its headers written before frame %0d", $realtime, frame, earlier);
+    end
+  endtask
+
+  // Frames of one reset epoch whose header lines have all been written
+  function automatic int frames_complete(input int epoch);
+    int count;
+    count = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      if (frame_epoch[f] == (epoch & 255) && frame_written[f] == frame_headers[f]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic bit in_error_block(input logic [39:0] address);
     for (int i = 0; i < error_total; i++) begin
       if (error_blocks[i][39:8] == address[39:8]) begin
@@ -180,6 +270,7 @@ module dl_tb_axi_memory #(
     if (write_count[index] > 1) begin
       fail($sformatf("line at %h written %0d times", address, write_count[index]));
     end
+    note_header(index);
   endtask
 
   // Pair data beats with addresses in order
@@ -221,11 +312,20 @@ module dl_tb_axi_memory #(
     rule(outstanding <= MAX_OUTSTANDING, $sformatf("%0d bursts outstanding", outstanding));
   endtask
 
-  function automatic logic random_ready();
-    if (stall_percent <= 0) begin
+  // Stalls of each channel in percent, or -1 to follow +stall
+  int           address_stall = -1;
+  int           data_stall = -1;
+
+  task automatic set_stalls(input int address_percent, input int data_percent);
+    address_stall = address_percent;
+    data_stall = data_percent;
+  endtask
+
+  function automatic logic random_ready(input int percent);
+    if (percent <= 0) begin
       return 1'b1;
     end
-    return $urandom_range(99) >= stall_percent;
+    return $urandom_range(99) >= percent;
   endfunction
 
   // Count the reset edges that the design has seen
@@ -271,7 +371,7 @@ module dl_tb_axi_memory #(
       end
 
       // Address channel
-      awready = random_ready();
+      awready = random_ready(address_stall >= 0 ? address_stall : stall_percent);
       aw_waiting = awvalid && !awready;
       aw_previous_address = awaddr;
       aw_previous_length = awlen;
@@ -280,7 +380,7 @@ module dl_tb_axi_memory #(
       end
 
       // Data channel
-      wready = random_ready();
+      wready = random_ready(data_stall >= 0 ? data_stall : stall_percent);
       w_waiting = wvalid && !wready;
       w_previous_data = wdata;
       w_previous_strobe = wstrb;

@@ -7,7 +7,7 @@ The model encodes a tile exactly as a lane does and decodes it again, and it fra
 | `config.py` | `NUM_STATES`, the only sizing constant |
 | `rans.py` | scale tables, entry packing, tile encoder, fragment packing, decoder |
 | `frame.py` | intake framing, frame settings, slot layout, bursts, cut and error flags |
-| `latents.py` | synthetic tiles: Laplacian latents, bypass edges, all escapes, no words |
+| `latents.py` | synthetic tiles: Laplacian latents, bypass edges, all escapes, no words, reciprocal sweep |
 | `topcase.py` | builder of top testbench scripts and expected memory images |
 | `gen_cases.py` | the lane and top cases |
 
@@ -19,7 +19,7 @@ Run the generator from the project root:
 python3 -m model.gen_cases
 ```
 
-It prints one line for each case folder that it writes under `tests/cases/lane/` and `tests/cases/top/`, and takes about two seconds. The output depends only on the fixed seed and `NUM_STATES`, so two runs give identical files. Every tile that it writes is decoded again and compared with its symbols before the files are written.
+It prints one line for each case folder that it writes under `tests/cases/lane/` and `tests/cases/top/`, and takes about five seconds. The output depends only on the fixed seed and `NUM_STATES`, so two runs give identical files. Every tile that it writes is decoded again and compared with its symbols before the files are written.
 
 ## Running the tests
 
@@ -27,7 +27,7 @@ It prints one line for each case folder that it writes under `tests/cases/lane/`
 python3 -m pytest -v tests/test_model.py
 ```
 
-The tests check the reciprocal against exact division for every frequency, round trips for 16, 32 and 48 states, the framing rules on short beat streams, the cut and error flags, and the burst layout. They also decode every tile of the committed case files from the files alone, so a case that no longer matches the model fails here before any simulation.
+The tests check the reciprocal against exact division for every frequency, round trips for 16, 32 and 48 states, the framing rules on short beat streams, the cut and error flags, and the burst layout. They also decode every tile of the committed case files from the files alone and check each frame list against its headers, so a case that no longer matches the model fails here before any simulation.
 
 ## Scale tables
 
@@ -66,7 +66,7 @@ A tile's word fragments come first in index order, then its state fragments from
 
 ## Top case files
 
-Each folder under `tests/cases/top/` holds `tables.hex` (the tables that the script programs first), `script.hex`, `expect.hex`, `errors.hex` and `info.hex`.
+Each folder under `tests/cases/top/` holds `tables.hex` (the tables that the script programs first), `script.hex`, `expect.hex`, `errors.hex`, `frames.hex` and `info.hex`.
 
 | `script.hex` opcode | Command | Fields |
 | --- | --- | --- |
@@ -83,6 +83,7 @@ Each folder under `tests/cases/top/` holds `tables.hex` (the tables that the scr
 | 0x0A | WAIT_IRQ | wait until `irq` equals data bit 0, time-out as WAIT_FRAMES |
 | 0x0B | BOTH_RESET | both resets low for arg cycles |
 | 0x0C | CHECK_MEMORY | every line flagged "before" must have been written |
+| 0x0D | STALL | data bit 16 set: `awready` low in data bits 7:0 percent of cycles and `wready` low in bits 15:8 percent; bit 16 clear: both back to `+stall` |
 
 A line is 160 bits: opcode in bits 159:152, arg in bits 151:128 and data in bits 127:0.
 
@@ -94,16 +95,35 @@ A line is 160 bits: opcode in bits 159:152, arg in bits 151:128 and data in bits
 | 184 | optional: the tile was in flight at a core reset |
 | 186 | before: written by the next CHECK_MEMORY |
 
-`errors.hex` lists 256-byte block addresses, 40 bits each, on which the memory model answers SLVERR. `info.hex` holds the line counts of `expect.hex`, `errors.hex` and `script.hex`, then `NUM_STATES`.
+`errors.hex` lists 256-byte block addresses, 40 bits each, on which the memory model answers SLVERR. `info.hex` holds the line counts of `expect.hex`, `errors.hex` and `script.hex`, then `NUM_STATES`, then the line count of `frames.hex`.
+
+`frames.hex` lists every frame of the case in the order of its `tuser` beat, each as a frame line followed by one line for each of its accepted tiles, which holds the address of that tile's header. Lines are 48 bits.
+
+| Line | Bits | Field |
+| --- | --- | --- |
+| frame | 47 | 1 |
+| frame | 23:16 | reset epoch: core and combined resets in the script before the frame, modulo 256 |
+| frame | 15:0 | number of header lines that follow |
+| header | 47 | 0 |
+| header | 39:0 | byte address of the tile's header, which is also a line of `expect.hex` |
+
+A frame counts as complete in memory once every one of its header lines has been written. A frame without accepted tiles is complete from the start. The testbench fails when `FRAMES_DONE` reads more than the frames of the current epoch that are complete in memory, and it prints a line when a frame completes while an earlier frame of the same epoch is not yet complete.
 
 | Case | What it drives |
 | --- | --- |
 | `workload` | 42 tiles of latents in one frame above 4 GB, back to back, markers after tile 12 and before tile 36 |
-| `short_tiles` | one short tile to each lane (1 to 255 beats), then the stream stops and the frame-done interrupt is awaited |
-| `frames` | four back-to-back frames, a base written without commit, two refused commits, a frame closed early by `tuser`, two tiles beyond a frame's count, frames at the top of the 40-bit space and across 4 GB |
-| `framing` | beats before the first `tuser`, early `tlast`, two missing `tlast`, a `tuser` during a discard and in mid-tile |
+| `short_tiles` | one short tile to each lane (1 to 255 beats), then the stream stops and the frame-done interrupt is awaited; then three cut tiles for each lane at stride 512, with the per-lane counters and an idle check after each of the two frames |
+| `frames` | four back-to-back frames, a base written without commit, two refused commits, a frame closed early by `tuser`, two tiles beyond a frame's count, frames at the top of the 40-bit space and across 4 GB; frames of one to three tiles that open with a one-beat tile, counts of 256, 257 and 511 closed by `tuser`, seven consecutive frames of six tiles (one of a single tile), and five heavy tiles followed by a light frame that finishes first |
+| `framing` | beats before the first `tuser`, early `tlast`, two missing `tlast`, a `tuser` during a discard and in mid-tile, then a frame of 264 short reciprocal-sweep tiles and one tile beyond its count |
 | `errors` | SLVERR on a word group, on the state and header block, and on a second word group |
-| `all_bypass` | twelve tiles of escapes, then one tile cut at stride 512 |
+| `all_bypass` | twelve tiles of escapes, five frames of six tiles of the most words, each drained before the next, then one tile cut at stride 512 |
 | `core_reset` | a checked frame, a core reset in mid-frame, and a frame from the first cycle after reset |
 | `axil_reset` | a register reset in mid-tile, the frame completed with its own settings, then one more frame |
-| `tables` | table writes refused while encoding and after a disable, then a new table used by the next frame |
+| `tables` | table writes refused while encoding and after a disable, then a new table used by the next frame, then 24 tiles of latents back to back with `awready` low in 60% of cycles and `wready` always high |
+| `one_beat_after_full` | a one-beat tile in the cycle after beat 255 of a full tile, twice (not in the bench's runs, see below) |
+
+The reciprocal-sweep tile mixes rare values (5 to 7 in magnitude) with common ones (0 and 1) at random scales. The rare values raise a state, so the common values that follow divide large states, and the entries used hold every reciprocal bit both set and clear. The short cut tiles of `short_tiles` carry escapes at scale 0 in their first 40 beats, which gives about 560 words, more than the 128 that a 512-byte slot holds.
+
+Per-lane counters are checked only where the lanes are taken in turn: in `short_tiles` every lane keeps up with the stream and no lane meets back-pressure, so tile `t` of each frame goes to lane `t mod 6` counting on from the previous frame.
+
+`one_beat_after_full` is kept out of the runs because the current RTL writes the one-beat tile to the slot of the tile before it (header index 1 at slot 0), against the tile framing and frame bitstream sections of the specification. Run it with `+case=one_beat_after_full` once the intake is fixed, and then fold it into a run.
