@@ -95,7 +95,10 @@ $(LANE)/stamps/global: $(LANE)/pdn.odb FORCE
 
 $(LANE)/global.odb: $(LANE)/stamps/global
 	$(call openroad_stage,$(LANE),global_place,flow/lane/global_place.tcl,IN_DB=$(LANE)/pdn.odb SDC=$(LANE_SDC) \
-		OUT_DB=$@)
+		SCAN_CHAIN_FILE=$(LANE)/scan_chains.txt OUT_DB=$@)
+
+# The lane's chain list, for the top's stitching
+$(LANE)/scan_chains.txt: $(LANE)/global.odb ;
 
 # Repair, detailed placement, reports and picture
 place-lane: $(LANE)/place.odb $(LANE)/place.png

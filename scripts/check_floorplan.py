@@ -155,7 +155,7 @@ def check_utilization(layout, level, targets):
            abs(utilization - target) <= tolerance, f"target {target:g} +/- {tolerance:g}")
 
 
-def check_scan(layout, level, expected_chains):
+def check_scan(layout, level, expected_chains, block_chains=None, balance_pct=2.0):
     flops = [inst for inst in layout.block.getInsts() if inst.getMaster().getName().startswith(("DFF", "SDF"))]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
     report(level, "scan flip-flops", f"{len(flops) - len(plain)} of {len(flops)}", not plain, ", ".join(plain[:3]))
@@ -201,6 +201,97 @@ def check_scan(layout, level, expected_chains):
         ok = len(stitched) == len(sinks) and len(heads) == expected_chains
         report(level, "scan chains", f"{len(heads)} chains, {len(stitched)} of {len(sinks)} inputs stitched", ok,
                f"{expected_chains} expected")
+        if block_chains is not None:
+            check_chain_lengths(layout, level, expected_chains, block_chains, balance_pct)
+
+
+def clock_port(term):
+    net = term.getNet()
+    for _ in range(64):
+        if net is None:
+            return "none"
+        ports = list(net.getBTerms())
+        if ports:
+            return ports[0].getName()
+        driver = net.getFirstOutput()
+        if driver is None:
+            return "none"
+        inst = driver.getInst()
+        pin = "CLK" if inst.getMaster().getName().startswith("ICG") else "A"
+        if inst.findITerm(pin) is None:
+            return "none"
+        net = inst.findITerm(pin).getNet()
+    return "none"
+
+
+def check_chain_lengths(layout, level, expected_chains, block_chains, balance_pct):
+    # Read the hardened block's chains: input pin, output pin and length
+    path = Path(block_chains)
+    if not path.exists():
+        report(level, "scan chain lengths", f"no chain list at {path}", False)
+        return
+    lengths = {}
+    inputs = {}
+    for line in path.read_text().split("\n"):
+        if len(line.split()) == 3:
+            pin_in, pin_out, length = line.split()
+            lengths[pin_out] = int(length)
+            inputs[pin_out] = pin_in
+
+    # Walk each chain back from its scan_out port, counting flip-flops and the block chains it passes
+    found = []
+    unlatched = []
+    for index in range(expected_chains):
+        port = layout.block.findBTerm(f"scan_out[{index}]")
+        net = port.getNet() if port is not None else None
+        count = 0
+        clock = None
+        latched = False
+        end = "open"
+        for _ in range(200000):
+            if net is None:
+                break
+            if any(term.getName().startswith("scan_in") for term in net.getBTerms()):
+                end = "port"
+                break
+            driver = net.getFirstOutput()
+            if driver is None:
+                break
+            inst = driver.getInst()
+            master = inst.getMaster()
+            name = master.getName()
+            if master.isBlock():
+                pin = driver.getMTerm().getName()
+                if pin not in lengths:
+                    break
+                count += lengths[pin]
+                here = clock_port(inst.findITerm("clk"))
+                net = inst.findITerm(inputs[pin]).getNet()
+            elif name.startswith("SDF"):
+                count += 1
+                here = clock_port(inst.findITerm("CLK"))
+                net = inst.findITerm("SI").getNet()
+            elif name.startswith(("DLL", "DHL")):
+                latched = True
+                net = inst.findITerm("D").getNet()
+                continue
+            elif name.startswith(("BUF", "INV", "HB")):
+                net = inst.findITerm("A").getNet()
+                continue
+            else:
+                break
+            if clock is not None and here != clock and not latched:
+                unlatched.append(f"chain {index} at {inst.getName()}")
+            clock = here
+            latched = False
+        found.append(count if end == "port" else None)
+    complete = [count for count in found if count is not None]
+    spread = 100.0 * (max(complete) - min(complete)) / max(complete) if complete else 100.0
+    figure = ", ".join("open" if count is None else str(count) for count in found)
+    report(level, "scan chain lengths", figure, len(complete) == expected_chains and spread <= balance_pct,
+           f"within {balance_pct:g}% of each other")
+    report(level, "lock-up latches", f"{len(unlatched)} clock changes without a latch", not unlatched,
+           "; ".join(unlatched[:3]))
 
 
 def check_lane_channels(layout, limit):
@@ -403,7 +494,7 @@ def main():
         check_top_floorplan(layout, top)
         check_pins(layout, "top", top["pins"])
         check_keepouts(layout, "top", top["keepout_um"])
-        check_scan(layout, "top", top["scan_chains"])
+        check_scan(layout, "top", top["scan_chains"], top["lane_chains"], top["chain_balance_pct"])
         check_layers(layout, "top", top, limits)
 
     if failures:

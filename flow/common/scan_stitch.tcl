@@ -1,6 +1,7 @@
 # Scan chain stitching by location
 # Variables: SCAN_CHAINS (default 4), SCAN_IN and SCAN_OUT (port names, default scan_in and scan_out),
-# SCAN_BAND (row band height in um, default 10.8); runs on the globally placed block
+# SCAN_BAND (row band height in um, default 10.8), SCAN_CHAIN_FILE (where to list the chains for the level above);
+# runs on the globally placed block
 #
 # The flip-flops are ordered in bands from south to north, west to east and back in turn, and the order is cut
 # into chains of equal length. SDFH has only QN, so every stage inverts the shifted data.
@@ -39,11 +40,33 @@ proc port_net {block name} {
     return $net
 }
 
+# Buffer an input port at its pin, so the pin does not carry the wire to the first flip-flop
+proc input_net {block name} {
+    set net [port_net $block $name]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    set label [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${label}_buffer"]
+    set output [odb::dbNet_create $block "${label}_buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 # Link each chain from its input port through its flip-flops to its output port
+set listed {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
-    set previous [port_net $block "$in_name\[$chain\]"]
+    set previous [input_net $block "$in_name\[$chain\]"]
     foreach entry [lrange $flops $first $last] {
         set inst [lindex $entry 3]
         set scan_input [$inst findITerm SI]
@@ -64,6 +87,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [$block findBTerm "$out_name\[$chain\]"] connect $previous
     }
     puts "scan_stitch: chain $chain, [expr {$last - $first + 1}] flip-flops, $in_name\[$chain\] to $out_name\[$chain\]"
+    lappend listed "$in_name\[$chain\] $out_name\[$chain\] [expr {$last - $first + 1}]"
+}
+
+# List the chains: input, output and length
+if {[info exists ::env(SCAN_CHAIN_FILE)]} {
+    set file [open $::env(SCAN_CHAIN_FILE) w]
+    puts $file [join $listed "\n"]
+    close $file
 }
 
 # Remove the buffers and tie cells that held the outputs low, now that they drive nothing

@@ -3,38 +3,24 @@
 source flow/common/load.tcl
 source flow/common/rc.tcl
 
-# Swap the top's own flip-flops for scan flip-flops
-source flow/common/scan_swap.tcl
-
-# Read the functional constraints, then free scan_en
-# Repair skips a net under case analysis, so the flow lifts it to have the
-# scan_en tree built and the scan paths repaired. Its timing in functional
-# mode is cut here only, because sign-off holds it at 0 there and times it
-# at 10 ns in shift.
+# Read the functional constraints, then free scan_en, as in global placement
 source flow/common/read_sdc.tcl
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# Split the tie cells' fanout
-repair_tie_fanout -separation 0 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
-repair_tie_fanout -separation 0 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
-
-# Buffer the ports, so each one sees one small load
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-
-# Place globally
-# The top's cells fill about a tenth of the free area, packed at the east
-# end and along the channels, so a density of 0.6 keeps them near their lanes.
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
-estimate_parasitics -placement
-
 # Repair slew, capacitance and fanout
+estimate_parasitics -placement
 repair_design
 detailed_placement
 
 # Repair setup at SS
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+detailed_placement
+
+# Repair the slews that setup repair and legalization left
+estimate_parasitics -placement
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

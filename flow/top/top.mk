@@ -9,7 +9,7 @@ LANE_SLOW := $(LANE_VIEWS)/dateline_lane_SS.lib
 # Every session reads the lane's abstract, and its Liberty at each corner that it loads
 TOP_SESSION := EXTRA_LEFS=$(LANE_LEF) $(foreach corner,SS FF TT,EXTRA_LIBS_$(corner)=$(LANE_VIEWS)/dateline_lane_$(corner).lib)
 
-.PHONY: synth-top floorplan-top grid-top place-top picture-top check-floorplan
+.PHONY: synth-top floorplan-top grid-top global-place-top place-top picture-top check-floorplan
 
 # Synthesis with the lane as a black box, from its slow view
 synth-top: $(TOP)/synth.v
@@ -39,16 +39,28 @@ $(TOP)/grid.odb: $(TOP)/stamps/grid
 	$(call openroad_stage,$(TOP),grid,flow/top/pdn.tcl,IN_DB=$(TOP)/floorplan.odb OUT_DB=$@ SUPPLY_LAYER=M9 \
 		$(TOP_SESSION))
 
-# Placement with scan flip-flops, repair and legalization
-place-top: $(TOP)/place.odb $(TOP)/place.png
+# Global placement with scan flip-flops, the intake and channel registers placed by hand, and the chains
+global-place-top: $(TOP)/global.odb
 
-$(TOP)/stamps/place: $(TOP)/grid.odb FORCE
-	@$(STAMP) $@ $< flow/top/place.tcl flow/common/scan_swap.tcl flow/common/report.tcl flow/common/picture.tcl \
-		$(TIMING) $(TOP_SDC) $(LANE_SLOW) $(SESSION)
+$(TOP)/stamps/global: $(TOP)/grid.odb $(LANE)/scan_chains.txt FORCE
+	@$(STAMP) $@ $< flow/top/global_place.tcl flow/top/place_registers.tcl flow/top/scan_stitch.tcl \
+		flow/top/scan_enable.tcl flow/common/scan_swap.tcl $(TIMING) $(TOP_SDC) $(LANE_SLOW) $(LANE)/scan_chains.txt $(SESSION)
 
 # The generated clock on s_axil_aclk has no path from clk inside the block, so STA-1062 is expected
+$(TOP)/global.odb: $(TOP)/stamps/global
+	$(call openroad_stage,$(TOP),global_place,flow/top/global_place.tcl,IN_DB=$(TOP)/grid.odb OUT_DB=$@ \
+		SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 LANE_CHAINS=$(LANE)/scan_chains.txt \
+		SCAN_CHAIN_FILE=$(TOP)/scan_chains.txt $(TOP_SESSION))
+
+# Repair and legalization
+place-top: $(TOP)/place.odb $(TOP)/place.png
+
+$(TOP)/stamps/place: $(TOP)/global.odb FORCE
+	@$(STAMP) $@ $< flow/top/place.tcl flow/common/report.tcl flow/common/picture.tcl $(TIMING) $(TOP_SDC) \
+		$(LANE_SLOW) $(SESSION)
+
 $(TOP)/place.odb: $(TOP)/stamps/place
-	$(call openroad_stage,$(TOP),place,flow/top/place.tcl,IN_DB=$(TOP)/grid.odb OUT_DB=$@ SDC=$(TOP_SDC) \
+	$(call openroad_stage,$(TOP),place,flow/top/place.tcl,IN_DB=$(TOP)/global.odb OUT_DB=$@ SDC=$(TOP_SDC) \
 		SDC_EXPECTED=STA-1062 PICTURE_BOXES=$(TOP)/place.boxes $(TOP_SESSION))
 
 # Layout picture, as wide as it is readable at 6 to 1

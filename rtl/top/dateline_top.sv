@@ -59,6 +59,7 @@ module dateline_top (
 
   // Reset ports
   logic core_rst_n;
+  logic stream_stop;
   logic axil_rst_n;
   logic intake_rst_n;
   logic core_ready;
@@ -255,6 +256,13 @@ module dateline_top (
     core_rst_n <= rst_n;
   end
 
+  // The skid buffer at the west end stops on a copy of the port register,
+  // so that its one-cycle path along the die does not hang off the east
+  // units' reset tree. The copy holds the complement, so it is not merged.
+  always_ff @(posedge clk) begin
+    stream_stop <= !rst_n;
+  end
+
   // The register file takes its reset from the port itself, so its ready
   // signals drop at the first edge of the reset. This copy tells the core side.
   always_ff @(posedge s_axil_aclk) begin
@@ -266,7 +274,7 @@ module dateline_top (
     intake_rst_n <= west_reset_n[0];
   end
 
-  // Latent stream. The port register of rst_n also stops the skid buffer
+  // Latent stream. The copy of the rst_n port register stops the skid buffer
   // at once, because the intake itself enters reset eight cycles later.
   dl_skid_buffer #(
     .WIDTH (130)
@@ -274,7 +282,7 @@ module dateline_top (
     .clk       (clk),
     .rst_n     (intake_rst_n),
     .scan_en   (scan_en),
-    .accept    (intake_accept && core_rst_n),
+    .accept    (intake_accept && !stream_stop),
     .in_valid  (s_axis_tvalid),
     .in_ready  (s_axis_tready),
     .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),

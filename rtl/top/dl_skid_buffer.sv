@@ -1,7 +1,8 @@
 // Two-entry skid buffer
 
 module dl_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH   = 8,
+  parameter int CLEARED = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,11 +20,17 @@ module dl_skid_buffer #(
   logic [WIDTH-1:0] spare_data;
   logic             take;
   logic             head_free;
+  logic             head_load;
+  logic             spare_load;
   logic             spare_valid_next;
+  logic [WIDTH-1:0] head_next;
 
   assign take = in_valid && in_ready;
   assign head_free = !out_valid || out_ready;
+  assign head_load = head_free && (spare_valid || take);
+  assign spare_load = !head_free && take;
   assign spare_valid_next = !head_free && (spare_valid || take);
+  assign head_next = spare_valid ? spare_data : in_data;
 
   // Occupancy and ready
   always_ff @(posedge clk) begin
@@ -40,25 +47,43 @@ module dl_skid_buffer #(
     end
   end
 
+  // Low bits that must never be unknown at the outputs are cleared by the
+  // reset, such as the last flag of a write channel
+  if (CLEARED > 0) begin : g_cleared
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_data[CLEARED-1:0] <= '0;
+        spare_data[CLEARED-1:0] <= '0;
+      end else begin
+        if (head_load) begin
+          out_data[CLEARED-1:0] <= head_next[CLEARED-1:0];
+        end
+        if (spare_load) begin
+          spare_data[CLEARED-1:0] <= in_data[CLEARED-1:0];
+        end
+      end
+    end
+  end
+
   // Head and spare entries, each loaded through its clock gate
   dl_gated_register #(
-    .WIDTH (WIDTH)
+    .WIDTH (WIDTH - CLEARED)
   ) u_head (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (head_free && (spare_valid || take)),
-    .d       (spare_valid ? spare_data : in_data),
-    .q       (out_data)
+    .enable  (head_load),
+    .d       (head_next[WIDTH-1:CLEARED]),
+    .q       (out_data[WIDTH-1:CLEARED])
   );
 
   dl_gated_register #(
-    .WIDTH (WIDTH)
+    .WIDTH (WIDTH - CLEARED)
   ) u_spare (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (!head_free && take),
-    .d       (in_data),
-    .q       (spare_data)
+    .enable  (spare_load),
+    .d       (in_data[WIDTH-1:CLEARED]),
+    .q       (spare_data[WIDTH-1:CLEARED])
   );
 
 endmodule

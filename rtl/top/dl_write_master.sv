@@ -91,7 +91,6 @@ module dl_write_master (
   logic [127:0]      beat_data;
   logic [15:0]       beat_strobe;
   logic              beat_last;
-  logic [143:0]      data_out;
 
   logic [5:0]        response_fifo [8];
   logic [2:0]        response_tail;
@@ -172,27 +171,23 @@ module dl_write_master (
 
   assign burst_retire = data_push && beat_last;
 
-  // Address channel, at most eight bursts outstanding. The port registers
-  // load whenever they are empty or their burst is being taken.
-  assign address_ready = !m_axi_awvalid || m_axi_awready;
+  // Address channel, at most eight bursts outstanding. A register slice
+  // holds the port, so awready goes into its registers only.
   assign address_push = address_pointer != tail && address_ready && outstanding != 4'd8;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_axi_awvalid <= 1'b0;
-    end else if (address_ready) begin
-      m_axi_awvalid <= address_push;
-    end
-  end
-
-  dl_gated_register #(
+  dl_skid_buffer #(
     .WIDTH (40)
-  ) u_address (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (address_push),
-    .d       (address_fields),
-    .q       (address_out)
+  ) u_address_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .accept    (1'b1),
+    .in_valid  (address_push),
+    .in_ready  (address_ready),
+    .in_data   (address_fields),
+    .out_valid (m_axi_awvalid),
+    .out_ready (m_axi_awready),
+    .out_data  (address_out)
   );
 
   assign m_axi_awaddr = {address_out[39:4], 4'd0};
@@ -243,37 +238,22 @@ module dl_write_master (
   assign buffer_advance[0] = data_push && !data_header && !data_buffer;
   assign buffer_advance[1] = data_push && !data_header && data_buffer;
 
-  assign data_ready = !m_axi_wvalid || m_axi_wready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_axi_wvalid <= 1'b0;
-    end else if (data_ready) begin
-      m_axi_wvalid <= data_push;
-    end
-  end
-
-  // The last flag has a reset, so that it is never unknown at the port
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_axi_wlast <= 1'b0;
-    end else if (data_push) begin
-      m_axi_wlast <= beat_last;
-    end
-  end
-
-  dl_gated_register #(
-    .WIDTH (144)
-  ) u_data (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (data_push),
-    .d       ({beat_data, beat_strobe}),
-    .q       (data_out)
+  // Write data slice, so wready goes into its registers only
+  dl_skid_buffer #(
+    .WIDTH   (145),
+    .CLEARED (1)
+  ) u_data_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .accept    (1'b1),
+    .in_valid  (data_push),
+    .in_ready  (data_ready),
+    .in_data   ({beat_data, beat_strobe, beat_last}),
+    .out_valid (m_axi_wvalid),
+    .out_ready (m_axi_wready),
+    .out_data  ({m_axi_wdata, m_axi_wstrb, m_axi_wlast})
   );
-
-  assign m_axi_wdata = data_out[143:16];
-  assign m_axi_wstrb = data_out[15:0];
 
   // Queue pointers
   always_ff @(posedge clk) begin
