@@ -292,6 +292,11 @@ def framing():
     for t in range(count + 1):
         case.send_tile(latents.reciprocal_tile(rng, 64), user=t == 0, length=rng.randint(16, 64))
 
+    # A one-beat tile in the cycle after beat 255 of a full tile, twice
+    case.frame_settings(base=0x1200_0000, stride=1024, tiles=4)
+    for n, length in enumerate((256, 1, 256, 1)):
+        case.send_tile(latents.realistic_tile(rng, 0, 8), user=n == 0, length=length)
+
     case.finish_frames()
     case.check_counters()
     write_top_case(case)

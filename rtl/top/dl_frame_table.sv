@@ -68,7 +68,9 @@ module dl_frame_table (
 
   // Opens take effect two cycles before the tile and close fields of the
   // same record, so a one-tile frame opens, counts and closes in order. The
-  // slot is read in the cycle between, and tiles are 256 cycles apart.
+  // slot is read in the cycle between. A one-beat tile can follow a full tile
+  // in the next cycle, before the first tile's slot is written back, so the
+  // read takes the sum being written when both tiles are of one context.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_tile <= 1'b0;
@@ -95,7 +97,11 @@ module dl_frame_table (
     tile_index <= early_index;
     tile_short <= early_short;
     close_context <= early_close_context;
-    tile_slot <= next_slots[32 * early_context +: 32];
+    if (tile_valid && tile_context == early_context) begin
+      tile_slot <= tile_next_slot;
+    end else begin
+      tile_slot <= next_slots[32 * early_context +: 32];
+    end
     tile_stride <= strides[16 * early_context +: 16];
   end
 
