@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test cases model-test bench-lane bench-top mutants-lane mutants-top ci signoff
+.PHONY: all test cases model-test reset-xcheck bench-lane bench-top mutants-lane mutants-top ci signoff
 
 all: test
 
@@ -28,8 +28,12 @@ mutants-lane:
 mutants-top:
 	$(SIGNOFF) run signoff/dateline_top.toml --only mutants -j 4 --out build/signoff/ci_top_mutants
 
+# Four-state reset check in Icarus
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
 # Checks that run on every landing
-test: model-test bench-lane bench-top mutants-lane mutants-top ci-flow
+test: model-test reset-xcheck bench-lane bench-top mutants-lane mutants-top ci-flow
 
 ci: test
 

@@ -47,25 +47,10 @@ module dl_skid_buffer #(
     end
   end
 
-  // Low bits that must never be unknown at the outputs are cleared by the
-  // reset, such as the last flag of a write channel
-  if (CLEARED > 0) begin : g_cleared
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        out_data[CLEARED-1:0] <= '0;
-        spare_data[CLEARED-1:0] <= '0;
-      end else begin
-        if (head_load) begin
-          out_data[CLEARED-1:0] <= head_next[CLEARED-1:0];
-        end
-        if (spare_load) begin
-          spare_data[CLEARED-1:0] <= in_data[CLEARED-1:0];
-        end
-      end
-    end
-  end
+  // Head and spare entries above the cleared bits, each loaded through its clock gate
+  logic [WIDTH-CLEARED-1:0] head_upper;
+  logic [WIDTH-CLEARED-1:0] spare_upper;
 
-  // Head and spare entries, each loaded through its clock gate
   dl_gated_register #(
     .WIDTH (WIDTH - CLEARED)
   ) u_head (
@@ -73,7 +58,7 @@ module dl_skid_buffer #(
     .scan_en (scan_en),
     .enable  (head_load),
     .d       (head_next[WIDTH-1:CLEARED]),
-    .q       (out_data[WIDTH-1:CLEARED])
+    .q       (head_upper)
   );
 
   dl_gated_register #(
@@ -83,7 +68,34 @@ module dl_skid_buffer #(
     .scan_en (scan_en),
     .enable  (spare_load),
     .d       (in_data[WIDTH-1:CLEARED]),
-    .q       (spare_data[WIDTH-1:CLEARED])
+    .q       (spare_upper)
   );
+
+  // Low bits that must never be unknown at the outputs are cleared by the
+  // reset, such as the last flag of a write channel
+  if (CLEARED > 0) begin : g_cleared
+    logic [CLEARED-1:0] head_lower;
+    logic [CLEARED-1:0] spare_lower;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_lower <= '0;
+        spare_lower <= '0;
+      end else begin
+        if (head_load) begin
+          head_lower <= head_next[CLEARED-1:0];
+        end
+        if (spare_load) begin
+          spare_lower <= in_data[CLEARED-1:0];
+        end
+      end
+    end
+
+    assign out_data = {head_upper, head_lower};
+    assign spare_data = {spare_upper, spare_lower};
+  end else begin : g_plain
+    assign out_data = head_upper;
+    assign spare_data = spare_upper;
+  end
 
 endmodule
