@@ -39,7 +39,7 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - A registered scan enable is itself on a chain and loads chain data in shift.
      - serious
      - Scan ports are not registered, ``scan_en`` is a buffer tree held at 0 in func.
-     - Scan shift simulation through every chain (after scan insertion).
+     - Scan shift simulation through every chain (not written yet).
    * - DR-06
      - ``rst_n`` in mid-burst: the NoC, not reset, completes the old burst with the next burst's beats.
      - serious
@@ -99,7 +99,7 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - Tiles of consecutive frames finish out of order, so a shared header count reports a frame done early.
      - serious
      - Frame contexts count their own headers, a frame closes at its count or the next ``tuser``.
-     - Top bench ``+case=frames`` and ``+case=workload``.
+     - Top bench monitor in every run: ``FRAMES_DONE`` never exceeds the frames whose headers are all written. ``+case=frames`` finishes frame 18 before frame 17.
    * - R2-3
      - A missing ``tlast`` at a frame's end discards the next ``tuser`` beat and shifts the next frame.
      - serious
@@ -109,7 +109,7 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - Skew between the two clock ports is seen by no block-level check, and chains mix both ports without lock-up latches.
      - serious
      - 20 ps of port skew added to the uncertainty between the clocks, lock-up latches where a chain changes port.
-     - Top SDC; scan insertion and shift simulation (not built yet).
+     - Top func SDC (76 ps setup and 30 ps hold uncertainty between the clocks); lock-up latches in the top's chain stitching, checked by the floorplan check. No shift simulation yet.
    * - R2-5
      - Enable and lane status take several channel stages, so a table write can be accepted after a tile has started.
      - serious
