@@ -75,3 +75,14 @@ Area is the core area of the level.
      - not routed
      - 140,048
      - :doc:`top_place`
+   * - T4
+     - top, lane view L2
+     - 19e4010
+     - placement
+     - +4.8
+     - 0
+     - +11.3 (FF -0.9)
+     - not routed
+     - not routed
+     - 140,048
+     - :doc:`top_place`
