@@ -23,6 +23,7 @@ grep -q "^XCHECK PASS" "$out/run.log"
 
 # Run without any reset, which must show unknown outputs
 echo "reset_xcheck: without reset, expecting a failure"
-vvp -n "$out/xcheck.vvp" +no_reset | tee "$out/no_reset.log"
+vvp -n "$out/xcheck.vvp" +no_reset > "$out/no_reset.log" 2>&1 || true
+grep "^XCHECK" "$out/no_reset.log"
 grep -q "^XCHECK FAIL" "$out/no_reset.log"
 echo "reset_xcheck: passed"
