@@ -72,6 +72,24 @@ def write_lane_case(name, tiles):
     report("lane", name, "%d tiles, %d fragments, words %s" % (len(tiles), len(expect), [w for _, w in counts]))
 
 
+def tile_with_fragments(rng, target):
+    # Mix escapes at random places into a tile that emits no words, and grow
+    # their number until the tile fills exactly the wanted word fragments
+    escapes = latents.all_bypass_tile(rng)
+    order = list(range(len(escapes)))
+    rng.shuffle(order)
+    quiet = latents.zero_word_tile()
+    for count in range(len(order) + 1):
+        chosen = set(order[:count])
+        symbols = [escapes[k] if k in chosen else quiet[k] for k in range(len(quiet))]
+        fragments = len(encode_tile(symbols, TABLES, NUM_STATES).word_fragments)
+        if fragments == target:
+            return symbols
+        if fragments > target:
+            break
+    raise ValueError("no tile with %d word fragments" % target)
+
+
 def lane_cases():
     rng = case_rng("basic")
     write_lane_case("basic", [latents.realistic_tile(rng, outside_rate=0.003) for _ in range(4)])
@@ -82,7 +100,17 @@ def lane_cases():
     rng = case_rng("all_bypass")
     write_lane_case("all_bypass", [latents.all_bypass_tile(rng) for _ in range(2)])
 
-    write_lane_case("zero_words", [latents.zero_word_tile() for _ in range(2)])
+    # Two tiles without words, then word groups that end exactly at the end of
+    # the word ring (200 + 8 fragments at 48 states), then more groups
+    rng = case_rng("zero_words")
+    ring = 256 - NUM_STATES
+    write_lane_case("zero_words", [
+        latents.zero_word_tile(),
+        latents.zero_word_tile(),
+        tile_with_fragments(rng, ring - 8),
+        tile_with_fragments(rng, 8),
+        latents.realistic_tile(rng, 0, 8),
+    ])
 
     rng = case_rng("mixed")
     write_lane_case("mixed", [
