@@ -37,7 +37,7 @@ The figures come from commit 19e4010, the runs named in [runs/index.rst](runs/in
 
 Closed: the specification, interface and review table in `doc/`, the reference model, the RTL of both levels, both testbenches (twelve runs each, passing under `signoff run --only lock,design,bench`), mutants at both levels, the four-state reset check, and placement of both levels with their scan chains and the early sign-off checks of their constraints.
 
-Open: the clock trees, hold repair, routing, GDS, hand-off views and the full sign-off of both levels, the scan shift simulation through every chain, flat timing across the hierarchy, IR drop, and coverage at the top. Each level has one surviving mutant that no test catches. In the lane, the link's word base wraps at 210 in place of 208, but the base is only used modulo the ring size, so it reads the same entries (an argument, not a proof). At the top, a low multiplier bit in lane 3 adds at most 2^18 to a product whose quotient ignores everything below 2^20. The top's own logic is 1.75 times its planned 16,000 cells, mostly burst buffers, channel stages and tile queues, and the lane is 0.66 times its planned 24,000 because its stores are macros.
+Open: the clock trees, hold repair, routing, GDS, hand-off views and the full sign-off of both levels, the scan shift simulation through every chain, flat timing across the hierarchy, IR drop, and coverage at the top. Each level has one surviving mutant that no test catches. In the lane, the link's word base wraps at 210 in place of 208, but the base is only used modulo the ring size, so it reads the same entries (an argument, not a proof). At the top, a low multiplier bit stuck in lane 3 adds at most 2^18 to a 64-bit product, which changes the quotient only when the product lies that close below a carry into bit 32 and the carry survives the shift, so the short runs never show it. The top's own logic is 1.75 times its planned 16,000 cells, mostly burst buffers, channel stages and tile queues, and the lane is 0.66 times its planned 24,000 because its stores are macros.
 
 ## Using the repository
 
