@@ -126,35 +126,49 @@ $(LANE)/cts.odb: $(LANE)/stamps/cts
 	$(call openroad_stage,$(LANE),cts,flow/lane/cts.tcl,IN_DB=$(LANE)/place.odb SDC=$(LANE_SDC) \
 		REPORT_DIR=$(LANE)/reports/cts REPORT_STAGE=cts PICTURE_BOXES=$(LANE)/cts.boxes OUT_DB=$@)
 
-# Timing repair at SS and FF, then global route with repair on its estimates
+# Timing repair at SS and FF, then global route with repair on its estimates. Hold is repaired from the scan
+# enable port too, and with 15 ps of margin, because the extracted wires read up to 11 ps less than the estimates.
+LANE_REPAIR := SCAN_ENABLE_HOLD=1 HOLD_MARGIN=15
 global-route-lane: $(LANE)/global_route.odb
 
 $(LANE)/stamps/global_route: $(LANE)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/common/global_route.tcl flow/common/report.tcl $(TIMING) $(LANE_SDC) $(SESSION)
+	@$(STAMP) $@ $< flow/common/global_route.tcl flow/common/report.tcl $(TIMING) $(LANE_SDC) $(SESSION) -- \
+		$(LANE_REPAIR)
 
 $(LANE)/global_route.odb: $(LANE)/stamps/global_route
 	$(call openroad_stage,$(LANE),global_route,flow/common/global_route.tcl,IN_DB=$(LANE)/cts.odb SDC=$(LANE_SDC) \
-		$(REPAIR_CORNERS) TOP_LAYER=M6 REPORT_DIR=$(LANE)/reports/global_route REPORT_STAGE=global_route OUT_DB=$@)
+		$(REPAIR_CORNERS) $(LANE_REPAIR) TOP_LAYER=M6 REPORT_DIR=$(LANE)/reports/global_route \
+		REPORT_STAGE=global_route OUT_DB=$@)
 
-# Detailed route
+# Detailed route, until no marker is left or after the lane's pass limit
 ROUTE_THREADS ?= 8
+LANE_ROUTE_ITERATIONS ?= 12
 route-lane: $(LANE)/route.odb
 
 $(LANE)/stamps/route: $(LANE)/global_route.odb FORCE
-	@$(STAMP) $@ $< flow/common/detail_route.tcl $(SESSION)
+	@$(STAMP) $@ $< flow/common/detail_route.tcl $(SESSION) -- $(LANE_ROUTE_ITERATIONS)
 
 $(LANE)/route.odb: $(LANE)/stamps/route
 	$(call openroad_stage,$(LANE),route,flow/common/detail_route.tcl,IN_DB=$(LANE)/global_route.odb TOP_LAYER=M6 \
-		ROUTE_THREADS=$(ROUTE_THREADS) REPORT_DIR=$(LANE)/reports/route OUT_DB=$@)
+		ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS) REPORT_DIR=$(LANE)/reports/route \
+		OUT_DB=$@)
 
-# ECO on the routed lane: every SRAM clock on the ungated tree
+# ECO on the routed lane: a buffer beside each group of clock pins whose extracted slew is over 50 ps at TT, and
+# the changed nets routed again. The wires are extracted in a session of their own.
 eco-lane: $(LANE)/eco.odb
 
-$(LANE)/stamps/eco: $(LANE)/route.odb FORCE
-	@$(STAMP) $@ $< flow/lane/eco.tcl $(SESSION)
+$(LANE)/stamps/route_spef: $(LANE)/route.odb FORCE
+	@$(STAMP) $@ $< flow/lane/extract.tcl $(SESSION)
+
+$(LANE)/route.spef: $(LANE)/stamps/route_spef
+	$(call openroad_stage,$(LANE),extract,flow/lane/extract.tcl,IN_DB=$(LANE)/route.odb SPEF=$@)
+
+$(LANE)/stamps/eco: $(LANE)/route.odb $(LANE)/route.spef FORCE
+	@$(STAMP) $@ $< $(LANE)/route.spef flow/lane/eco.tcl $(TIMING) $(LANE_SDC) $(SESSION) -- $(LANE_ROUTE_ITERATIONS)
 
 $(LANE)/eco.odb: $(LANE)/stamps/eco
-	$(call openroad_stage,$(LANE),eco,flow/lane/eco.tcl,IN_DB=$(LANE)/route.odb ROUTE_THREADS=$(ROUTE_THREADS) \
+	$(call openroad_stage,$(LANE),eco,flow/lane/eco.tcl,IN_DB=$(LANE)/route.odb SPEF=$(LANE)/route.spef \
+		SDC=$(LANE_SDC) CORNERS=TT ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS) \
 		REPORT_DIR=$(LANE)/reports/eco OUT_DB=$@)
 
 # Fill, final database, netlist, parasitics and picture
@@ -205,26 +219,28 @@ $(LANE_VIEWS)/dateline_lane_%.lib: $(LANE)/stamps/views
 	$(call openroad_stage,$(LANE),views_$*,flow/lane/views.tcl,IN_DB=$(LANE_VIEW_DB) SDC=$(LANE_SDC) \
 		SPEF=$(LANE_VIEW_SPEF) VIEW_DIR=$(LANE_VIEWS) VIEW=liberty CORNERS=$*)
 
-# The top is built on an early abstract of the lane, written from its globally routed database with estimated wires,
-# so that the top need not wait for the lane's detailed route. The final views above replace it at sign-off; the
-# cells, pins and clock tree are the same, and only the wire parasitics are estimated. CI writes it from the placed
-# lane (LANE_EARLY_STAGE=place).
-TOP_LANE_VIEWS := $(LANE)/views_early
-LANE_EARLY_STAGE ?= global_route
-LANE_EARLY_DB := $(LANE)/$(LANE_EARLY_STAGE).odb
-views-lane-early: $(TOP_LANE_VIEWS)/dateline_lane.lef $(TOP_LANE_VIEWS)/dateline_lane_SS.lib \
-	$(TOP_LANE_VIEWS)/dateline_lane_FF.lib $(TOP_LANE_VIEWS)/dateline_lane_TT.lib
+# The top is built on the lane's final views. To start the top before the lane's detailed route, write an early
+# abstract from the globally routed lane (make views-lane-early) and build the top with
+# TOP_LANE_VIEWS=$(LANE)/views_early TOP_LANE_DB=$(LANE)/global_route.odb TOP_LANE_SPEF=. Its clock latency is
+# estimated, so a top balanced on it must be rebuilt on the final views before sign-off.
+TOP_LANE_VIEWS ?= $(LANE_VIEWS)
+TOP_LANE_DB ?= $(LANE_VIEW_DB)
+TOP_LANE_SPEF ?= $(LANE_VIEW_SPEF)
+EARLY_VIEWS := $(LANE)/views_early
+EARLY_DB := $(LANE)/global_route.odb
+views-lane-early: $(EARLY_VIEWS)/dateline_lane.lef $(EARLY_VIEWS)/dateline_lane_SS.lib \
+	$(EARLY_VIEWS)/dateline_lane_FF.lib $(EARLY_VIEWS)/dateline_lane_TT.lib
 
-$(LANE)/stamps/views_early: $(LANE_EARLY_DB) FORCE
+$(LANE)/stamps/views_early: $(EARLY_DB) FORCE
 	@$(STAMP) $@ $< flow/lane/views.tcl $(TIMING) $(LANE_SDC) $(SESSION)
 
-$(TOP_LANE_VIEWS)/dateline_lane.lef: $(LANE)/stamps/views_early
-	$(call openroad_stage,$(LANE),views_early_lef,flow/lane/views.tcl,IN_DB=$(LANE_EARLY_DB) SDC=$(LANE_SDC) \
-		VIEW_DIR=$(TOP_LANE_VIEWS) VIEW=lef CORNERS=SS)
+$(EARLY_VIEWS)/dateline_lane.lef: $(LANE)/stamps/views_early
+	$(call openroad_stage,$(LANE),views_early_lef,flow/lane/views.tcl,IN_DB=$(EARLY_DB) SDC=$(LANE_SDC) \
+		VIEW_DIR=$(EARLY_VIEWS) VIEW=lef CORNERS=SS)
 
-$(TOP_LANE_VIEWS)/dateline_lane_%.lib: $(LANE)/stamps/views_early
-	$(call openroad_stage,$(LANE),views_early_$*,flow/lane/views.tcl,IN_DB=$(LANE_EARLY_DB) SDC=$(LANE_SDC) \
-		VIEW_DIR=$(TOP_LANE_VIEWS) VIEW=liberty CORNERS=$*)
+$(EARLY_VIEWS)/dateline_lane_%.lib: $(LANE)/stamps/views_early
+	$(call openroad_stage,$(LANE),views_early_$*,flow/lane/views.tcl,IN_DB=$(EARLY_DB) SDC=$(LANE_SDC) \
+		VIEW_DIR=$(EARLY_VIEWS) VIEW=liberty CORNERS=$*)
 
 # The lane through global placement, then the macro check on what it built
 ci-flow-lane: $(LANE)/global.odb
@@ -234,7 +250,7 @@ ci-flow-lane: $(LANE)/global.odb
 # The macro check reads build/ before the sign-off runs write into it.
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j2 ci-flow-build LANE_VIEW_STAGE=place LANE_EARLY_STAGE=place && \
+	$(MAKE) --no-print-directory -j2 ci-flow-build LANE_VIEW_STAGE=place && \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py && \
 	$(PYTHON) scripts/check_withdrawn_macro.py $(BUILD) && \
 	$(MAKE) --no-print-directory -j2 ci-flow-early-lane ci-flow-early-top && \

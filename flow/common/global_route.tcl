@@ -1,5 +1,6 @@
 # Global route and repair on routing estimates
-# Variables: IN_DB, OUT_DB, SDC, REPORT_DIR, TOP_LAYER, KIT_DIR, CORNERS (SS FF)
+# Variables: IN_DB, OUT_DB, SDC, REPORT_DIR, TOP_LAYER, KIT_DIR, CORNERS (SS FF), LAYER_ADJUSTMENT (default 0.25),
+# M2_ADJUSTMENT (default 0.45), SCAN_ENABLE_HOLD (default 0), HOLD_MARGIN (ps, default 8)
 
 source flow/common/load.tcl
 source flow/common/rc.tcl
@@ -7,21 +8,32 @@ set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
 # Leave M2 room for pin access, since nearly every cell pin is reached from it
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_global_routing_layer_adjustment M2 0.45
+set layer_adjustment [expr {[info exists ::env(LAYER_ADJUSTMENT)] ? $::env(LAYER_ADJUSTMENT) : 0.25}]
+set m2_adjustment [expr {[info exists ::env(M2_ADJUSTMENT)] ? $::env(M2_ADJUSTMENT) : 0.45}]
+set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
+set_global_routing_layer_adjustment M2 $m2_adjustment
 
 # Read the constraints with the built tree
 set ::clock_tree_built 1
 source flow/common/read_sdc.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+
+# Repair hold from the scan enable port with SCAN_ENABLE_HOLD=1. Shift mode times it from the same clock port and
+# tree, with the same earliest arrival, so the functional session sees the same hold check; its setup is a 10 ns
+# shift path and is left out here.
+if {[info exists ::env(SCAN_ENABLE_HOLD)] && $::env(SCAN_ENABLE_HOLD)} {
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    set_false_path -from [get_ports scan_en]
+}
 
 # Repair slews, setup at SS and hold at both corners on placement estimates
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 8}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 
 # Route, and stop on overflow
@@ -33,7 +45,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
 

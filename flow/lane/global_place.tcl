@@ -14,6 +14,9 @@ source flow/common/read_sdc.tcl
 # Buffer the ports, so each one sees one small load
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Buffer the scan enable by hand, because buffer_ports skips an input held by case analysis
+insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_buffer -net_name scan_en_buffered
+
 # Place by wire length and timing
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 

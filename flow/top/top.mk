@@ -79,17 +79,18 @@ TOP_VIEWS := $(LANE_LEF) $(foreach corner,SS FF TT,$(TOP_LANE_VIEWS)/dateline_la
 TOP_CLOCK := flow/top/clock_arrivals.tcl flow/top/clock_report.tcl flow/top/clock_corner.tcl
 lane-latency-top: $(TOP)/lane_latency.txt
 
-$(TOP)/stamps/lane_latency: $(LANE_EARLY_DB) FORCE
-	@$(STAMP) $@ $< flow/top/lane_latency.tcl flow/top/clock_arrivals.tcl $(TIMING) $(LANE_SDC) $(SESSION)
+$(TOP)/stamps/lane_latency: $(TOP_LANE_DB) FORCE
+	@$(STAMP) $@ $< $(TOP_LANE_SPEF) flow/top/lane_latency.tcl flow/top/clock_arrivals.tcl $(TIMING) $(LANE_SDC) \
+		$(SESSION)
 
 $(TOP)/lane_latency.txt: $(TOP)/stamps/lane_latency
-	$(call openroad_stage,$(TOP),lane_latency_SS,flow/top/lane_latency.tcl,IN_DB=$(LANE_EARLY_DB) \
-		SPEF= SDC=$(LANE_SDC) CORNERS=SS OUT_FILE=$(TOP)/lane_latency_SS.txt)
-	$(call openroad_stage,$(TOP),lane_latency_FF,flow/top/lane_latency.tcl,IN_DB=$(LANE_EARLY_DB) \
-		SPEF= SDC=$(LANE_SDC) CORNERS=FF OUT_FILE=$(TOP)/lane_latency_FF.txt)
+	$(call openroad_stage,$(TOP),lane_latency_SS,flow/top/lane_latency.tcl,IN_DB=$(TOP_LANE_DB) \
+		SPEF=$(TOP_LANE_SPEF) SDC=$(LANE_SDC) CORNERS=SS OUT_FILE=$(TOP)/lane_latency_SS.txt)
+	$(call openroad_stage,$(TOP),lane_latency_FF,flow/top/lane_latency.tcl,IN_DB=$(TOP_LANE_DB) \
+		SPEF=$(TOP_LANE_SPEF) SDC=$(LANE_SDC) CORNERS=FF OUT_FILE=$(TOP)/lane_latency_FF.txt)
 	cat $(TOP)/lane_latency_SS.txt $(TOP)/lane_latency_FF.txt > $@
 
-# Clock trees at SS: the trunk, the lanes' clock pins and the register trees, then the balance at FF
+# Clock trees at SS: the feed, the lanes' clock pins and the register trees, then the balance at FF
 cts-top: $(TOP)/cts.odb
 
 $(TOP)/stamps/cts: $(TOP)/place.odb $(TOP)/lane_latency.txt FORCE
@@ -106,12 +107,16 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts
 # Timing repair at SS and FF, then global route with repair on its estimates
 global-route-top: $(TOP)/global_route.odb
 
+# The channels hold few cells, so the top leaves less of each layer for pin access than the lane does
+TOP_ADJUSTMENTS := LAYER_ADJUSTMENT=0.05 M2_ADJUSTMENT=0.20
+
 $(TOP)/stamps/global_route: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/common/global_route.tcl flow/common/report.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION)
+	@$(STAMP) $@ $< flow/common/global_route.tcl flow/common/report.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
+		-- "$(TOP_ADJUSTMENTS)"
 
 $(TOP)/global_route.odb: $(TOP)/stamps/global_route
 	$(call openroad_stage,$(TOP),global_route,flow/common/global_route.tcl,IN_DB=$(TOP)/cts.odb SDC=$(TOP_SDC) \
-		SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) TOP_LAYER=M7 REPORT_DIR=$(TOP)/reports/global_route \
+		SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) $(TOP_ADJUSTMENTS) TOP_LAYER=M7 REPORT_DIR=$(TOP)/reports/global_route \
 		REPORT_STAGE=global_route OUT_DB=$@ $(TOP_SESSION))
 
 # Detailed route
