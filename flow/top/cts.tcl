@@ -51,9 +51,8 @@ proc node_x {node} {
     return [centre_x [[lindex $::lane_pins $node] getBBox]]
 }
 
-# Sort the clock pins into families that exchange data: each lane's channel stage and the first stage of its
-# fragment link, the other link stages by the lane they sit at, the intake, and the east units wherever they
-# spilled. A family shares one tap, and has a region for each part of the die that it covers, so that each
+# Sort the clock pins into families that exchange data: each lane's channel stage, the link stages by the lane
+# they sit at, the intake, and the east units wherever they spilled. A family shares one tap, and has a region for each part of the die that it covers, so that each
 # region gets a compact tree.
 proc place_of {inst} {
     set box [$inst getBBox]
@@ -66,7 +65,6 @@ proc group_of {inst} {
     set name [$inst getName]
     if {$side eq "west"} { return {intake west} }
     if {[regexp {^u_stage(\d+)\.} $name -> index]} { return [list lane$index north] }
-    if {[regexp {^u_link(\d+)_stage0\.} $name -> index]} { return [list lane$index south] }
     if {[regexp {^u_link\d+_stage\d+\.} $name] && $node ne "east"} { return [list lane$node south] }
     return [list east [expr {$side eq "east" ? "east" : "$side$node"}]]
 }
@@ -187,6 +185,19 @@ foreach inst $sources {
 }
 foreach {input net} $inputs { $input connect $net }
 foreach {input net} $region_inputs { $input connect $net }
+
+# Put back on its leaf any clock pin that the tree builder left unconnected
+# It left the clock gate of the stream's head entry, one of three on the intake's gate leaf, without a net.
+set orphans 0
+dict for {group terms} $groups {
+    foreach term $terms {
+        if {[$term getNet] ne "NULL"} continue
+        set kind [expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? "gates" : "flops"}]
+        $term connect [[[dict get $leaves $group $kind] findITerm Y] getNet]
+        incr orphans
+    }
+}
+puts "cts: $orphans clock pins put back on their leaves"
 
 # Hang the register clock's tree on a tap of its own, to pad it like the others. Its feed runs to the middle of
 # the north channel and back, as the core clock's does to reach the east units, so that the two clocks keep

@@ -36,8 +36,8 @@ puts "floorplan: lane [format %.3f $lane_width] x [format %.3f $lane_height] um"
 set site_width 0.054
 set row_height 0.27
 set lane_pitch 0.432
-set intake_width 30.0
-set east_width 60.0
+set intake_width 20.0
+set east_width 70.0
 set lane_gap 2.16
 set core_margin 1.08
 set channel_rows 40

@@ -26,9 +26,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 source flow/top/place_registers.tcl
 
 # Place globally
-# The top's cells fill about a tenth of the free area, packed at the east
-# end and along the channels, so a density of 0.6 keeps them near their lanes.
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# At 0.85 the hold buffers found no room among the merge's burst buffers
+# (DPL-0036), and routability-driven placement diverged (GPL-0305).
+global_placement -timing_driven -density 0.75 -pad_left 1 -pad_right 1
 
 # Release the registers placed by hand, so repair and legalization can move them
 foreach inst [$block getInsts] {

@@ -153,9 +153,13 @@ foreach lane $lanes {
 }
 
 # Put the fragment link stages along the south channel
-# Stage j of a link with n stages sits j/n of the way from its lane's
-# fragment pins to the east region, each link in its own two rows.
-set east_x [$east_lane xMax]
+# Stage j of a link with n stages sits (j + 1/2)/(n - 1/2) of the way from
+# its lane's fragment pins to a point 30 um inside the east region, each link
+# in its own two rows. The last stage then stands in the east region, so the
+# merge and the tile queues that it feeds stay there, the south channel under
+# lane 5 carries only the links' wires, and the first segment, which has only
+# the lane's half-period port budget, is the shortest.
+set east_x [expr {[$east_lane xMax] + round(30.0 * $dbu)}]
 set south_rows [rows_in [$core xMin] [$core yMin] [$core xMax] [$west_lane yMin]]
 set index 0
 foreach lane $lanes {
@@ -166,7 +170,7 @@ foreach lane $lanes {
     }]
     set pin_x [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
     for {set stage 0} {$stage < $count} {incr stage} {
-        set centre [expr {$pin_x + $stage * ($east_x - $pin_x) / $count}]
+        set centre [expr {round($pin_x + ($stage + 0.5) * ($east_x - $pin_x) / ($count - 0.5))}]
         set registers [registers_named "u_link${index}_stage$stage.*"]
         set half [expr {[llength $registers] * [[[lindex $registers 0] getMaster] getWidth] / 4 + 2 * $dbu}]
         set rows {}
