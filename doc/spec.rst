@@ -377,6 +377,7 @@ Between the clocks:
 - While either domain is in reset, the receiving copy of each toggle and each count follows its sender, so a reset of one side alone creates no event.
 
 The ``axil_clk`` tree is balanced to the ``clk`` tree's latency at the registers that exchange data.
+Inside a lane, every SRAM is clocked from the ungated tree through a buffer of its own beside the nearest leaf, so its clock arrives with the registers, and no clock pin has more than 60 ps of slew at TT.
 
 In shift mode the tester drives both clock ports with one 100 MHz clock.
 Every flip-flop is on a scan chain.
@@ -458,7 +459,9 @@ The latent stream pins are on the west edge, and the write master, AXI4-Lite, cl
 The six lanes stand in one row from west to east, each about 150 um by 138 um, with gaps of at most 12 um.
 A 12 um channel north of the lanes carries the intake bus, the table broadcast, the clock trunk and the reset.
 A 12 um channel south of them carries the six fragment links.
-The intake sits in a 30 um region at the west end, and the crossbar, write master and registers in a 60 um region at the east end.
+The intake sits in a 20 um region at the west end, and the crossbar, tile queues, write master and registers in a 70 um region at the east end.
+The last stage of every fragment link sits inside the east region, and the first is the shortest segment, because it has only the lane's half-period port budget.
+The global router crosses a lane only through the gaps between lanes, because it blocks every layer over a hard block.
 Signals use layers up to M7 at the top and up to M6 inside the lanes, and M8 and M9 carry power only.
 East-west signals at the top can only use the channels, because M7 is vertical.
 
@@ -476,6 +479,7 @@ Power
 The static IR-drop limit of 3% per rail is shared as 1% inside a lane and 2% at the top.
 Each 256 x 128 macro is taken at 4 mW and each 128 x 64 macro at 1.5 mW.
 The lane's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+An extra M5 strap pair stands just inside each end of every row segment that stops at a macro, because rails fed from one side dropped 1.8% at the clock buffers placed there.
 The top adds M7, M8 and M9 straps and joins the lanes from above.
 
 Memories

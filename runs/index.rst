@@ -130,3 +130,47 @@ Area is the core area of the level.
      - not routed
      - 140,048
      - :doc:`top_place`
+   * - L6
+     - lane, SRAMs behind own buffers
+     - not committed
+     - detailed route, fill, GDS
+     - +24.0
+     - 0
+     - -2.5 (FF -0.4)
+     - 0
+     - 0
+     - 17,250
+     - :doc:`lane_route`
+   * - L7
+     - lane, hold margin 15 ps
+     - not committed
+     - detailed route, fill, GDS
+     - +19.6
+     - 0
+     - +2.1 (FF +3.8)
+     - 0
+     - 0
+     - 17,250
+     - :doc:`lane_route`
+   * - L8
+     - lane
+     - 2b4a794
+     - detailed route, ECO, fill, GDS, SIGNOFF PASS
+     - +19.8
+     - 0
+     - +2.8 (FF +3.2)
+     - 0
+     - 0
+     - 17,250
+     - :doc:`lane_route`
+   * - T6
+     - top, lane views of L5
+     - 3d8e776
+     - clock trees, three-round global route
+     - +46.0 placed
+     - 0
+     - +11.4 placed
+     - 9,260 after three rounds
+     - not routed
+     - 140,056
+     - :doc:`top_place`

@@ -38,7 +38,7 @@ An early sign-off run of the logic checks on this database found a fault of the 
 
 The leaves were chosen by a buffer name ending in ``_clk``, which gated branches such as ``u_renormalize.u_update_gate.gated_clk`` share, so seven SRAMs ran on gated clocks.
 The ECO stage (``flow/lane/eco.tcl``) walks the tree from the port through buffers alone and moves every SRAM that is off it to the nearest free leaf, on the routed database.
-The tree stage itself stays as it is, so that make rebuilds the same database.
+The tree stage itself was left as it was for L5, so that make rebuilt the same database. From L6 on the tree stage clocks the SRAMs correctly, and the ECO stage has another job (below).
 
 L5, detailed route
 ------------------
@@ -95,3 +95,93 @@ Its misses::
 The router's markers all lie in one patch, about x 64 to 76 um and y 28 to 38 um, among the state-file clock branches, which explains why its later passes were slow: they kept ripping up the same crowded tiles.
 The shift-mode hold misses come from the scan enable, which the flow leaves unconstrained (a false path in the flow's sessions) and sign-off times from the port.
 Not checked: a whole sign-off run in one go, and the record check, which needs one.
+
+L6 to L8, closing the lane
+--------------------------
+
+Runs L6 to L8 took the misses of L5 back to their stages.
+L8 is the lane's database from commit 2b4a794, and its whole sign-off run (``signoff run signoff/dateline_lane.toml --record``) ends in::
+
+   SIGNOFF PASS dateline_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L5
+     - L6
+     - L7
+     - L8
+   * - Setup, func SS
+     - +6.2 ps
+     - +24.0 ps
+     - +19.6 ps
+     - +19.8 ps
+   * - Hold, func SS / FF
+     - FF -97.7 ps
+     - -2.5 / -0.4 ps
+     - +2.1 / +3.8 ps
+     - +2.8 / +3.2 ps
+   * - Hold, shift SS / FF
+     - -104 ps
+     - -2.5 / -0.4 ps
+     - +2.1 / +3.8 ps
+     - +2.8 / +3.2 ps
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 121.7 ps
+     - 60.6 ps
+     - 75.7 ps
+     - 54.9 ps
+   * - Port-register skew (limit 46.9 ps)
+     - 54.1 ps
+     - 21.6 ps
+     - 23.8 ps
+     - 23.7 ps
+   * - Static drop VDD / VSS (limit 1%)
+     - 1.81 / 1.56%
+     - 0.41 / 0.34%
+     - 0.41 / 0.33%
+     - 0.41 / 0.33%
+   * - Router markers
+     - 596
+     - 0
+     - 0
+     - 0
+   * - Detailed route
+     - 69 min, 3 passes
+     - 5 min 41 s
+     - 7 min 50 s
+     - 7 min 50 s, ECO 3 min 37 s
+
+SRAM clocks and port skew
+   The tree stage now finds the free tree by walking from the clock port through buffers alone, and drives each SRAM through a BUFx12f of its own beside the nearest free leaf.
+   Hung on a leaf's input net directly, the SRAM's 25 fF pin and its wire slowed every leaf below it. That was also the cause of the two late port registers of L5 (``u_link.frag_valid``), whose parent net carried the FIFO banks' pins after the old ECO.
+
+Clock-pin slew
+   The tree builder moves branch buffers out of crowded tiles when it legalizes them, and some leaves ended 80 to 100 um from their sinks.
+   After legalization the tree stage buffers every clock pin over 40 ps at SS (159 buffers in L8).
+   One state-file leaf still read 80 ps once routed and extracted, against 34 ps on placement estimates, so the ECO stage now extracts the routed wires in a session of its own and buffers every clock pin over 50 ps at TT (35 pins in L8, four router passes to 0 markers).
+
+Router hot spot
+   The tree builder moves each clock gate to the middle of its sinks, and every state's 32 flip-flops span the whole state file, so all 48 state clock gates, their root buffers and 190 hold buffers ended in one 12 x 10 um tile at 100 to 104% density.
+   Building the tree without the default double-spaced rule on root nets, and legalizing with two free sites beside every clock gate and clock buffer, took the router's first pass from 8,478 markers in 10 min 40 s to 5,727 in under two minutes, and L8 went 5,870, 857, 535, 27, 2, 2, 0.
+   The router now runs up to 12 passes for the lane.
+
+Scan enable
+   ``buffer_ports`` skips ``scan_en`` because the constraints hold it by case analysis, so global placement inserts its buffer by hand.
+   Shift mode checks hold on ``scan_en`` from the same clock port with the same arrival and uncertainty as a functional session that leaves it free, so global route now cuts only its setup paths and repairs its hold at SS and FF.
+   The hold margin there went from 8 to 15 ps, because L6 read up to 11 ps less on extracted wires; that cost about 2,200 cells.
+
+Power grid
+   The drop of L5 sat at the ends of row segments beside the macros, fed from one side through 18 nm rails, where legalization puts clock buffers (``clkbuf_3_7_0_clk_regs`` dropped 12.7 mV).
+   An M5 strap pair just inside each row segment's end (six pairs) took it to 0.41% on VDD and 0.33% on VSS. A denser M5 pitch of 3.6 um on top gained almost nothing.
+   The M6 straps and pins are unchanged.
+
+Own check
+   The scan shift simulation passes on L8's final netlist: 4 chains, 3,571 flip-flops, 256 bits compared on each (Icarus, 25 s).
+
+Not checked on L8: the drc deck ran on 37 of the die's 182 windows, as it does by default.
+Hold at both corners is met by under 4 ps at one endpoint each, and the hold margin of 15 ps costs cells that a post-route hold repair would not.
+
+.. image:: pictures/lane_route_l8.png
+   :alt: Routed lane L8

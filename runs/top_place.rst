@@ -105,3 +105,62 @@ Synthesis gave 28,601 cells, and placement met setup at SS with +11.2 ps (TNS 0)
    :width: 900
 
 Not run yet: the top's clock trees, routing, and any check after placement.
+
+T6, clock trees and the first global routes
+-------------------------------------------
+
+T6 took the top through its clock trees to global route, on the lane's final views of L5 (the L8 views, with the same pins and grid, came later).
+The clock trees built and balanced: channel registers within -17.9 to +5.4 ps of their lane's registers at SS, and ``axil_clk`` within 2.1 ps of the ``clk`` registers that exchange data with it, on placement estimates.
+Global routing did not converge. The first try, after repair at SS and FF, stopped after 50 rounds::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+at an overflow of 45,066. Four causes were found, one after another, each with short global routes of three rounds (``-allow_congestion``) from the clock tree database.
+
+The global router never routes over a lane.
+   With every net but four removed, a net from the north channel to the south channel at x 767 um went round through the 4.3 um gap between lanes 4 and 5, even with the lane's obstructions deleted from its master in memory, and went straight over lane 5 on M7 once the lane instance was deleted.
+   FastRoute thus blocks every layer over a hard block, M7 included, although the lane's abstract obstructs M1 to M6 only. The CUGR router (``-use_cugr``) does route over the lane on M7, but on the whole top it left 16,064 nets with overflow.
+   The top's signals therefore cross a lane only through the gaps, and run east and west only in the channels.
+
+The east units spilled into the channels.
+   The placer drew the merge and the tile queues toward the links' last stages, which stood in the south channel up to 260 um west of the east region, and the counters toward the event bits in the north channel.
+   Soft blockages over both channels along lanes 3 to 5 pushed them instead into the channels over lanes 0 to 2 (setup -840 ps, overflow 99,237), because the east region was full at the placer's density and padding.
+
+The east region was too small.
+   The intake needs less than its 30 um, so the intake region now has 20 um and the east region 70 um, on the same die.
+
+The links ended outside the east region.
+   Stage j of a link with n stages now sits (j + 1/2)/(n - 1/2) of the way from its lane's fragment pins to a point 30 um inside the east region.
+   The last stage of every link is then in the east region, the east units stay there, and the first segment, which has only the lane's half-period port budget, is the shortest (100 to 240 um).
+   The clock tree stage sorts link registers by where they sit, and puts back on its leaf one clock gate of the intake that the tree builder left without a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Setup at SS after placement
+     - Overflow after three rounds
+   * - Soft blockage in the south channel, east region 60 um
+     - +4.0 ps
+     - 23,613 (adjustments 0.10 and 0.30)
+   * - Soft blockages in both channels, east region 60 um
+     - -839.6 ps
+     - 99,237 (0.15 and 0.30)
+   * - Both blockages, east region 70 um
+     - -791.4 ps
+     - 550,958 (0.15 and 0.30)
+   * - No blockage, links end at the east region's edge
+     - +47.7 ps
+     - 24,126 (0.15 and 0.30)
+   * - No blockage, links end 30 um inside the east region (commit 3d8e776)
+     - +46.0 ps
+     - 15,868 (0.15 and 0.30), 9,260 (0.05 and 0.20)
+
+The overflow that is left lies in the south channel under lane 5, x 800 to 865 um, where all six links, 88 registers wide each, run side by side into the east region: about 530 nets against about 560 horizontal tracks on M2, M4 and M6 in 11.9 um, less the grid's straps.
+The top's global route stage now leaves 5% of M3 to M7 and 20% of M2 for pin access, since the channels hold few cells; a 50-round route at those settings had not finished when this record was written.
+
+.. image:: pictures/top_place_t6.png
+   :width: 900
+
+Not run yet: the top's repair at global route, detailed route, fill, GDS, the final views, and every sign-off check after placement.
+The next step is more horizontal tracks at the east end of the south channel, for example by entering the east region along the whole height of lane 5's gap, or by a narrower link.
