@@ -157,7 +157,15 @@ The links ended outside the east region.
      - 15,868 (0.15 and 0.30), 9,260 (0.05 and 0.20)
 
 The overflow that is left lies in the south channel under lane 5, x 800 to 865 um, where all six links, 88 registers wide each, run side by side into the east region: about 530 nets against about 560 horizontal tracks on M2, M4 and M6 in 11.9 um, less the grid's straps.
-The top's global route stage now leaves 5% of M3 to M7 and 20% of M2 for pin access, since the channels hold few cells; a 50-round route at those settings had not finished when this record was written.
+The top's global route stage now leaves 5% of M3 to M7 and 20% of M2 for pin access, since the channels hold few cells.
+A 50-round route at those settings took 33 minutes and ended at 12,830, worse than after three rounds, so more rounds do not settle it::
+
+   M2             1033612        487785           47.19%             8 /  1 / 5620
+   M4             1209982        451628           37.33%            16 /  0 / 1653
+   M6              788056        125044           15.87%            14 /  0 / 1017
+   Total          6535905       1547094           23.67%            38 / 14 / 12830
+
+A region adjustment of 0 over the south channel under lanes 4 and 5 made it worse (13,288 after three rounds).
 
 .. image:: pictures/top_place_t6.png
    :width: 900

@@ -42,7 +42,7 @@ Closed: the specification, interface and review table in `doc/`, the reference m
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The top's global route overflows where the six fragment links enter the east region under lane 5 (9,260 after three rounds, run T6), because the global router crosses a lane only through the gaps and the links need about as many tracks as the south channel has there. Its detailed route, fill, GDS and whole sign-off run are not done.
+- The top's global route overflows where the six fragment links enter the east region under lane 5 (9,260 after three rounds and 12,830 after fifty, run T6), because the global router crosses a lane only through the gaps and the links need about as many tracks as the south channel has there. Its detailed route, fill, GDS and whole sign-off run are not done.
 - Flat timing, the drop of both levels and the clock balance at the lane ports need the routed top. Scan shift has run on the lane's final netlist and on the top's placed netlist.
 - The lane's hold is met by under 4 ps at one endpoint at each corner, with a 15 ps repair margin that costs about 2,200 cells.
 
@@ -58,7 +58,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It takes about 20 minutes.
+It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 10.5 minutes on a clean clone of commit 1ba3a96.
 Other targets are `make cases` (regenerate the test cases from the model), `make lane` (the lane to GDS and its views), `make place-top`, `make own-checks` (scan shift, flat timing, drop of both levels, Vt and clock balance) and `make signoff`, which builds both levels to GDS, runs `signoff` on each and then the own checks.
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
