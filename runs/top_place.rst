@@ -166,6 +166,7 @@ A 50-round route at those settings took 33 minutes and ended at 12,830, worse th
    Total          6535905       1547094           23.67%            38 / 14 / 12830
 
 A region adjustment of 0 over the south channel under lanes 4 and 5 made it worse (13,288 after three rounds).
+With no adjustment on any layer, which leaves nothing for pin access, three rounds still ended at 4,103, so the channel is short of tracks whatever the settings.
 
 .. image:: pictures/top_place_t6.png
    :width: 900
