@@ -168,8 +168,25 @@ A 50-round route at those settings took 33 minutes and ended at 12,830, worse th
 A region adjustment of 0 over the south channel under lanes 4 and 5 made it worse (13,288 after three rounds).
 With no adjustment on any layer, which leaves nothing for pin access, three rounds still ended at 4,103, so the channel is short of tracks whatever the settings.
 
+The router's blocking of the lanes comes from their master's type.
+With the same two-pin test net, the route went straight over lane 5 on M7 once the lane's master was given the type COVER, and still went round through the gap with its power pin shapes deleted or with the type BLOCK_BLACKBOX.
+The global route stage therefore takes block masters as COVER while it routes, when OVER_BLOCKS=1 (the top's setting), and gives them back their type before it writes the database, so that the obstructions on M1 to M6 alone count.
+Three rounds then ended at 5,739 in place of 9,260, with M7 offering 3.0 million resources in place of 0.77 million, and every overflow left is horizontal, in the south channel and over lane 5 at x 800 to 865 um::
+
+   M6              799987        150835           18.85%             8 /  0 / 4493
+   M7             3025702          9833            0.32%             1 /  2 /  5
+   Total          8824468       1367988           15.50%            19 / 11 / 5739
+
+That setting was tried only in three-round routes from the clock tree database, and the detailed router has not yet been seen to follow guides over a lane.
+Some links must therefore leave the south channel before lane 5.
+With the last stages of links 0 to 2 placed at the north end of the east region, those links go up over the lanes on M7 and east along the north channel, and three rounds ended at an overflow of 10, all on M6, with placed setup at +54.4 ps (commit of this record)::
+
+   M6              799987        131681           16.46%             1 /  0 / 10
+   M7             3025702         22986            0.76%             0 /  0 /  0
+   Total          8824374       1440225           16.32%             1 /  0 / 10
+
 .. image:: pictures/top_place_t6.png
    :width: 900
 
 Not run yet: the top's repair at global route, detailed route, fill, GDS, the final views, and every sign-off check after placement.
-The next step is more horizontal tracks at the east end of the south channel, for example by entering the east region along the whole height of lane 5's gap, or by a narrower link.
+The next step is the top's global route stage with repair at SS and FF on this placement, then detailed route, fill and GDS.

@@ -1,6 +1,6 @@
 # Global route and repair on routing estimates
 # Variables: IN_DB, OUT_DB, SDC, REPORT_DIR, TOP_LAYER, KIT_DIR, CORNERS (SS FF), LAYER_ADJUSTMENT (default 0.25),
-# M2_ADJUSTMENT (default 0.45), SCAN_ENABLE_HOLD (default 0), HOLD_MARGIN (ps, default 8)
+# M2_ADJUSTMENT (default 0.45), SCAN_ENABLE_HOLD (default 0), HOLD_MARGIN (ps, default 8), OVER_BLOCKS (default 0)
 
 source flow/common/load.tcl
 source flow/common/rc.tcl
@@ -36,6 +36,23 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 
+# Let the router use the layers above hardened blocks with OVER_BLOCKS=1
+# FastRoute blocks every layer over an instance of a BLOCK master, whatever its obstructions, so the top crossed a
+# lane only through the gaps beside it. While routing, the blocks are taken as COVER masters, whose obstructions
+# alone count (M1 to M6 on a lane), and they are BLOCK masters again before the database is written.
+set over_blocks {}
+if {[info exists ::env(OVER_BLOCKS)] && $::env(OVER_BLOCKS)} {
+    foreach lib [[ord::get_db] getLibs] {
+        foreach cell [$lib getMasters] {
+            if {[$cell getType] eq "BLOCK" && [llength [$cell getObstructions]]} {
+                $cell setType COVER
+                lappend over_blocks $cell
+            }
+        }
+    }
+    puts "global_route: [llength $over_blocks] block masters routed over"
+}
+
 # Route, and stop on overflow
 file mkdir $::env(REPORT_DIR)
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
@@ -50,6 +67,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
 
 # Report and save
+foreach cell $over_blocks { $cell setType BLOCK }
 estimate_parasitics -global_routing
 source flow/common/report.tcl
 write_db $::env(OUT_DB)

@@ -158,9 +158,14 @@ foreach lane $lanes {
 # in its own two rows. The last stage then stands in the east region, so the
 # merge and the tile queues that it feeds stay there, the south channel under
 # lane 5 carries only the links' wires, and the first segment, which has only
-# the lane's half-period port budget, is the shortest.
+# the lane's half-period port budget, is the shortest. The last stages of
+# links 0 to 2 stand at the north end of the east region, so that those links
+# leave the south channel over lane 4 on M7 and run east along the north
+# channel, because the south channel under lane 5 has too few tracks for all
+# six.
 set east_x [expr {[$east_lane xMax] + round(30.0 * $dbu)}]
 set south_rows [rows_in [$core xMin] [$core yMin] [$core xMax] [$west_lane yMin]]
+set north_rows [lreverse [rows_in [$east_lane xMax] [$east_lane yMax] [$core xMax] [$core yMax]]]
 set index 0
 foreach lane $lanes {
     set stages [registers_named "u_link${index}_stage*"]
@@ -174,7 +179,9 @@ foreach lane $lanes {
         set registers [registers_named "u_link${index}_stage$stage.*"]
         set half [expr {[llength $registers] * [[[lindex $registers 0] getMaster] getWidth] / 4 + 2 * $dbu}]
         set rows {}
-        foreach row [lrange $south_rows [expr {2 * $index}] [expr {2 * $index + 1}]] {
+        set link_rows $south_rows
+        if {$index < 3 && $stage == $count - 1} { set link_rows $north_rows }
+        foreach row [lrange $link_rows [expr {2 * $index}] [expr {2 * $index + 1}]] {
             lassign $row y x0 x1 orient
             lappend rows [list $y [expr {max($x0, $centre - $half)}] [expr {min($x1, $centre + $half)}] $orient]
         }

@@ -107,8 +107,9 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts
 # Timing repair at SS and FF, then global route with repair on its estimates
 global-route-top: $(TOP)/global_route.odb
 
-# The channels hold few cells, so the top leaves less of each layer for pin access than the lane does
-TOP_ADJUSTMENTS := LAYER_ADJUSTMENT=0.05 M2_ADJUSTMENT=0.20
+# The channels hold few cells, so the top leaves less of each layer for pin access than the lane does, and it
+# routes over the lanes on M7
+TOP_ADJUSTMENTS := LAYER_ADJUSTMENT=0.05 M2_ADJUSTMENT=0.20 OVER_BLOCKS=1
 
 $(TOP)/stamps/global_route: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $< flow/common/global_route.tcl flow/common/report.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \

@@ -42,7 +42,7 @@ Closed: the specification, interface and review table in `doc/`, the reference m
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The top's global route overflows where the six fragment links enter the east region under lane 5 (9,260 after three rounds and 12,830 after fifty, run T6), because the global router crosses a lane only through the gaps and the links need about as many tracks as the south channel has there. Its detailed route, fill, GDS and whole sign-off run are not done.
+- The top's global route overflows where the six fragment links enter the east region under lane 5 (9,260 after three rounds and 12,830 after fifty, run T6), because the links need more horizontal tracks than the south channel has there. The global router used to cross a lane only through the gaps, because it blocks every layer over a BLOCK master; the global route stage now lets it use M7 over the lanes, and links 0 to 2 end at the north end of the east region, which took a three-round global route to an overflow of 10. The top's global route stage with repair, detailed route, GDS and whole sign-off run have not run yet. Its detailed route, fill, GDS and whole sign-off run are not done.
 - Flat timing, the drop of both levels and the clock balance at the lane ports need the routed top. Scan shift has run on the lane's final netlist and on the top's placed netlist.
 - The lane's hold is met by under 4 ps at one endpoint at each corner, with a 15 ps repair margin that costs about 2,200 cells.
 
