@@ -189,4 +189,10 @@ With the last stages of links 0 to 2 placed at the north end of the east region,
    :width: 900
 
 Not run yet: the top's repair at global route, detailed route, fill, GDS, the final views, and every sign-off check after placement.
-The next step is the top's global route stage with repair at SS and FF on this placement, then detailed route, fill and GDS.
+The top's global route stage on this placement (commit 9488948, ``make top``) repaired setup at SS and hold at SS and FF (1,151 hold buffers, with some hold endpoints left within the 8 ps margin, RSZ-0064), and its 50-round route ended at 14 overflows::
+
+   Total          8824349       1476264           16.73%             1 /  1 / 14
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Letting that route end with congestion does not help, because the incremental route after it then stops with ``[ERROR GRT-0232] Routing congestion too high``.
+The next step is to clear those 14 overflows before the stage's repair, then detailed route, fill and GDS.
