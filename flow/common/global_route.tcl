@@ -1,7 +1,6 @@
 # Global route and repair on routing estimates
 # Variables: IN_DB, OUT_DB, SDC, REPORT_DIR, TOP_LAYER, KIT_DIR, CORNERS (SS FF), LAYER_ADJUSTMENT (default 0.25),
-# M2_ADJUSTMENT (default 0.45), SCAN_ENABLE_HOLD (default 0), HOLD_MARGIN (ps, default 8), OVER_BLOCKS (default 0),
-# ALLOW_CONGESTION (default 0)
+# M2_ADJUSTMENT (default 0.45), SCAN_ENABLE_HOLD (default 0), HOLD_MARGIN (ps, default 8), OVER_BLOCKS (default 0)
 
 source flow/common/load.tcl
 source flow/common/rc.tcl
@@ -54,12 +53,9 @@ if {[info exists ::env(OVER_BLOCKS)] && $::env(OVER_BLOCKS)} {
     puts "global_route: [llength $over_blocks] block masters routed over"
 }
 
-# Route, and stop on overflow unless ALLOW_CONGESTION=1
-# The top's route ends with a few overflows at the east region, which the detailed router clears; its markers are
-# what sign-off judges.
-set congestion [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+# Route, and stop on overflow
 file mkdir $::env(REPORT_DIR)
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose {*}$congestion
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 
 # Repair on the routed estimates and route the changes again
 estimate_parasitics -global_routing
@@ -68,7 +64,7 @@ repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt {*}$congestion
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
 
 # Report and save
 foreach cell $over_blocks { $cell setType BLOCK }

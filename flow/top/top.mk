@@ -109,7 +109,7 @@ global-route-top: $(TOP)/global_route.odb
 
 # The channels hold few cells, so the top leaves less of each layer for pin access than the lane does, and it
 # routes over the lanes on M7
-TOP_ADJUSTMENTS := LAYER_ADJUSTMENT=0.05 M2_ADJUSTMENT=0.20 OVER_BLOCKS=1 ALLOW_CONGESTION=1
+TOP_ADJUSTMENTS := LAYER_ADJUSTMENT=0.05 M2_ADJUSTMENT=0.20 OVER_BLOCKS=1
 
 $(TOP)/stamps/global_route: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $< flow/common/global_route.tcl flow/common/report.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
