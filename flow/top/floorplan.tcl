@@ -43,6 +43,41 @@ set core_margin 1.08
 set channel_rows 40
 set lane_rows [expr {int(ceil($lane_height / $row_height - 1e-9))}]
 set lane_y [expr {$core_margin + $channel_rows * $row_height}]
+
+# Put the lanes' edge pins in global-route cells that reach well outside them
+# The global router takes a pin in the 0.57 um cell, counted from the die
+# origin, that holds its centre. With the lanes on the row grid (11.88 um),
+# the south pins' centres (0.096 um above the edge) fell in a cell wholly
+# inside the lanes, which has no capacity, and 14 links overflowed there.
+# Search at most one row below for the origin whose south and north pin cells
+# reach furthest past the lane's edges; the lanes then sit off the row grid.
+set gcell 0.57
+set pin_depth 0.0
+foreach mterm [$lane_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMin] > 0 && [$box yMax] < [$lane_master getHeight]} continue
+      set depth [um [expr {[$box yMax] - [$box yMin]}]]
+      if {$depth > $pin_depth} { set pin_depth $depth }
+    }
+  }
+}
+set best_reach -1.0
+set row_y $lane_y
+for {set step 0} {$step <= 270} {incr step} {
+  set y [expr {$row_y - $step * 0.001}]
+  set south_centre [expr {$y + $pin_depth / 2.0}]
+  set north_centre [expr {$y + $lane_height - $pin_depth / 2.0}]
+  set south_reach [expr {$y - floor($south_centre / $gcell + 1e-9) * $gcell}]
+  set north_reach [expr {(floor($north_centre / $gcell + 1e-9) + 1) * $gcell - ($y + $lane_height)}]
+  set reach [expr {min($south_reach, $north_reach)}]
+  if {$reach > $best_reach + 1e-9} {
+    set best_reach $reach
+    set lane_y [expr {round($y * 1000) / 1000.0}]
+  }
+}
+puts "floorplan: lane edge pins [format %.3f $pin_depth] um deep, their cells reach [format %.3f $best_reach] um outside"
 set lane_x {}
 set x [expr {$core_margin + $intake_width}]
 foreach lane $lanes {
