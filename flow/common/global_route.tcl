@@ -1,11 +1,13 @@
 # Global route and repair on routing estimates
 # Variables: IN_DB, OUT_DB, SDC, REPORT_DIR, TOP_LAYER, KIT_DIR, CORNERS (SS FF), LAYER_ADJUSTMENT (default 0.25),
-# M2_ADJUSTMENT (default 0.45), SCAN_ENABLE_HOLD (default 0), HOLD_MARGIN (ps, default 8), OVER_BLOCKS (default 0)
+# M2_ADJUSTMENT (default 0.45), SCAN_ENABLE_HOLD (default 0), HOLD_MARGIN (ps, default 8), OVER_BLOCKS (default 0),
+# CLOCK_BOTTOM_LAYER (default M2)
 
 source flow/common/load.tcl
 source flow/common/rc.tcl
 set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set clock_bottom [expr {[info exists ::env(CLOCK_BOTTOM_LAYER)] ? $::env(CLOCK_BOTTOM_LAYER) : "M2"}]
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom-$top_layer
 
 # Leave M2 room for pin access, since nearly every cell pin is reached from it
 set layer_adjustment [expr {[info exists ::env(LAYER_ADJUSTMENT)] ? $::env(LAYER_ADJUSTMENT) : 0.25}]
@@ -51,6 +53,34 @@ if {[info exists ::env(OVER_BLOCKS)] && $::env(OVER_BLOCKS)} {
         }
     }
     puts "global_route: [llength $over_blocks] block masters routed over"
+
+    # Close the gaps between neighbouring blocks to the layers below the top one, so that a net that crosses the
+    # blocks goes over them on the top layer. On the top, links that cross from the south channel to the north
+    # one otherwise ran 140 um of M3 through the 2.16 um gap between two lanes, with 500 ps of slew at SS.
+    set blocks [lsort -integer -index 0 [lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "COVER" || [lsearch -exact $over_blocks [$inst getMaster]] < 0} continue
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    set um [[ord::get_db_block] getDbUnitsPerMicron]
+    set closed 0
+    foreach left [lrange $blocks 0 end-1] right [lrange $blocks 1 end] {
+        lassign $left lx0 ly0 lx1 ly1
+        lassign $right rx0 ry0 rx1 ry1
+        set gap [expr {($rx0 - $lx1) / double($um)}]
+        if {$gap <= 0 || $gap > 12.0 || $ly0 != $ry0 || $ly1 != $ry1} continue
+        set region [list [expr {$lx1 / double($um)}] [expr {$ly0 / double($um)}] [expr {$rx0 / double($um)}] \
+            [expr {$ly1 / double($um)}]]
+        foreach layer [lrange [lmap l [[ord::get_db_tech] getLayers] {
+            if {[$l getType] ne "ROUTING"} continue
+            $l getName
+        }] 1 end] {
+            if {$layer eq $top_layer} break
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
+        incr closed
+    }
+    puts "global_route: $closed gaps between blocks closed below $top_layer"
 }
 
 # Route, and stop on overflow

@@ -10,7 +10,7 @@ LANE_SLOW := $(TOP_LANE_VIEWS)/dateline_lane_SS.lib
 TOP_SESSION := EXTRA_LEFS=$(LANE_LEF) $(foreach corner,SS FF TT,EXTRA_LIBS_$(corner)=$(TOP_LANE_VIEWS)/dateline_lane_$(corner).lib)
 
 .PHONY: synth-top floorplan-top grid-top global-place-top place-top picture-top check-floorplan lane-latency-top \
-	cts-top global-route-top route-top finish-top gds-top top
+	cts-top global-route-top route-top eco-top finish-top gds-top top
 
 # Synthesis with the lane as a black box, from its slow view
 synth-top: $(TOP)/synth.v
@@ -108,8 +108,9 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts
 global-route-top: $(TOP)/global_route.odb
 
 # The channels hold few cells, so the top leaves less of each layer for pin access than the lane does, and it
-# routes over the lanes on M7
-TOP_ADJUSTMENTS := LAYER_ADJUSTMENT=0.05 M2_ADJUSTMENT=0.20 OVER_BLOCKS=1
+# routes over the lanes on M7. Clock nets stay on M4 to M7: on M2 and M3 (33 mm of the tree in run T7) they
+# are up to 2.4 times as resistive as the M5 that the tree was built for.
+TOP_ADJUSTMENTS := LAYER_ADJUSTMENT=0.05 M2_ADJUSTMENT=0.20 OVER_BLOCKS=1 CLOCK_BOTTOM_LAYER=M4
 
 $(TOP)/stamps/global_route: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $< flow/common/global_route.tcl flow/common/report.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
@@ -120,25 +121,55 @@ $(TOP)/global_route.odb: $(TOP)/stamps/global_route
 		SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) $(TOP_ADJUSTMENTS) TOP_LAYER=M7 REPORT_DIR=$(TOP)/reports/global_route \
 		REPORT_STAGE=global_route OUT_DB=$@ $(TOP_SESSION))
 
-# Detailed route
+# Detailed route, with up to 12 passes as the lane, since the router stops once no marker is left
+TOP_ROUTE_ITERATIONS ?= 12
 route-top: $(TOP)/route.odb
 
 $(TOP)/stamps/route: $(TOP)/global_route.odb FORCE
-	@$(STAMP) $@ $< flow/common/detail_route.tcl $(TOP_VIEWS) $(SESSION) -- $(ROUTE_THREADS)
+	@$(STAMP) $@ $< flow/common/detail_route.tcl $(TOP_VIEWS) $(SESSION) -- $(ROUTE_THREADS) $(TOP_ROUTE_ITERATIONS)
 
 $(TOP)/route.odb: $(TOP)/stamps/route
 	$(call openroad_stage,$(TOP),route,flow/common/detail_route.tcl,IN_DB=$(TOP)/global_route.odb TOP_LAYER=M7 \
-		ROUTE_THREADS=$(ROUTE_THREADS) REPORT_DIR=$(TOP)/reports/route OUT_DB=$@ $(TOP_SESSION))
+		ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) REPORT_DIR=$(TOP)/reports/route \
+		OUT_DB=$@ $(TOP_SESSION))
+
+# ECO on the routed top: hold repair at SS and FF on the extracted wires, with the delay cells, and the changed nets
+# routed again. The lane's extraction script serves, in a session of its own.
+TOP_ECO_MARGIN ?= 5
+eco-top: $(TOP)/eco.odb
+
+# Nets named as an instance get names of their own first, so that the timer reads their extracted wires
+$(TOP)/stamps/route_named: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $< flow/top/net_names.tcl $(TOP_VIEWS) $(SESSION)
+
+$(TOP)/route_named.odb: $(TOP)/stamps/route_named
+	$(call openroad_stage,$(TOP),net_names,flow/top/net_names.tcl,IN_DB=$(TOP)/route.odb OUT_DB=$@ $(TOP_SESSION))
+
+$(TOP)/stamps/route_spef: $(TOP)/route_named.odb FORCE
+	@$(STAMP) $@ $< flow/lane/extract.tcl $(TOP_VIEWS) $(SESSION)
+
+$(TOP)/route.spef: $(TOP)/stamps/route_spef
+	$(call openroad_stage,$(TOP),extract,flow/lane/extract.tcl,IN_DB=$(TOP)/route_named.odb SPEF=$@ $(TOP_SESSION))
+
+$(TOP)/stamps/eco: $(TOP)/route_named.odb $(TOP)/route.spef FORCE
+	@$(STAMP) $@ $< $(TOP)/route.spef flow/top/eco.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
+		-- $(TOP_ROUTE_ITERATIONS) $(TOP_ECO_MARGIN)
+
+$(TOP)/eco.odb: $(TOP)/stamps/eco
+	$(call openroad_stage,$(TOP),eco,flow/top/eco.tcl,IN_DB=$(TOP)/route_named.odb SPEF=$(TOP)/route.spef \
+		SDC=$(TOP_SDC) \
+		SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) HOLD_MARGIN=$(TOP_ECO_MARGIN) ROUTE_THREADS=$(ROUTE_THREADS) \
+		ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) REPORT_DIR=$(TOP)/reports/eco OUT_DB=$@ $(TOP_SESSION))
 
 # Fill, final database, netlist, parasitics and picture, then the clock balance on the extracted wires
 finish-top: $(TOP)/final.odb
 
-$(TOP)/stamps/finish: $(TOP)/route.odb FORCE
+$(TOP)/stamps/finish: $(TOP)/eco.odb FORCE
 	@$(STAMP) $@ $< flow/common/finish.tcl flow/common/report.tcl flow/common/picture.tcl $(TOP_CLOCK) \
 		$(TOP)/lane_latency.txt $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION)
 
 $(TOP)/final.odb: $(TOP)/stamps/finish
-	$(call openroad_stage,$(TOP),finish,flow/common/finish.tcl,IN_DB=$(TOP)/route.odb SDC=$(TOP_SDC) \
+	$(call openroad_stage,$(TOP),finish,flow/common/finish.tcl,IN_DB=$(TOP)/eco.odb SDC=$(TOP_SDC) \
 		SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) OUT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports/final REPORT_STAGE=final \
 		PICTURE_BOXES=$(TOP)/final.boxes $(TOP_SESSION))
 	$(call openroad_stage,$(TOP),final_SS,flow/top/clock_corner.tcl,IN_DB=$@ SPEF=$(TOP)/final.spef SDC=$(TOP_SDC) \

@@ -1,0 +1,176 @@
+# Top ECO: hold on the routed, extracted wires
+# Variables: IN_DB, SPEF (its extracted wires), OUT_DB, SDC, REPORT_DIR, ROUTE_THREADS, ROUTE_ITERATIONS, KIT_DIR,
+# CORNERS (SS FF), HOLD_MARGIN (ps, default 5), SCAN_ENABLE_HOLD (default 0)
+
+source flow/common/load.tcl
+source flow/common/rc.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+# Time the extracted wires at each corner with the built tree
+foreach corner $corners { read_spef -corner $corner $::env(SPEF) }
+set ::clock_tree_built 1
+source flow/common/read_sdc.tcl
+set_propagated_clock [all_clocks]
+
+# Time shift paths too, as the global route stage does: scan_en is free, and its own paths are left out unless
+# SCAN_ENABLE_HOLD=1 asks for their hold
+unset_case_analysis [get_ports scan_en]
+if {[info exists ::env(SCAN_ENABLE_HOLD)] && $::env(SCAN_ENABLE_HOLD)} {
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    set_false_path -from [get_ports scan_en]
+}
+
+set out [open $reports/eco.txt w]
+proc note {text} {
+    puts $::out $text
+    puts "eco: $text"
+}
+proc worst {min_max} { return [format %.1f [expr {[sta::worst_slack_cmd $min_max] * 1e12}]] }
+note "before: setup [worst max] ps, hold [worst min] ps"
+
+# Repair hold with the delay cells too, which the rest of the flow keeps for nothing
+# The global route stage's repair stopped on some port paths with chains of BUFx2; a delay cell gives more delay a
+# cell on the same wire.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# Route over the lanes on M7, as the global route stage does, and follow the changes from here on
+set over_blocks {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+        if {[$cell getType] eq "BLOCK" && [llength [$cell getObstructions]]} {
+            $cell setType COVER
+            lappend over_blocks $cell
+        }
+    }
+}
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10 -verbose
+
+# Mend what the repair left (RSZ-0064) with a delay cell in front of each endpoint that still misses hold, where
+# its setup slack at SS leaves room, for up to four rounds
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set mended 0
+for {set round 1} {$round <= 4} {incr round} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+        lappend ends [get_property $end endpoint]
+    }
+    if {![llength $ends]} break
+    set inserted 0
+    foreach pin $ends {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slack_max] < 80} continue
+        set term [sta::sta_to_db_pin $pin]
+        set box [[$term getInst] getBBox]
+        set location [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}]]
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] -location $location \
+            -buffer_name hold_eco -net_name hold_eco_net
+        incr inserted
+    }
+    note "round $round: [llength $ends] endpoints under 0 ps of hold, $inserted delay cells added"
+    incr mended $inserted
+    if {!$inserted} break
+}
+
+# Place only the new buffers, then free the rest again
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added $inst
+    } elseif {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    }
+}
+note "hold buffers added: [llength $added], cells resized: [llength $resized]"
+# A free site on each side of a new cell keeps its neighbours' pins reachable: without it the router stopped with
+# DRT-1231 on a scan enable pin beside one of them
+global_connect
+if {[llength $added]} { set_placement_padding -instances [get_cells [lmap inst $added { $inst getName }]] -left 1 -right 1 }
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+note "after placement: setup [worst max] ps, hold [worst min] ps (on the old wires)"
+foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    note "  still under 0 ps of hold: [get_full_name [get_property $end endpoint]] [format %.1f [get_property $end slack]] ps"
+}
+if {![llength $added] && ![llength $resized]} {
+    global_route -end_incremental
+    foreach cell $over_blocks { $cell setType BLOCK }
+    close $out
+    write_db $::env(OUT_DB)
+    exit
+}
+
+# Route every net of a new or resized cell again
+# and every net of the cells beside them, whose pin access the new cells may have taken: the router otherwise
+# stops with DRT-1231 on such a pin (a scan enable pin next to a hold buffer)
+set bin [expr {int(5 * $um)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+}
+set near [expr {int(1.0 * $um)}]
+set touched [dict create]
+foreach inst [concat $added $resized] {
+    dict set touched [$inst getName] $inst
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $near}]
+    set x1 [expr {[$box xMax] + $near}]
+    set y0 [expr {[$box yMin] - $near}]
+    set y1 [expr {[$box yMax] + $near}]
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+            if {![dict exists $bins [list $i $j]]} continue
+            foreach other [dict get $bins [list $i $j]] {
+                set obox [$other getBBox]
+                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                dict set touched [$other getName] $other
+            }
+        }
+    }
+}
+set changed [dict create]
+dict for {name inst} $touched {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set changed [$net getName] $net
+    }
+}
+note "cells beside them: [expr {[dict size $touched] - [llength $added] - [llength $resized]}]"
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+foreach cell $over_blocks { $cell setType BLOCK }
+note "nets routed again: [dict size $changed]"
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/route_drc.rpt -verbose 1
+
+# Count the markers left
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+    set report [open $reports/route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {[string match "violation type:*" $line]} { incr markers }
+    }
+    close $report
+}
+note "$markers markers left"
+close $out
+write_db $::env(OUT_DB)
