@@ -55,11 +55,12 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10 -verbose
 
-# Mend what the repair left (RSZ-0064) with a delay cell in front of each endpoint that still misses hold, where
-# its setup slack at SS leaves room, for up to four rounds
+# Mend what the repair left (RSZ-0064): a small delay cell in front of each endpoint that still misses hold, while
+# its setup slack at SS stays over 20 ps, one cell a round for up to ten rounds. The repair stopped on port paths
+# whose setup slack (70 to 90 ps) was under what its buffers would have taken.
 set um [expr {double([$block getDbUnitsPerMicron])}]
 set mended 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     set ends {}
     foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
         lappend ends [get_property $end endpoint]
@@ -68,11 +69,11 @@ for {set round 1} {$round <= 4} {incr round} {
     set inserted 0
     foreach pin $ends {
         if {[get_property $pin direction] ne "input"} continue
-        if {[get_property $pin slack_max] < 80} continue
+        if {[get_property $pin slack_max] < 20} continue
         set term [sta::sta_to_db_pin $pin]
         set box [[$term getInst] getBBox]
         set location [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}]]
-        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] -location $location \
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -location $location \
             -buffer_name hold_eco -net_name hold_eco_net
         incr inserted
     }
@@ -114,51 +115,32 @@ if {![llength $added] && ![llength $resized]} {
     exit
 }
 
-# Route every net of a new or resized cell again
-# and every net of the cells beside them, whose pin access the new cells may have taken: the router otherwise
-# stops with DRT-1231 on such a pin (a scan enable pin next to a hold buffer)
-set bin [expr {int(5 * $um)}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
-}
-set near [expr {int(1.0 * $um)}]
-set touched [dict create]
-foreach inst [concat $added $resized] {
-    dict set touched [$inst getName] $inst
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $near}]
-    set x1 [expr {[$box xMax] + $near}]
-    set y0 [expr {[$box yMin] - $near}]
-    set y1 [expr {[$box yMax] + $near}]
-    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
-        for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
-            if {![dict exists $bins [list $i $j]]} continue
-            foreach other [dict get $bins [list $i $j]] {
-                set obox [$other getBBox]
-                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-                dict set touched [$other getName] $other
-            }
-        }
-    }
-}
+# Route the nets of every new or resized cell again globally
 set changed [dict create]
-dict for {name inst} $touched {
+foreach inst [concat $added $resized] {
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set changed [$net getName] $net
     }
 }
-note "cells beside them: [expr {[dict size $touched] - [llength $added] - [llength $resized]}]"
 dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 foreach cell $over_blocks { $cell setType BLOCK }
-note "nets routed again: [dict size $changed]"
+note "nets routed again globally: [dict size $changed]"
+
+# Then route every signal net again in detail on its guides. With the other wires kept, the router stopped with
+# DRT-1231 (a pin without access point) on pins whose nets had not changed, in runs T7 and T8, also with the nets
+# of the new cells' neighbours routed again.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+note "wires cleared for detailed routing: $cleared nets"
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/route_drc.rpt -verbose 1
 
