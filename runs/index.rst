@@ -174,3 +174,25 @@ Area is the core area of the level.
      - not routed
      - 140,056
      - :doc:`top_place`
+   * - T7
+     - top, lanes off the row grid, lane views of L8
+     - ce374b0
+     - detailed route, extraction
+     - -19.4 extracted
+     - not recorded
+     - -44.7 extracted
+     - 0
+     - 0
+     - 140,056
+     - :doc:`top_route`
+   * - T8
+     - top, clock on M4 to M7, gaps between lanes closed
+     - 7e69572, 7b5a48e
+     - hold ECO, fill, GDS, sign-off run
+     - -3.4 (signoff)
+     - -3.4 (signoff)
+     - -21.3 at FF, -40.6 in shift (signoff)
+     - 0
+     - 0
+     - 140,056
+     - :doc:`top_route`

@@ -56,11 +56,21 @@ if {[info exists ::env(OVER_BLOCKS)] && $::env(OVER_BLOCKS)} {
 
     # Close the gaps between neighbouring blocks to the layers below the top one, so that a net that crosses the
     # blocks goes over them on the top layer. On the top, links that cross from the south channel to the north
-    # one otherwise ran 140 um of M3 through the 2.16 um gap between two lanes, with 500 ps of slew at SS.
+    # one otherwise ran 140 um of M3 between two lanes, with up to 513 ps of slew at SS.
+    # The gap reaches from one block's obstructions to the next one's, since a block may keep its edges free (1.08 um
+    # on a lane), and T8, which closed only the space between the outlines, still ran those links on M3 there
     set blocks [lsort -integer -index 0 [lmap inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getType] ne "COVER" || [lsearch -exact $over_blocks [$inst getMaster]] < 0} continue
+        set master [$inst getMaster]
+        if {[$master getType] ne "COVER" || [lsearch -exact $over_blocks $master] < 0} continue
+        if {[$inst getOrient] ni {R0 MX}} { error "global_route: block [$inst getName] is turned ([$inst getOrient])" }
         set box [$inst getBBox]
-        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set left [$master getWidth]
+        set right 0
+        foreach obstruction [$master getObstructions] {
+            set left [expr {min($left, [$obstruction xMin])}]
+            set right [expr {max($right, [$obstruction xMax])}]
+        }
+        list [expr {[$box xMin] + $left}] [$box yMin] [expr {[$box xMin] + $right}] [$box yMax]
     }]]
     set um [[ord::get_db_block] getDbUnitsPerMicron]
     set closed 0

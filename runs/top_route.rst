@@ -1,0 +1,84 @@
+Top routing
+===========
+
+Runs T7 and T8 took the top from its clock trees (run T6, :doc:`top_place`) through global and detailed routing.
+Timing is at SS for setup and at SS and FF for hold, with 5% OCV and propagated clocks, on the lane's final views of run L8.
+
+T7, lanes off the row grid
+--------------------------
+
+The 14 overflows left after T6's global route stage were all on fragment links, at gcells just inside the lanes' south edge::
+
+   violation type: Horizontal congestion
+   	srcs: net:link2_east\[19\]
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (371.0700, 12.5400) - (371.6400, 13.1100) on Layer -
+
+The global router takes a pin in the 0.57 um gcell that holds the pin's centre.
+The lanes' edge pins are 0.192 um deep, so with the lanes on the row grid at y 11.88 um the south pins' centres lay at 11.976 um, 6 nm inside a gcell that lies wholly within the lane and has no capacity.
+``global_route -grid_origin`` did not move the grid (the same resources and wire length with an origin of 0 or 45 nm).
+The floorplan now searches one row below the row grid for the lane origin whose south and north pin gcells reach furthest outside the lane, and places the lanes at y 11.835 um, where both reach 0.435 um outside (commit ce374b0).
+The channels are then 11.835 um (south) and 11.925 um (north), within the 12 um of the specification.
+Three rounds from the clock tree database then ended at 0 overflow, in 17 s.
+
+The global route stage (``make global-route-top``, 41 minutes) ended with no overflow, setup -6.7 ps and hold -38.0 ps on the routed estimates, and the detailed router (8 threads, at most 12 passes) left 0 markers after 34 minutes.
+
+The first extraction showed three faults of the flow, none of which the routed estimates had shown:
+
+SPEF nodes read as pins
+   The clock tree stage names the output net of each feed, tap and pad buffer after the buffer.
+   In SPEF, an internal node ``name:index`` of such a net reads as a pin of the instance, so the timer warned 1,001 times (``STA-1652 pin clock_tap_lane5_south:12 not found``) and timed 259 clock nets without their wires.
+   At one AXI4-Lite register that hid about 290 ps of clock latency at SS (618 ps read, 906 ps on the tree stage's estimate), and lock-up latch paths into that clock showed a false -52.9 ps.
+   A stage after routing (``flow/top/net_names.tcl``) now gives those nets names of their own before extraction; the lane has no such net.
+
+Links through the gaps between lanes
+   Links that cross from the south channel to the north one ran about 140 um of M3 in the 2.16 um gaps between lanes, and their buffers' inputs saw up to 513 ps of slew at SS (111 pins over the 320 ps limit)::
+
+      net16903 M3 139392 M4 45252 M2 9972 M5 144 long vertical: {M3 x=724077}
+
+   The global route stage now closes the gaps between neighbouring blocks to every layer under the top one while it routes over the blocks, so such nets cross on M7 over the lanes.
+
+Clock tree on M2 and M3
+   Of the clock tree's wires, 13.9 mm ran on M2 and 18.8 mm on M3, against 0.7 mm on M5, the layer that the tree was built for; M2 and M3 have 2.4 and 1.9 times its resistance.
+   With correct net names, the register clock pins on the failing paths read 961 to 1,126 ps at SS, against 887 to 923 ps for all registers on the tree stage's estimates, and input ports, timed from the register nearest the mean arrival, missed setup by up to 17.4 ps and hold by up to 44.7 ps.
+   The top's clock nets now stay on M4 to M7.
+
+A hold ECO stage was added for the routed database (``flow/top/eco.tcl``): repair at SS and FF on the extracted wires with the delay cells freed, then a delay cell in front of each endpoint that still misses hold while its setup slack stays over 35 ps.
+On T7's routing it took hold from -44.7 ps to -23.5 ps, with 20 port paths left whose setup slack was used up; its detailed route stopped twice with ``DRT-1231`` on a scan enable pin beside a new cell, so new cells now get a free site on each side, and the nets of their neighbours are routed again too.
+
+T8, clock on M4 to M7 and the gaps closed
+-----------------------------------------
+
+T8 is T7 with the three fixes above (commit 7e69572 for the global route, 7b5a48e for the ECO), built from synthesis in a folder of its own.
+Placement ended at setup +37.4 ps.
+The global route stage took 11 minutes in place of 41, with no overflow, setup +1.6 ps and hold -16.1 ps on the routed estimates::
+
+   global_route: 5 gaps between blocks closed below M7
+   Total          8637452       1472662           17.05%             0 /  0 /  0
+
+The detailed router left 0 markers after 31 minutes (8 threads).
+Extracted, with the renamed nets (no ``STA-1652``), the routed top read setup +7.3 ps at SS and hold -32.2 ps.
+The hold misses left are on port paths whose window between the port budget and the register's clock is narrow: ``m_axi_*ready`` and ``m_axi_bresp`` into the write master's slices, ``rst_n`` into ``stream_stop`` and ``core_rst_n``, and ``scan_in`` into the first flip-flops of chains in the link stages.
+
+The ECO stage (delay cells freed, one cell a round where setup keeps 20 ps) added 126 cells and left 7 endpoints under 0 ps of hold on the old wires, the worst ``stream_stop`` from ``rst_n`` at -14.1 ps.
+Its detailed route with the other wires kept stopped with ``DRT-1231`` on two pins of the merge's burst buffers whose nets had not changed, so it now clears every signal wire and routes again on the guides: 0 markers.
+After fill, the final report reads setup -4.1 ps, hold -20.1 ps and 105 pins over the slew limit, at 98.0% utilization of the channel rows, with 151,992 cells (taps and fill included).
+
+.. image:: pictures/top_route_t8.png
+   :width: 900
+
+The sign-off run on this database (``signoff run signoff/dateline_top.toml --record``) passed lock, antenna, placement, size, grid, macros, coverage, bench, crossings, design, parasitics, corners, power, exceptions, constrained, clocks, sdc and routing in its first seven minutes, and failed::
+
+   fail slew/func/SS: 105 pins over; worst place17179/A 0.4902 ns (at most 0.32)
+   fail setup/func/SS: -0.003368 ns (at least 0), s_axis_tdata[109] to u_stream.u_spare.q[109]$_DFF_P_/D
+   fail hold/func/FF: -0.021254 ns (at least 0), rst_n to stream_stop$_DFF_P_/D; 22 of 25594 endpoints miss
+   fail hold/shift/FF: -0.040608 ns (at least 0), rst_n to stream_stop$_DFF_P_/D; 279 of 37825 endpoints miss
+   fail synth/case=workload,test=workload: ... Assertion failed in dateline_top_tb.dut.u_u_lane2.u_fragment_fifo.g_bank[0]: fragment FIFO bank 0 has two users in one cycle
+
+The worst slews are still on links between the channels: the lanes keep 1.08 um at each side edge free of obstructions, and the routes ran on M3 there (x 722.5 to 725.3 um), just outside the 2.16 um between the outlines that T8 closed::
+
+   net17179 M3 151710 M2 12924 M5 240 M4 14688 long vertical: {M3 x=722493}
+
+The global route stage now closes the whole space between the blocks' obstructions (run T9, which three rounds from T8's clock tree database route with no overflow).
+The gate-level failure of the synthesized top is open; its cause has not been looked for yet.
+DRC, LVS, IR drop, equivalence and the remaining checks of that run had not ended when this record was written.
