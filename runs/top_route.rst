@@ -81,4 +81,12 @@ The worst slews are still on links between the channels: the lanes keep 1.08 um 
 
 The global route stage now closes the whole space between the blocks' obstructions (run T9, which three rounds from T8's clock tree database route with no overflow).
 The gate-level failure of the synthesized top is open; its cause has not been looked for yet.
-DRC, LVS, IR drop, equivalence and the remaining checks of that run had not ended when this record was written.
+Later in the same run, lvs passed (metal and vias traced to the cells' and the lanes' pins; the kit has no LVS deck), and::
+
+   fail drop/VDD: 7.2387 % (at most 2), 50.7 mV at u_lane3 (512.972, 72.963)
+   fail drop/VSS: 268.5 % (at most 2), 1.88e+03 mV at u_stage2.beat_data_out[97]$_DFF_P_ (368.793, 140.94)
+   fail macros: 24 of 1290 macro inputs differ from the synthesised netlist: u_lane5/scan_in[0], ...
+
+The VSS figure reads as a rail that the grid does not reach, in the first row kept above lane 2; the grid has not been examined yet.
+The 24 lane inputs are the lanes' scan_in pins, which the top's scan stitching connects after synthesis.
+DRC and the project-level checks of that run had not ended when this record was written.

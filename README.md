@@ -33,7 +33,7 @@ The lane's figures come from commit 2b4a794 and the top's from commits 7e69572 a
 | Channels | at most 12 um | 11.835 um south, 11.925 um north (lanes set 45 nm off the row grid, T7) | `scripts/check_floorplan.py` |
 | Routing layers | M6 in the lane, M7 at the top, M8 and M9 power | lane routed on M2 to M6, top on M2 to M7 (signoff's routing check) | L8, T8 |
 | Router markers | none | lane 0, DRC and LVS clean in signoff; top 0 after the ECO's route, DRC and LVS not yet read | L8, T8 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.41% VDD, 0.33% VSS; top not run | L8 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.41% VDD, 0.33% VSS; top 7.24% VDD and 268% VSS (a VSS island) | L8, T8 |
 | Scan | every flip-flop on a chain | lane: four chains of 892 or 893, shift passes on the final netlist; top: eight chains of 4,187 to 4,191 with lock-up latches, shift passes on the placed netlist | L8, T5, `make check-scan-shift` |
 
 ## What is closed and what is open
@@ -46,6 +46,8 @@ Open, each listed with its figure in `signoff/pending`:
 - The top misses setup by 3.4 ps at one stream input, and hold at its ports (rst_n, scan_en, scan_in, the write master's ready and response inputs): -21.3 ps at FF in func and -40.6 ps in shift. The ECO's delay cells stop where those paths' setup slack runs out.
 - The gate-level simulation of the synthesized top fails every case: the lane's assertion "fragment FIFO bank 0 has two users in one cycle" fires in lane 2. The cause is not found yet.
 - The top's 8 lock-up latches, 31 constant outputs and 4 unread inputs are intended but not yet listed under `[[allow]]`.
+- The top's static drop is 7.24% on VDD (limit 2%), worst in lane 3, and 268% on VSS at a channel register beside lane 2's north edge, which reads as a VSS island (run T8). The grid has not been examined yet.
+- Equivalence at the top finds the lanes' 24 scan_in pins connected differently from the synthesized netlist, as the top's scan stitching intends, but not yet declared.
 - Flat timing, the drop of both levels and the clock balance at the lane ports have not run on the routed top yet. Scan shift has run on the lane's final netlist and on the top's placed netlist.
 - The lane's hold is met by under 4 ps at one endpoint at each corner, with a 15 ps repair margin that costs about 2,200 cells.
 
