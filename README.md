@@ -34,7 +34,7 @@ The lane's figures come from commit 2b4a794 and the top's from commits 7e69572 a
 | Routing layers | M6 in the lane, M7 at the top, M8 and M9 power | lane routed on M2 to M6, top on M2 to M7 (signoff's routing check) | L8, T8 |
 | Router markers | none | lane 0, DRC and LVS clean in signoff; top 0 after the ECO's route, DRC and LVS not yet read | L8, T8 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.41% VDD, 0.33% VSS; top 7.24% VDD and 268% VSS (a VSS island) | L8, T8 |
-| Scan | every flip-flop on a chain | lane: four chains of 892 or 893, shift passes on the final netlist; top: eight chains of 4,187 to 4,191 with lock-up latches, shift passes on the placed netlist | L8, T5, `make check-scan-shift` |
+| Scan | every flip-flop on a chain | lane: four chains of 892 or 893, shift passes on the final netlist; top: eight chains of 4,187 to 4,191 with lock-up latches, shift passes on the final netlist of T8 (33,515 flip-flops in Verilator) | L8, T8, `make check-scan-shift` |
 
 ## What is closed and what is open
 
@@ -44,11 +44,11 @@ Open, each listed with its figure in `signoff/pending`:
 
 - The top (run T8) misses the 320 ps slew limit on 105 pins at SS (worst 490 ps): links that cross from the south channel to the north one still run on M3 through the free 1.08 um edges of two neighbouring lanes. Run T9, which closes those edges to the global router too, was running at this commit.
 - The top misses setup by 3.4 ps at one stream input, and hold at its ports (rst_n, scan_en, scan_in, the write master's ready and response inputs): -21.3 ps at FF in func and -40.6 ps in shift. The ECO's delay cells stop where those paths' setup slack runs out.
-- The gate-level simulation of the synthesized top fails every case: the lane's assertion "fragment FIFO bank 0 has two users in one cycle" fires in lane 2. The cause is not found yet.
+- The gate-level simulation of the synthesized top fails every case: the lane's assertion "fragment FIFO bank 0 has two users in one cycle" fires in lane 2. The comparison of the final netlist with the RTL also leaves 15 outputs and 1,108 registers' next states unmatched, which points at the top's synthesis. The cause is not found yet.
 - The top's 8 lock-up latches, 31 constant outputs and 4 unread inputs are intended but not yet listed under `[[allow]]`.
 - The top's static drop is 7.24% on VDD (limit 2%), worst in lane 3, and 268% on VSS at a channel register beside lane 2's north edge, which reads as a VSS island (run T8). The grid has not been examined yet.
 - Equivalence at the top finds the lanes' 24 scan_in pins connected differently from the synthesized netlist, as the top's scan stitching intends, but not yet declared.
-- Flat timing, the drop of both levels and the clock balance at the lane ports have not run on the routed top yet. Scan shift has run on the lane's final netlist and on the top's placed netlist.
+- Flat timing, the drop of both levels and the clock balance at the lane ports have not run on the routed top yet. Scan shift passes on both levels' final netlists.
 - The lane's hold is met by under 4 ps at one endpoint at each corner, with a 15 ps repair margin that costs about 2,200 cells.
 
 Each level has one surviving mutant that no test catches. In the lane, the link's word base wraps at 210 in place of 208, but the base is only used modulo the ring size, so it reads the same entries (an argument, not a proof). At the top, a low multiplier bit stuck in lane 3 adds at most 2^18 to a 64-bit product, which changes the quotient only when the product lies that close below a carry into bit 32 and the carry survives the shift, so the short runs never show it. The top's own logic is 1.8 times its planned 16,000 cells, mostly burst buffers, channel stages and tile queues.
