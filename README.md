@@ -44,7 +44,7 @@ Open, each listed with its figure in `signoff/pending`:
 
 - The top (run T8) misses the 320 ps slew limit on 105 pins at SS (worst 490 ps): links that cross from the south channel to the north one still run on M3 through the free 1.08 um edges of two neighbouring lanes. Run T9, which closes those edges to the global router too, was running at this commit.
 - The top misses setup by 3.4 ps at one stream input, and hold at its ports (rst_n, scan_en, scan_in, the write master's ready and response inputs): -21.3 ps at FF in func and -40.6 ps in shift. The ECO's delay cells stop where those paths' setup slack runs out.
-- The gate-level simulation of the synthesized top fails every case: the lane's assertion "fragment FIFO bank 0 has two users in one cycle" fires in lane 2. The comparison of the final netlist with the RTL also leaves 15 outputs and 1,108 registers' next states unmatched, which points at the top's synthesis. The cause is not found yet.
+- The gate-level simulation of the synthesized top fails every case: the lane's assertion "fragment FIFO bank 0 has two users in one cycle" fires in lane 2. The comparison of the final netlist with the RTL finds 541 registers' next states differing (u_counters.turn_count_q first) and 15 outputs and the other registers unmatched. Neither is explained yet.
 - The top's 8 lock-up latches, 31 constant outputs and 4 unread inputs are intended but not yet listed under `[[allow]]`.
 - The top's static drop is 7.24% on VDD (limit 2%), worst in lane 3, and 268% on VSS at a channel register beside lane 2's north edge, which reads as a VSS island (run T8). The grid has not been examined yet.
 - Equivalence at the top finds the lanes' 24 scan_in pins connected differently from the synthesized netlist, as the top's scan stitching intends, but not yet declared.
