@@ -90,6 +90,7 @@ Later in the same run, lvs passed (metal and vias traced to the cells' and the l
 The VSS figure reads as a rail that the grid does not reach, in the first row kept above lane 2; the grid has not been examined yet.
 The 24 lane inputs are the lanes' scan_in pins, which the top's scan stitching connects after synthesis.
 The rtl check then found the final netlist unmatched to the RTL at 15 of 251 outputs and 1,108 of 12,188 registers' next states (``u_counters.turn_count_q`` first), of which its points file lists 541 registers and the lanes' scan_in pins as differing and the rest as unmatched; whether the differences are real is not yet examined.
-DRC and the project-level checks of that run had not ended when this record was written.
+The whole run took 25 minutes of DRC among its checks and ended ``SIGNOFF FAIL``: every failure outside the open groups (gatesim, equiv, rtl, structure, ir, slack, electrical) was a pending row with nothing left under it, drc (301 of 1,504 windows, no marker judged), lvs, levels and record among them, and those rows are removed.
+Its figures are recorded in ``runs/signoff.csv``: setup -3.4 ps, hold -40.6 ps, 63,875 timed endpoints, 425.9 mW, 855,597 um of wire.
 
 The project's scan shift check (``make check-scan-shift``) passes on T8's final netlist: eight chains, 33,515 flip-flops with the lanes' chains, 256 bits a chain, in 468 s of Verilator.

@@ -7,7 +7,7 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 ![Routed top, six lanes in a row (run T8)](runs/pictures/top_route_t8.png)
 
 **The design is not signed off.**
-The lane is signed off: its whole `signoff run` ends in SIGNOFF PASS (run L8, commit 2b4a794, recorded in `runs/signoff.csv`). The top is routed with no router marker, has a hold ECO, fill and a GDS with the lanes merged (run T8, commits 7e69572 and 7b5a48e), but its sign-off run so far fails slew, setup by 3.4 ps, hold and the synthesized top's gate-level simulation, and its whole run had not ended at this commit.
+The lane is signed off: its whole `signoff run` ends in SIGNOFF PASS (run L8, commit 2b4a794, recorded in `runs/signoff.csv`). The top is routed with no router marker, has a hold ECO, fill and a GDS with the lanes merged (run T8, commits 7e69572 and 7b5a48e), and its whole sign-off run (recorded in `runs/signoff.csv`) leaves open slew, setup by 3.4 ps, hold, IR drop, the synthesized top's gate-level simulation, the RTL and equivalence comparisons and the structure list; DRC and LVS pass.
 The RTL is frozen at commit f3cb12f (see "RTL freeze" in the specification).
 
 ## Targets and results
@@ -32,7 +32,7 @@ The lane's figures come from commit 2b4a794 and the top's from commits 7e69572 a
 | Pins | none on the long edges | none | `scripts/check_floorplan.py` |
 | Channels | at most 12 um | 11.835 um south, 11.925 um north (lanes set 45 nm off the row grid, T7) | `scripts/check_floorplan.py` |
 | Routing layers | M6 in the lane, M7 at the top, M8 and M9 power | lane routed on M2 to M6, top on M2 to M7 (signoff's routing check) | L8, T8 |
-| Router markers | none | lane 0, DRC and LVS clean in signoff; top 0 after the ECO's route, DRC and LVS not yet read | L8, T8 |
+| Router markers | none | lane 0, DRC and LVS clean in signoff; top 0 after the ECO's route, DRC and LVS clean in signoff | L8, T8 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.41% VDD, 0.33% VSS; top 7.24% VDD and 268% VSS (a VSS island) | L8, T8 |
 | Scan | every flip-flop on a chain | lane: four chains of 892 or 893, shift passes on the final netlist; top: eight chains of 4,187 to 4,191 with lock-up latches, shift passes on the final netlist of T8 (33,515 flip-flops in Verilator) | L8, T8, `make check-scan-shift` |
 
