@@ -347,6 +347,10 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# Keep routing out of the lanes' free edges and the gaps between them from here to the ECO
+source flow/top/block_edges.tcl
+puts "cts: [add_block_edge_blockages] routing blockages beside the lanes"
+
 # Report and save; timing repair follows with both corners loaded
 estimate_parasitics -placement
 source flow/common/report.tcl

@@ -53,6 +53,12 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+# Repair slew and capacitance on the extracted wires first: run T11 left 25 pins over the 320 ps slew limit at SS,
+# most of them scan chain nets from a flip-flop's QN to the next one's SI across a channel, and the buffers that
+# placement had put on them. The new buffers are placed and routed with the hold cells below.
+repair_design -verbose
+note "after slew repair: setup [worst max] ps, hold [worst min] ps"
+
 # Keep 25 ps of setup slack behind the hold repair, because every net is routed again afterwards: with no margin,
 # run T10's stream input paths went from the repair's 0 ps to -29.9 ps once extracted.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -max_buffer_percent 10 -verbose
@@ -92,9 +98,11 @@ if {[info exists ::env(SCAN_ENABLE_HOLD)] && $::env(SCAN_ENABLE_HOLD)} {
 
 # Mend what the repair left (RSZ-0064): a small delay cell in front of each endpoint that still misses hold, or
 # misses the shift allowance on a path from an input port, one cell a round for up to twelve rounds. An endpoint
-# takes a cell only with 50 ps of setup slack at SS, because the cell adds more than 20 ps there and every net is
-# routed again afterwards, which moved the input ports' setup slack by up to 20 ps in run T9. Taking a cell back
-# with remove_buffers stopped the incremental global route (GRT-0703).
+# takes a cell only with MEND_SETUP_SLACK ps of setup slack at SS. The cell adds about 60 ps there, and its slow
+# edge adds up to 14 ps of setup time: in run T11, s_axis_tdata[1] into u_stream.u_spare.q[1] took a cell with 50 ps
+# of setup slack and ended at -28.0 ps once every net was routed again. Taking a cell back with remove_buffers
+# stopped the incremental global route (GRT-0703).
+set mend_setup [expr {[info exists ::env(MEND_SETUP_SLACK)] ? $::env(MEND_SETUP_SLACK) : 90}]
 set mended 0
 for {set round 1} {$round <= 12} {incr round} {
     set ends {}
@@ -111,7 +119,7 @@ for {set round 1} {$round <= 12} {incr round} {
     set inserted 0
     foreach pin $ends {
         if {[get_property $pin direction] ne "input"} continue
-        if {[get_property $pin slack_max] < 50} continue
+        if {[get_property $pin slack_max] < $mend_setup} continue
         set term [sta::sta_to_db_pin $pin]
         set box [[$term getInst] getBBox]
         set location [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}]]
@@ -153,6 +161,8 @@ foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_pa
 if {![llength $added] && ![llength $resized]} {
     global_route -end_incremental
     foreach cell $over_blocks { $cell setType BLOCK }
+    source flow/top/block_edges.tcl
+    note "routing blockages beside the lanes taken off: [remove_block_edge_blockages]"
     close $out
     write_db $::env(OUT_DB)
     exit
@@ -185,42 +195,13 @@ foreach net [$block getNets] {
 }
 note "wires cleared for detailed routing: $cleared nets"
 
-# Keep the detailed routes out of the space between neighbouring lanes' obstructions, up to M6, as the global
-# route stage does. The outer edges of the end lanes stay open: nets of the end regions use them (run T10 blocked
-# them too and left 325 markers there).
-set lane_edges {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set outline [$inst getBBox]
-    set inner_left [$outline xMax]
-    set inner_right [$outline xMin]
-    foreach obstruction [[$inst getMaster] getObstructions] {
-        set inner_left [expr {min($inner_left, [$outline xMin] + [$obstruction xMin])}]
-        set inner_right [expr {max($inner_right, [$outline xMin] + [$obstruction xMax])}]
-    }
-    lappend lane_edges [list [$outline xMin] $inner_left $inner_right [$outline yMin] [$outline yMax]]
-}
-set lane_edges [lsort -integer -index 0 $lane_edges]
-set spans {}
-for {set index 1} {$index < [llength $lane_edges]} {incr index} {
-    lassign [lindex $lane_edges [expr {$index - 1}]] west_outline west_left west_right bottom top
-    set east_left [lindex $lane_edges $index 1]
-    lappend spans [list $west_right $east_left $bottom $top]
-}
-set side_blocks {}
-foreach span $spans {
-    lassign $span left right bottom top
-    if {$right <= $left} continue
-    foreach layer {M1 M2 M3 M4 M5 M6} {
-        lappend side_blocks [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
-            $left $bottom $right $top]
-    }
-}
-note "routing blockages between the lanes: [llength $side_blocks]"
+# The clock tree stage's blockages beside the lanes keep these routes out of the lanes' free edges and the gaps
+# between them (flow/top/block_edges.tcl); they come off before the database is written
+source flow/top/block_edges.tcl
 
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/route_drc.rpt -verbose 1
-foreach obstruction $side_blocks { odb::dbObstruction_destroy $obstruction }
+note "routing blockages beside the lanes taken off: [remove_block_edge_blockages]"
 
 # Count the markers left
 set markers 0

@@ -94,7 +94,8 @@ $(TOP)/lane_latency.txt: $(TOP)/stamps/lane_latency
 cts-top: $(TOP)/cts.odb
 
 $(TOP)/stamps/cts: $(TOP)/place.odb $(TOP)/lane_latency.txt FORCE
-	@$(STAMP) $@ $(TOP)/place.odb $(TOP)/lane_latency.txt flow/top/cts.tcl $(TOP_CLOCK) flow/common/report.tcl \
+	@$(STAMP) $@ $(TOP)/place.odb $(TOP)/lane_latency.txt flow/top/cts.tcl flow/top/block_edges.tcl $(TOP_CLOCK) \
+		flow/common/report.tcl \
 		flow/common/picture.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION)
 
 $(TOP)/cts.odb: $(TOP)/stamps/cts
@@ -153,7 +154,8 @@ $(TOP)/route.spef: $(TOP)/stamps/route_spef
 	$(call openroad_stage,$(TOP),extract,flow/lane/extract.tcl,IN_DB=$(TOP)/route_named.odb SPEF=$@ $(TOP_SESSION))
 
 $(TOP)/stamps/eco: $(TOP)/route_named.odb $(TOP)/route.spef FORCE
-	@$(STAMP) $@ $< $(TOP)/route.spef flow/top/eco.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
+	@$(STAMP) $@ $< $(TOP)/route.spef flow/top/eco.tcl flow/top/block_edges.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) \
+		$(SESSION) \
 		-- $(TOP_ROUTE_ITERATIONS) $(TOP_ECO_MARGIN) SCAN_ENABLE_HOLD=1
 
 $(TOP)/eco.odb: $(TOP)/stamps/eco
