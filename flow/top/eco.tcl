@@ -96,13 +96,15 @@ if {[info exists ::env(SCAN_ENABLE_HOLD)] && $::env(SCAN_ENABLE_HOLD)} {
     note "scan_en: $count delay cells at its port, hold slack [format %.1f [port_hold_slack scan_en]] ps"
 }
 
-# Mend what the repair left (RSZ-0064): a small delay cell in front of each endpoint that still misses hold, or
-# misses the shift allowance on a path from an input port, one cell a round for up to twelve rounds. An endpoint
-# takes a cell only with MEND_SETUP_SLACK ps of setup slack at SS. The cell adds about 60 ps there, and its slow
-# edge adds up to 14 ps of setup time: in run T11, s_axis_tdata[1] into u_stream.u_spare.q[1] took a cell with 50 ps
-# of setup slack and ended at -28.0 ps once every net was routed again. Taking a cell back with remove_buffers
-# stopped the incremental global route (GRT-0703).
-set mend_setup [expr {[info exists ::env(MEND_SETUP_SLACK)] ? $::env(MEND_SETUP_SLACK) : 90}]
+# Mend what the repair left (RSZ-0064): a buffer in front of each endpoint that still misses hold, or misses the
+# shift allowance on a path from an input port, one a round for up to twelve rounds. The buffer is a super-low
+# threshold BUFx2, which gives about 11 ps at FF for 23 ps at SS. Run T11 mended with HB1xp67, whose weak output
+# cost up to 60 ps at SS and 14 ps more setup time at the flip-flop, and took s_axis_tdata[1] into
+# u_stream.u_spare.q[1] from 50 ps of setup slack to -28.0 ps. An endpoint takes a buffer only with
+# MEND_SETUP_SLACK ps of setup slack at SS, since every net is routed again afterwards, which moved the input
+# ports' setup slack by up to 20 ps in run T9. Taking a cell back with remove_buffers stopped the incremental
+# global route (GRT-0703).
+set mend_setup [expr {[info exists ::env(MEND_SETUP_SLACK)] ? $::env(MEND_SETUP_SLACK) : 50}]
 set mended 0
 for {set round 1} {$round <= 12} {incr round} {
     set ends {}
@@ -123,7 +125,7 @@ for {set round 1} {$round <= 12} {incr round} {
         set term [sta::sta_to_db_pin $pin]
         set box [[$term getInst] getBBox]
         set location [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}]]
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -location $location \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list $pin] -location $location \
             -buffer_name hold_eco -net_name hold_eco_net
         incr inserted
     }

@@ -7,9 +7,13 @@ source flow/common/rc.tcl
 source flow/top/clock_arrivals.tcl
 if {[llength $corners] != 1} { error "lane_latency: one corner per session, not $corners" }
 
-# Time the lane as its views were written, with extracted wires and the tree built
+# Time the lane as its views were written, with extracted wires, the tree built and no drivers on its inputs
+# The clk port's driver adds its delay to every register's latency: runs T9 to T12, which kept it, aimed the lanes'
+# clock pins 25 to 30 ps early, and their channel registers read up to 74.0 ps late against the lanes' registers in
+# flat timing and in the views alike.
 if {$::env(SPEF) ne ""} { read_spef $::env(SPEF) }
 set ::clock_tree_built 1
+set sdc_without_drivers 1
 source flow/common/read_sdc.tcl
 set_propagated_clock [all_clocks]
 if {$::env(SPEF) eq ""} { estimate_parasitics -placement }
