@@ -1,4 +1,4 @@
-# Own checks of the final netlists, parasitics and sign-off reports
+# Own checks of the netlists, parasitics and sign-off reports
 
 STA ?= sta
 CHECK_LANE ?= $(BUILD)/dateline_lane
@@ -9,25 +9,29 @@ CHECK_LANE_SPEF ?= $(CHECK_LANE)/final.spef
 CHECK_TOP_SPEF ?= $(CHECK_TOP)/final.spef
 CHECK_LANE_REPORT ?= $(BUILD)/signoff/dateline_lane/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/dateline_top/report.json
+CHECK_TOP_SYNTH ?= $(CHECK_TOP)/synth.v
+CHECK_LANE_LIB ?= $(TOP_LANE_VIEWS)/dateline_lane_SS.lib
 CHECK_WORK ?= $(BUILD)/scratch_checks
 
 # Faults to plant, each of which must make its check fail:
-# SCAN_FAULT cut, swap or list; FLAT_FAULT net; LEVELS_FAULT high or missing; TARGETS_FAULT slvt or latency
+# SCAN_FAULT cut, swap or list; FLAT_FAULT net; LEVELS_FAULT high or missing; TARGETS_FAULT slvt or latency;
+# RTL_FAULT pair
 SCAN_FAULT ?=
 FLAT_FAULT ?=
 LEVELS_FAULT ?=
 TARGETS_FAULT ?=
+RTL_FAULT ?=
 
 # Every flat session reads both netlists and parasitics
 CHECK_FLAT_INPUTS = KIT_DIR=$(BUILD)/kit TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	TOP_SPEF=$(CHECK_TOP_SPEF) LANE_SPEF=$(CHECK_LANE_SPEF)
 
-.PHONY: own-checks check-scan-shift check-flat-timing check-levels check-targets
+.PHONY: own-checks check-scan-shift check-flat-timing check-levels check-targets check-rtl-merges
 
 # Run every check, and fail at the end if any of them failed
 own-checks:
 	@status=0; \
-	for check in check-scan-shift check-flat-timing check-levels check-targets; do \
+	for check in check-scan-shift check-flat-timing check-levels check-targets check-rtl-merges; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -53,3 +57,8 @@ check-targets:
 	@command -v $(STA) > /dev/null || { echo "FAIL check-targets $(STA) is not installed"; exit 1; }
 	env $(CHECK_FLAT_INPUTS) REPORT_DIR=$(CHECK_WORK)/targets FAULT=$(TARGETS_FAULT) $(STA) -no_init -exit \
 		scripts/check_targets.tcl
+
+# Prove the RTL equal to the top's synthesized netlist, pairing the registers that synthesis merged
+check-rtl-merges:
+	$(PYTHON) scripts/check_rtl_merges.py --netlist $(CHECK_TOP_SYNTH) --lane-lib $(CHECK_LANE_LIB) \
+		--work $(CHECK_WORK)/rtl_merges $(if $(RTL_FAULT),--fault $(RTL_FAULT))
