@@ -69,7 +69,7 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - A separate ``axil_clk`` tree arrives about 210 ps before the late east ``clk`` leaves, failing hold on every register path.
      - serious
      - ``axil_clk`` tree balanced to the ``clk`` latency at the exchanging registers.
-     - Top clock-tree run and sign-off hold figures (not run yet).
+     - Own clock-balance check (``make check-targets``, limit 20 ps) and sign-off hold between the clocks. In run T13 the paths between the clocks meet hold at every corner, and the AXI4-Lite clock is 22.0 ps from ``clk`` at SS at the registers that exchange data (open in ``signoff/pending``).
    * - DR-12
      - The kit's 256 x 128 model ORs writes, corrupting a reused buffer half.
      - minor
@@ -109,7 +109,7 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - Skew between the two clock ports is seen by no block-level check, and chains mix both ports without lock-up latches.
      - serious
      - 20 ps of port skew added to the uncertainty between the clocks, lock-up latches where a chain changes port.
-     - Top func SDC (76 ps setup and 30 ps hold uncertainty between the clocks); lock-up latches in the top's chain stitching, checked by the floorplan check. No shift simulation yet.
+     - Top func SDC (76 ps setup and 30 ps hold uncertainty between the clocks) and shift SDC (20 ps late source latency); lock-up latches in the top's chain stitching, checked by the floorplan check; the scan shift simulation through every chain passes on run T13's netlist (``make check-scan-shift``).
    * - R2-5
      - Enable and lane status take several channel stages, so a table write can be accepted after a tile has started.
      - serious

@@ -229,3 +229,25 @@ Area is the core area of the level.
      - 2
      - 140,056
      - :doc:`top_route`
+   * - T12
+     - blockages beside the lanes from the clock tree stage, slew repair and a 90 ps rule in the ECO
+     - 02b0444
+     - ECO detailed route; the stage stopped before its database was written
+     - -13.3 (global route)
+     - -30.7 (global route)
+     - -20.7 (global route)
+     - 0
+     - 0
+     - 140,056
+     - :doc:`top_route`
+   * - T13
+     - T12's changes, the lane's latency read without input drivers, a BUFx2 mend cell
+     - d192b54
+     - ECO, fill, GDS, sign-off run
+     - -16.2 (signoff)
+     - -290.0 (signoff)
+     - -23.0 at FF, -43.1 in shift (signoff)
+     - 0
+     - 0
+     - 140,056
+     - :doc:`top_route`

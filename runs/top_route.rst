@@ -207,3 +207,99 @@ The run ended ``SIGNOFF FAIL`` on routing and LVS, whose pending rows were writt
 
 .. image:: pictures/top_route_t11.png
    :width: 900
+
+T12 and T13, blockages beside the lanes and the lanes' latency
+--------------------------------------------------------------
+
+T12 (commit 02b0444) ran again from the clock tree stage with three changes.
+The clock tree stage puts routing blockages on M1 to M6 over the gaps between the lanes' obstructions and over the outer free edges of lanes 0 and 5 (``flow/top/block_edges.tcl``), so that the global route, the detailed route and the ECO all keep out of them, and the ECO takes them off before it writes its database.
+The ECO runs ``repair_design`` on the extracted wires before its hold repair, and adds a mend cell only where setup keeps 90 ps.
+T12's detailed route and its ECO's detailed route both ended with no marker, so the M6 short of T9 to T11 is gone.
+Its ECO script was changed on disk while the stage ran, and OpenROAD reads a script as it goes, so the stage stopped with a Tcl error after its route, before it wrote its database; T12 has no final database and no sign-off run.
+Its ECO report read 200 endpoints still short of the shift allowance after the mend, against 28 in T11, because the 90 ps rule kept the mend cell off most port paths.
+
+T13 (commit d192b54) ran from the clock tree stage again, with two further changes:
+
+- The lane's latency for the top's tree is read without input drivers, as its views are written. With the clk port's BUFx4 driver it read 271.8 ps at SS, and without it 242.1 ps (160.8 ps at FF). Runs T9 to T12 therefore aimed the lanes' clock pins about 30 ps early, which left the channel registers up to 74.0 ps late against the lanes' registers in T11.
+- The mend cell is a super-low threshold BUFx2 in place of HB1xp67, again with 50 ps of setup slack. HB1xp67's weak output cost up to 60 ps at SS for about 12 ps at FF, and its slow edge added 14 ps of setup time at the flip-flop; the BUFx2 gives 11 ps at FF for 23 ps at SS.
+
+T13's global route had no overflow, and its detailed route and its ECO's detailed route both ended with no marker::
+
+   eco: round 5: 29 endpoints short of hold, 0 delay cells added
+   eco: hold buffers added: 404, cells resized: 0
+   eco: routing blockages beside the lanes taken off: 42
+   eco: 0 markers left
+
+The ECO's ``repair_design`` made slew worse.
+It reads the SPEF, so it has no estimate for the nets it builds (``EST-0027``), and its 9 buffers on 10 nets were legalized up to 28 um away and drive up to 43 fF after routing, with up to 754 ps of slew at SS against the 320 ps limit.
+Its next run should leave ``repair_design`` out of the ECO, or give it estimates of the routed nets first.
+
+The clock tree stage's estimate put the registers' mean latency at 913 ps at SS, but the routed tree reads 1,030 ps, about as in T11 (1,024 ps), since the estimate counts clock wires at M5's resistance and no via resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final report (flow)
+     - T11
+     - T13
+   * - Setup at SS
+     - -27.6 ps
+     - -15.5 ps
+   * - Hold
+     - -21.8 ps
+     - -23.8 ps
+   * - Pins over the slew limit, and over the capacitance limit
+     - 25 (worst 383 ps), none
+     - 15 (worst 754 ps), 3
+   * - Router markers
+     - 2
+     - 0
+   * - Cells with fill, SLVT share
+     - 152,017, 0.5%
+     - 152,129, 1.0%
+
+The sign-off run on T13's final database (``signoff run signoff/dateline_top.toml --record``), with the lane's own sign-off report in place, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T11
+     - T13
+   * - Setup, func SS
+     - -28.0 ps (22 endpoints)
+     - -16.2 ps (45 endpoints)
+   * - Hold, func FF / shift FF
+     - -22.1 ps (20) / -43.4 ps (71)
+     - -23.0 ps (18) / -43.1 ps (22)
+   * - Slew and capacitance at SS
+     - 25 pins (worst 383 ps)
+     - 15 pins (worst 754 ps), 3 over capacitance
+   * - IR drop VDD / VSS at lane 5's feed node
+     - 2.60% / 2.93%
+     - 2.60% / 2.93%
+   * - Routing, LVS
+     - one M6 short
+     - pass
+   * - RTL comparison
+     - 1,108 registers unpaired (``tool:``)
+     - the same
+   * - drc, levels, gatesim, equiv, structure, bench, coverage, mutants, clocks, sdc
+     - pass
+     - pass
+
+The setup misses are now all stream inputs into u_stream's head and spare registers (``s_axis_tdata[37]`` first), and the hold misses at FF are ``scan_in`` into the first flip-flops of the chains and the write master's inputs.
+A port path counts from the reference register's clock, which the SDC takes as the register nearest the mean arrival, to the capture register's, and the timer removes no reconvergence pessimism between the two.
+In T11's sign-off run the reference register's late arrival at SS was 1,094.5 ps and its early one 953.7 ps, so the derates alone take about 140 ps of setup at SS and 90 ps of hold at FF from every port path.
+On T11's database the setup slack at SS and the hold slack at FF of the write master's inputs, ``rst_n`` and ``scan_in`` summed to 11 to 21 ps, and a hold delay costs 1.8 to 2.6 times its FF delay at SS, so no delay cell fits those paths.
+The shift constraints add 20 ps of port skew to the hold of every port path, and the sign-off command takes a source latency only on a clock, not on one port.
+Two other remedies were tried on T11's database outside the flow and left out. A swap of hold buffers to their super-low threshold twins where hold had room found few such buffers once the shift allowance was counted, and after three swaps the timer's worst setup read -2,230 ps, which was not explained. A source latency on the ``s_axil_aclk`` port alone took 20 ps off the shift hold misses, but the sign-off command's sdc check refuses it.
+
+The run ended ``SIGNOFF OPEN``: 25 checks pass, and rtl, ir, slack and electrical are open on their rows in ``signoff/pending``; its figures are in ``runs/signoff.csv``.
+
+The own checks on T13: scan shift passes (8 chains, 33,515 flip-flops); ``check-rtl-merges`` proves the RTL equal to the synthesized netlist at 26,154 points; flat timing fails on the same port paths (func SS setup -21.6 ps, FF hold -20.7 ps, shift FF hold -38.9 ps) and on one lane-to-channel path by 13.1 ps at SS; the drop of both levels still sums to 3.01% on VDD and 3.26% on VSS from the feed-node figures.
+The clock-balance target still fails, now the other way: the channel registers are up to 63.8 ps early against their lane's mean latency at SS (limit 50 ps), and the AXI4-Lite clock is 22.0 ps early against ``clk`` at the registers that exchange data (limit 20 ps).
+The tree is balanced on placement estimates, and the routed tree is about 100 ps slower than they read, with errors of up to 30 ps between branches, so the balance has to be repeated on the extracted tree.
+
+.. image:: pictures/top_route_t13.png
+   :width: 900
