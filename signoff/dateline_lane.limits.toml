@@ -31,3 +31,8 @@ uncertainty_ns = [0.010, 0.028]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline at 53% utilization, placed with scan flip-flops (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 17900

@@ -67,6 +67,15 @@ output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# Shift clock on the AXI4-Lite clock port, where shift defines one of its own
+# so that the skew between the two clock ports counts only between their trees
+[[timing.clock]]
+name = "scan_axil_clk"
+modes = ["shift"]
+period_ns = 10.0                    # 100 MHz
+uncertainty_ns = [0.010, 0.028]
+optional = true
+
 # Every port in scan shift
 [[timing.port]]
 name = ["*"]
@@ -80,3 +89,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_gsymbols_per_s"
 min = 6.3
+
+# Outline from the lanes at 53% utilization, the 12 um channels and the end regions (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 143000
