@@ -1,11 +1,11 @@
 # Top ECO: clock balance, setup, slew and hold on the routed, extracted wires
 # Variables: IN_DB, SPEF (its extracted wires), OUT_DB, SDC, REPORT_DIR, ROUTE_THREADS, ROUTE_ITERATIONS, KIT_DIR,
-# CORNERS (SS FF), HOLD_MARGIN (ps, default 5), SCAN_ENABLE_HOLD (default 0), PORT_HOLD_EXTRA (ps, default 20),
+# CORNERS (SS FF), HOLD_MARGIN (ps, default 5), SCAN_ENABLE_HOLD (default 0),
 # BALANCE (the clock balance stage's pads, none when empty), SLEW_FIND_PS (default 270)
 
 source flow/common/load.tcl
 source flow/common/rc.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
@@ -98,24 +98,6 @@ set regular [get_lib_cells {*/BUF*_ASAP7_75t_R */HB*_ASAP7_75t_R}]
 set_dont_use $regular
 repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -max_buffer_percent 10 -verbose
 
-# Give port paths the hold that shift mode asks of them
-# The shift constraints add a late source latency of 20 ps to scan_clk, which reconvergence pessimism removal takes
-# off register paths but not off paths from an input port, so those need 20 ps more hold slack than here.
-set port_extra [expr {[info exists ::env(PORT_HOLD_EXTRA)] ? $::env(PORT_HOLD_EXTRA) : 20}]
-
-# In shift, every input counts from the one clock's mean arrival, so the AXI4-Lite inputs also lose what the
-# register clock arrives after the core registers. Run T15 padded the register clock to 10.6 ps after them at
-# FF, and 128 of its AXI4-Lite input endpoints then missed hold in shift at FF by up to 22.4 ps. The offset is read
-# with both corners loaded, halfway between the late and the early arrivals, as the clock tree stage reads them.
-source flow/top/clock_arrivals.tcl
-set found [exchanging axil_clk clk]
-set other [exchanging clk axil_clk]
-proc exchanging_pins {found other name} {
-    return [lsearch -all -inline -not -exact [lsort -unique [concat [dict get $found $name] [dict get $other $name]]] ""]
-}
-set axil_offset [expr {max(0.0, [mean_arrival [exchanging_pins $found $other axil_clk]] - \
-    [mean_arrival [exchanging_pins $found $other clk]])}]
-note [format "shift: AXI4-Lite inputs keep %.1f ps more hold for the register clock's lead" $axil_offset]
 proc port_hold_slack {port} {
     set paths [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1]
     if {![llength $paths]} { return 1e9 }
@@ -132,7 +114,7 @@ if {[info exists ::env(SCAN_ENABLE_HOLD)] && $::env(SCAN_ENABLE_HOLD)} {
     }
     set box [[$port_buffer getInst] getBBox]
     set location [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}]]
-    for {set count 0} {$count < 8 && [port_hold_slack scan_en] < $port_extra + $hold_margin} {incr count} {
+    for {set count 0} {$count < 8 && [port_hold_slack scan_en] < $hold_margin} {incr count} {
         set load [get_pins "[[$port_buffer getInst] getName]/[[$port_buffer getMTerm] getName]"]
         insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $load] \
             -location $location -buffer_name scan_enable_delay -net_name scan_enable_delay_net
@@ -144,8 +126,7 @@ if {[info exists ::env(SCAN_ENABLE_HOLD)] && $::env(SCAN_ENABLE_HOLD)} {
     note "scan_en: $count delay cells at its port, hold slack [format %.1f [port_hold_slack scan_en]] ps"
 }
 
-# Mend what the repair left (RSZ-0064): a buffer in front of each endpoint that still misses hold, or misses the
-# shift allowance on a path from an input port, one a round for up to twelve rounds and one an endpoint. The buffer
+# Mend what the repair left (RSZ-0064): a buffer in front of each endpoint that still misses hold, one a round for up to twelve rounds and one an endpoint. The buffer
 # is a super-low threshold BUFx2, which gives about 11 ps at FF for 23 ps at SS. Run T11 mended with HB1xp67,
 # whose weak output cost up to 60 ps at SS and 14 ps more setup time at the flip-flop, and took s_axis_tdata[1] into
 # u_stream.u_spare.q[1] from 50 ps of setup slack to -28.0 ps. An endpoint takes a buffer only with
@@ -162,14 +143,6 @@ set mended_ends [dict create]
 for {set round 1} {$round <= 12} {incr round} {
     set ends {}
     foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-        lappend ends [get_property $end endpoint]
-    }
-    foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 5000 \
-                     -endpoint_path_count 1 -slack_max [expr {$port_extra + $axil_offset}]] {
-        set start [get_full_name [get_property $end startpoint]]
-        if {$start eq "scan_en"} continue
-        set allowance [expr {[string match s_axil_* $start] ? $port_extra + $axil_offset : $port_extra}]
-        if {[get_property $end slack] >= $allowance} continue
         lappend ends [get_property $end endpoint]
     }
     set ends [lsort -unique $ends]

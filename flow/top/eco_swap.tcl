@@ -13,9 +13,9 @@
 # extracted. The ECO reads the extracted wires again after the swaps; a swap of threshold keeps the footprint and
 # the pins, so the wires stay valid.
 
-# The goal keeps 10 ps more than the shift allowance and the margin: in run T15, stream input paths left at 25 ps
-# here read up to 7.6 ps short of hold in shift at FF in sign-off
-set swap_goal [expr {([info exists ::env(PORT_HOLD_EXTRA)] ? $::env(PORT_HOLD_EXTRA) : 20) + $hold_margin + 10.0}]
+# The goal keeps 10 ps more than the margin: in run T15, stream input paths left at 25 ps here read up to 7.6 ps
+# short of hold in shift at FF in sign-off, when the shift constraints still gave every port path 20 ps of skew
+set swap_goal [expr {$hold_margin + 10.0}]
 set swap_setup [expr {[info exists ::env(SWAP_SETUP_PS)] ? $::env(SWAP_SETUP_PS) : 15.0}]
 # Setup gained at SS and hold lost at FF, in ps, by each regular threshold cell swapped for its super-low one
 set swap_gain [dict create BUFx2 {11.6 4.3} HB1xp67 {10.6 4.0} HB2xp67 {17.9 6.1} HB3xp67 {26.0 8.7} \
