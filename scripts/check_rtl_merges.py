@@ -318,16 +318,16 @@ def match_unnamed(work, replay, unnamed, named, machine_bits):
 
 
 def plant(found):
-    """Point the first merged copy at the flip-flop of another merged pair."""
-    merged = sorted((register["label"], register) for register in found["registers"] if register["kind"] == "merged")
-    if len(merged) < 2:
-        raise Failure("fault: fewer than two merged pairs to exchange")
-    register = merged[0][1]
-    wrong = next((other["partner"] for _, other in merged[1:] if other["partner"] != register["partner"]), None)
-    if wrong is None:
-        raise Failure("fault: every merged pair has the same flip-flop")
-    say(f"fault: {register['label']} paired with {wrong} in place of {register['partner']}")
-    register["partner"] = wrong
+    """Exchange the flip-flops of the first two registers paired by name."""
+    paired = sorted((register["label"], register) for register in found["registers"] if register["kind"] == "flop")
+    if len(paired) < 2:
+        raise Failure("fault: fewer than two registers paired by name")
+    register = paired[0][1]
+    other = next((entry for _, entry in paired[1:] if entry["partner"] != register["partner"]), None)
+    if other is None:
+        raise Failure("fault: every register has the same flip-flop")
+    say(f"fault: {register['label']} paired with {other['partner']} and {other['label']} with {register['partner']}")
+    register["partner"], other["partner"] = other["partner"], register["partner"]
 
 
 def cut_gold(work, found):
@@ -640,7 +640,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4, help="Yosys processes at a time")
     parser.add_argument("--parts", type=int, default=16, help="parts of the comparison, proven separately")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the whole check")
-    parser.add_argument("--fault", choices=FAULTS, help="plant a wrong pairing, which must fail")
+    parser.add_argument("--fault", choices=FAULTS, help="plant a wrong pairing of two registers, which must fail")
     args = parser.parse_args()
 
     os.chdir(ROOT)
@@ -690,6 +690,13 @@ def main():
         if proven != total:
             names = unproven_names(work, len(parts), deadline)
             raise Failure(f"{total - proven} of {total} points unproven, first {', '.join(names[:5])}")
+
+        # Fail on any register that synthesis merged, made constant, recoded or removed, because the RTL holds one
+        # register for each value and every one of them must keep its own flip-flop
+        lost = sorted(register["label"] for register in found["registers"] if register["kind"] != "flop")
+        if lost:
+            raise Failure(f"the netlist equals the RTL, but {len(lost)} RTL register bits have no flip-flop of their "
+                          f"own, first {', '.join(lost[:5])}")
     except Failure as error:
         print(f"FAIL check-rtl-merges {error}", flush=True)
         sys.exit(1)
@@ -698,10 +705,8 @@ def main():
         print(f"FAIL check-rtl-merges {type(error).__name__}: {error}", flush=True)
         sys.exit(1)
 
-    kinds = collections.Counter(register["kind"] for register in found["registers"])
-    print(f"PASS check-rtl-merges whole top, {total} points proven in {time.time() - started:.0f} s, with "
-          f"{kinds['merged']} merged pairs, {kinds['constant']} constant registers and {len(found['machines'])} "
-          "recoded state machines", flush=True)
+    print(f"PASS check-rtl-merges whole top, {total} points proven in {time.time() - started:.0f} s, with each of "
+          f"the {len(found['registers'])} RTL register bits on a flip-flop of its own name", flush=True)
 
 
 if __name__ == "__main__":

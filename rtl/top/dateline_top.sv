@@ -90,7 +90,7 @@ module dateline_top (
   logic [16:0] east_commit;
   logic        east_enable;
   logic [9:0]  east_pulse;
-  logic [32:0] east_record;
+  logic [29:0] east_record;
   logic [17:0] east_stat;
 
   // Frame contexts and tile records
@@ -160,7 +160,7 @@ module dateline_top (
   logic [1:0]   buffer_advance;
   logic [255:0] buffer_data;
   logic [9:0]   buffer_available;
-  logic [7:0]   num_states;
+  logic [4:0]   state_beats;
   logic         merge_empty;
   logic         response;
   logic [2:0]   response_lane;
@@ -227,7 +227,7 @@ module dateline_top (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [6:0]        beat_last;
   logic [6:0][127:0] beat_data;
-  logic [6:0][32:0]  record;
+  logic [6:0][29:0]  record;
   logic [6:0][17:0]  stat;
   logic [6:0]        west_reset_n;
   logic [6:0]        west_tbl_valid;
@@ -902,6 +902,7 @@ module dateline_top (
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .core_ready     (core_ready),
+    .lane_reset_n   (west_reset_n[5]),
     .axil_reset_n   (axil_rst_n),
     .enable         (enable),
     .next_settings  (next_settings),
@@ -919,8 +920,8 @@ module dateline_top (
     .enable_level   (east_enable),
     .pulse_in       ({queue_popped, freed}),
     .pulse_level    (east_pulse),
-    .echo_in        (east_record[32]),
-    .disable_ack_in (east_record[31]),
+    .echo_in        (east_record[27]),
+    .disable_ack_in (east_record[29]),
     .disable_ack    (disable_ack),
     .open_gen       (open_gen),
     .open_settings  (open_settings),
@@ -933,7 +934,7 @@ module dateline_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .record         (east_record[30:0]),
+    .record         (east_record[28:0]),
     .open_gen       (open_gen),
     .open_settings  (open_settings),
     .tile_valid     (tile_valid),
@@ -1035,7 +1036,7 @@ module dateline_top (
     .buffer_advance   (buffer_advance),
     .buffer_data      (buffer_data),
     .buffer_available (buffer_available),
-    .num_states       (num_states),
+    .state_beats      (state_beats),
     .empty            (merge_empty)
   );
 
@@ -1064,7 +1065,7 @@ module dateline_top (
     .tile_errors      (queue_errors),
     .tile_contexts    (queue_contexts),
     .numbers          (numbers),
-    .num_states       (num_states),
+    .state_beats      (state_beats),
     .m_axi_awvalid    (m_axi_awvalid),
     .m_axi_awready    (m_axi_awready),
     .m_axi_awaddr     (m_axi_awaddr),

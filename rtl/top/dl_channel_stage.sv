@@ -23,11 +23,13 @@ module dl_channel_stage #(
   output logic         lane_valid,
 
   // Tile records, eastward
-  input  logic [32:0]  record_in,
-  output logic [32:0]  record_out,
+  input  logic [29:0]  record_in,
+  output logic [29:0]  record_out,
 
-  // Lane events, eastward
+  // Lane events, eastward. Slots east of the stage arrive as zero.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [17:0]  stat_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [17:0]  stat_out,
   input  logic [2:0]   lane_stat,
 
@@ -46,17 +48,26 @@ module dl_channel_stage #(
   output logic         enable_out,
   input  logic [9:0]   pulse_in,
   output logic [9:0]   pulse_out,
+  // Release flags, westward. Slots west of the stage arrive as zero.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]   release_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]   release_out,
   input  logic         lane_release
 );
 
-  logic [17:0] stat_own;
-  logic [5:0]  release_own;
+  // The stage carries the events of its own lane and the lanes west of it,
+  // and the release flags of its own lane and those east of it. The other
+  // slots are always zero and take no register.
+  localparam int STAT_BITS = 3 * int'(LANE) + 3;
+  localparam int RELEASE_BITS = 6 - int'(LANE);
+
+  logic [STAT_BITS-1:0]    stat_held;
+  logic [RELEASE_BITS-1:0] release_held;
+  logic [STAT_BITS-1:0]    stat_own;
 
   // Place this lane's events in its own slots
-  assign stat_own = {15'd0, lane_stat} << (3 * LANE);
-  assign release_own = {5'd0, lane_release} << LANE;
+  assign stat_own = STAT_BITS'(lane_stat) << (3 * LANE);
 
   // No valid bit here has a reset. The stages flush within the minimum
   // reset length, because both ends of every path are held in reset longer.
@@ -67,12 +78,15 @@ module dl_channel_stage #(
     beat_last_out <= beat_last_in;
     beat_data_out <= BEAT_INVERTED ? ~beat_data_in : beat_data_in;
     lane_valid <= beat_valid_in && (beat_lane_in == LANE);
-    stat_out <= stat_in | stat_own;
+    stat_held <= stat_in[STAT_BITS-1:0] | stat_own;
     tbl_valid_out <= tbl_valid_in;
     tbl_addr_out <= TABLE_INVERTED ? ~tbl_addr_in : tbl_addr_in;
     tbl_data_out <= TABLE_INVERTED ? ~tbl_data_in : tbl_data_in;
-    release_out <= release_in | release_own;
+    release_held <= release_in[5:LANE] | RELEASE_BITS'(lane_release);
   end
+
+  assign stat_out = 18'(stat_held);
+  assign release_out = 6'(release_held) << LANE;
 
   // Fields that no lane reads are stored as their complement, because the
   // kit's flip-flop has only an inverted output. Six stages restore them.

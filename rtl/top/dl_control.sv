@@ -5,6 +5,7 @@ module dl_control (
   input  logic        rst_n,
   input  logic        scan_en,
   output logic        core_ready,
+  input  logic        lane_reset_n,
 
   // Register levels and request toggles
   input  logic        axil_reset_n,
@@ -43,7 +44,7 @@ module dl_control (
   output logic        idle
 );
 
-  logic [6:0]  ready_delay;
+  logic [5:0]  ready_delay;
   logic        both_reset;
   logic        commit_event;
   logic        table_event;
@@ -52,16 +53,18 @@ module dl_control (
   logic [63:0] set_odd;
 
   // Core-reset status. The delay matches the eight registers from the port
-  // to the last lane flip-flop.
+  // to the last lane flip-flop. It starts at the first channel stage's reset
+  // register, which sits at the east end and holds the same value as a first
+  // delay register would.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_delay <= 7'd0;
+      ready_delay <= 6'd0;
     end else begin
-      ready_delay <= {ready_delay[5:0], 1'b1};
+      ready_delay <= {ready_delay[4:0], lane_reset_n};
     end
   end
 
-  assign core_ready = ready_delay[6];
+  assign core_ready = ready_delay[5];
 
   // Commit toggle. The copy follows the registers at all times, and a
   // difference is a commit only while the registers are out of reset. The

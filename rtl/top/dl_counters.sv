@@ -22,11 +22,11 @@ module dl_counters (
 );
 
   logic [5:0]        symbol_steps;
-  logic [29:0]       byte_steps;
+  logic [11:0]       byte_steps;
   logic [3:0]        global_steps;
   logic [15:0]       flush;
   logic [29:0]       symbol_pending;
-  logic [53:0]       byte_pending;
+  logic [35:0]       byte_pending;
   logic [19:0]       global_pending;
   logic [15:0][8:0]  pending;
   logic [15:0][31:0] counts;
@@ -35,19 +35,20 @@ module dl_counters (
   logic [8:0]        turn_pending;
   logic [31:0]       turn_count_q;
   logic [8:0]        turn_pending_q;
-  logic [15:0]       add_turn;
+  logic [1:0]        wrap_turn;
   logic [15:0]       write_turn;
   logic [16:0]       lower_sum;
   logic [15:0]       upper_count;
 
-  // Split the lane events: symbol read, word fragment, state fragment
+  // Split the lane events: symbol read, word fragment, state fragment. Bytes
+  // are counted in 8-byte fragments until they reach the adder.
   assign symbol_steps = {lane_stat[15], lane_stat[12], lane_stat[9], lane_stat[6], lane_stat[3], lane_stat[0]};
-  assign byte_steps[4:0] = {lane_stat[1] && lane_stat[2], lane_stat[1] ^ lane_stat[2], 3'b000};
-  assign byte_steps[9:5] = {lane_stat[4] && lane_stat[5], lane_stat[4] ^ lane_stat[5], 3'b000};
-  assign byte_steps[14:10] = {lane_stat[7] && lane_stat[8], lane_stat[7] ^ lane_stat[8], 3'b000};
-  assign byte_steps[19:15] = {lane_stat[10] && lane_stat[11], lane_stat[10] ^ lane_stat[11], 3'b000};
-  assign byte_steps[24:20] = {lane_stat[13] && lane_stat[14], lane_stat[13] ^ lane_stat[14], 3'b000};
-  assign byte_steps[29:25] = {lane_stat[16] && lane_stat[17], lane_stat[16] ^ lane_stat[17], 3'b000};
+  assign byte_steps[1:0] = {lane_stat[1] && lane_stat[2], lane_stat[1] ^ lane_stat[2]};
+  assign byte_steps[3:2] = {lane_stat[4] && lane_stat[5], lane_stat[4] ^ lane_stat[5]};
+  assign byte_steps[5:4] = {lane_stat[7] && lane_stat[8], lane_stat[7] ^ lane_stat[8]};
+  assign byte_steps[7:6] = {lane_stat[10] && lane_stat[11], lane_stat[10] ^ lane_stat[11]};
+  assign byte_steps[9:8] = {lane_stat[13] && lane_stat[14], lane_stat[13] ^ lane_stat[14]};
+  assign byte_steps[11:10] = {lane_stat[16] && lane_stat[17], lane_stat[16] ^ lane_stat[17]};
   assign global_steps = {write_error, dropped_event, tile_done, frame_done};
 
   // Each counter takes its turn at one shared adder every 16 cycles, so a
@@ -73,8 +74,8 @@ module dl_counters (
   );
 
   dl_event_accumulator #(
-    .WIDTH      (9),
-    .STEP_WIDTH (5)
+    .WIDTH      (6),
+    .STEP_WIDTH (2)
   ) u_byte_pending [5:0] (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -100,12 +101,12 @@ module dl_counters (
   assign pending[3] = {4'd0, symbol_pending[19:15]};
   assign pending[4] = {4'd0, symbol_pending[24:20]};
   assign pending[5] = {4'd0, symbol_pending[29:25]};
-  assign pending[6] = byte_pending[8:0];
-  assign pending[7] = byte_pending[17:9];
-  assign pending[8] = byte_pending[26:18];
-  assign pending[9] = byte_pending[35:27];
-  assign pending[10] = byte_pending[44:36];
-  assign pending[11] = byte_pending[53:45];
+  assign pending[6] = {byte_pending[5:0], 3'd0};
+  assign pending[7] = {byte_pending[11:6], 3'd0};
+  assign pending[8] = {byte_pending[17:12], 3'd0};
+  assign pending[9] = {byte_pending[23:18], 3'd0};
+  assign pending[10] = {byte_pending[29:24], 3'd0};
+  assign pending[11] = {byte_pending[35:30], 3'd0};
   assign pending[12] = {4'd0, global_pending[4:0]};
   assign pending[13] = {4'd0, global_pending[9:5]};
   assign pending[14] = {4'd0, global_pending[14:10]};
@@ -150,19 +151,22 @@ module dl_counters (
   // Read the counter whose turn it is, add the lower half a cycle later and
   // the upper half a cycle after that, then write both halves together. A
   // counter's next turn is 16 cycles away, so the write always lands first.
+  // The write turn is the flush ring two cycles late, which the ring itself
+  // holds. Counters 14 and 15 would take flush bits 0 and 1, which differ in
+  // the cycles after reset, so their write turns have registers of their own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      add_turn <= 16'd0;
-      write_turn <= 16'd0;
+      wrap_turn <= 2'd0;
     end else begin
-      add_turn <= flush;
-      write_turn <= add_turn;
+      wrap_turn <= {wrap_turn[0], flush[15]};
     end
     turn_count_q <= turn_count;
     turn_pending_q <= turn_pending;
     lower_sum <= {1'b0, turn_count_q[15:0]} + {8'd0, turn_pending_q};
     upper_count <= turn_count_q[31:16];
   end
+
+  assign write_turn = {wrap_turn, flush[15:2]};
 
   assign sum = {upper_count + {15'd0, lower_sum[16]}, lower_sum[15:0]};
 

@@ -6,7 +6,7 @@ module dl_frame_table (
   input  logic        scan_en,
 
   // Records from the intake
-  input  logic [30:0] record,
+  input  logic [28:0] record,
   output logic        open_gen,
   input  logic [47:0] open_settings,
 
@@ -46,7 +46,6 @@ module dl_frame_table (
   logic [3:0]  release_select;
   logic [15:0] frame_number;
   logic        close_valid;
-  logic [1:0]  close_context;
   logic [127:0] next_slots;
   logic [31:0]  tile_next_slot;
   logic [15:0]  tile_stride;
@@ -56,21 +55,21 @@ module dl_frame_table (
   logic [1:0]   early_context;
   logic [15:0]  early_index;
   logic         early_short;
-  logic [1:0]   early_close_context;
   logic         done_valid;
   logic [1:0]   done_context;
 
-  assign open_valid = record[26];
-  assign open_context = record[28:27];
-  assign open_gen = record[29];
-  assign dropped = record[30];
-  assign framing = record[30] || (record[0] && record[22]);
+  assign open_valid = record[24];
+  assign open_context = record[26:25];
+  assign open_gen = record[27];
+  assign dropped = record[28];
+  assign framing = record[28] || (record[0] && record[22]);
 
   // Opens take effect two cycles before the tile and close fields of the
   // same record, so a one-tile frame opens, counts and closes in order. The
   // slot is read in the cycle between. A one-beat tile can follow a full tile
   // in the next cycle, before the first tile's slot is written back, so the
-  // read takes the sum being written when both tiles are of one context.
+  // read takes the sum being written when both tiles are of one context. The
+  // record's context field also names the context that a close applies to.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_tile <= 1'b0;
@@ -91,12 +90,10 @@ module dl_frame_table (
     early_context <= record[5:4];
     early_index <= record[21:6];
     early_short <= record[22];
-    early_close_context <= record[25:24];
     tile_lane <= early_lane;
     tile_context <= early_context;
     tile_index <= early_index;
     tile_short <= early_short;
-    close_context <= early_close_context;
     if (tile_valid && tile_context == early_context) begin
       tile_slot <= tile_next_slot;
     end else begin
@@ -107,7 +104,7 @@ module dl_frame_table (
 
   assign open_select = {3'd0, open_valid} << open_context;
   assign tile_select = {3'd0, tile_valid} << tile_context;
-  assign close_select = {3'd0, close_valid} << close_context;
+  assign close_select = {3'd0, close_valid} << tile_context;
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid <= 1'b0;

@@ -28,7 +28,7 @@ module dl_intake (
   output logic [127:0] beat_data_n,
 
   // Record to the east end
-  output logic [32:0]  record
+  output logic [29:0]  record
 );
 
   typedef enum logic [2:0] {
@@ -47,8 +47,11 @@ module dl_intake (
     FRAME_FULL
   } frame_state_t;
 
+  // Keep the state codes and register names through synthesis
+  (* fsm_encoding = "none" *)
   tile_state_t  tile_state;
   tile_state_t  tile_state_next;
+  (* fsm_encoding = "none" *)
   frame_state_t frame_state;
   frame_state_t frame_state_next;
 
@@ -62,11 +65,12 @@ module dl_intake (
   logic [15:0] settings_tiles;
   logic        settings_zero;
   logic        settings_one;
+  (* fsm_encoding = "none" *)
   logic [1:0]  frame_context;
   logic [2:0]  tile_lane;
   logic [3:0]  context_free;
-  logic [5:0]  lane_mask;
-  logic [5:0]  lane_choice_mask;
+  logic [5:1]  lane_mask;
+  logic [5:1]  lane_choice_mask;
   logic [2:0]  lane_choice;
   logic        lane_choice_valid;
 
@@ -75,7 +79,7 @@ module dl_intake (
   logic [5:0]  lane_start;
   logic        round_robin_valid;
   logic [2:0]  round_robin_choice;
-  logic [5:0]  round_robin_mask;
+  logic [5:1]  round_robin_mask;
   // The intake keeps the pick as a lane number
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]  round_robin_grant;
@@ -92,13 +96,22 @@ module dl_intake (
   logic        end_tile;
   logic        tile_short;
   logic        close_frame;
-  logic [1:0]  close_context;
   logic        dropped;
 
   logic [15:0] index_now;
   logic [1:0]  context_now;
   logic [2:0]  lane_now;
   logic [15:0] index_after;
+
+  logic        record_tile;
+  logic [15:0] record_index;
+  logic        record_short;
+  logic        record_close;
+  logic        record_open;
+  logic [1:0]  record_new_context;
+  logic        record_gen;
+  logic        record_dropped;
+  logic        record_idle;
 
   // Lane credits: two buffer halves and three tile-queue entries each
   dl_credit_counter #(
@@ -194,7 +207,6 @@ module dl_intake (
     end_tile = 1'b0;
     tile_short = 1'b0;
     close_frame = 1'b0;
-    close_context = context_now;
     dropped = 1'b0;
     tile_state_next = tile_state;
     frame_state_next = frame_state;
@@ -359,7 +371,7 @@ module dl_intake (
       beat_count <= 8'd0;
       last_beat <= 1'b0;
       context_free <= 4'hf;
-      lane_mask <= 6'd0;
+      lane_mask <= 5'd0;
       accept <= 1'b0;
     end else begin
       tile_state <= tile_state_next;
@@ -375,17 +387,18 @@ module dl_intake (
   end
 
   always_ff @(posedge clk) begin
-    if (open_frame) begin
-      frame_context <= new_context;
-    end
     if (end_tile) begin
       tile_index <= index_after;
     end else if (open_frame) begin
       tile_index <= 16'd0;
     end
-    if (start_tile) begin
-      tile_lane <= lane_choice;
-    end
+  end
+
+  // The frame's context and the tile's lane are each held in one register,
+  // which also forms the record's field. The lane drives the intake bus too.
+  always_ff @(posedge clk) begin
+    frame_context <= context_now;
+    tile_lane <= lane_now;
   end
 
   // Intake bus
@@ -395,9 +408,10 @@ module dl_intake (
     end else begin
       beat_valid <= emit;
     end
-    beat_lane <= lane_now;
     beat_last <= !start_tile && last_beat;
   end
+
+  assign beat_lane = tile_lane;
 
   // Send the complement to the first channel stage, which inverts it back
   // without an inverter between the two registers
@@ -411,28 +425,40 @@ module dl_intake (
     .q       (beat_data_n)
   );
 
-  // Record: open, then tile, then close, in this order at the east end
+  // Record: open, then tile, then close, in this order at the east end. A
+  // close applies to the context in the context field, and the settings
+  // generation also serves as the commit echo.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record[0] <= 1'b0;
-      record[23] <= 1'b0;
-      record[26] <= 1'b0;
-      record[30] <= 1'b0;
+      record_tile <= 1'b0;
+      record_close <= 1'b0;
+      record_open <= 1'b0;
+      record_dropped <= 1'b0;
     end else begin
-      record[0] <= end_tile;
-      record[23] <= close_frame;
-      record[26] <= open_frame;
-      record[30] <= dropped;
+      record_tile <= end_tile;
+      record_close <= close_frame;
+      record_open <= open_frame;
+      record_dropped <= dropped;
     end
-    record[3:1] <= lane_now;
-    record[5:4] <= context_now;
-    record[21:6] <= index_now;
-    record[22] <= tile_short;
-    record[25:24] <= close_context;
-    record[28:27] <= new_context;
-    record[29] <= settings_gen;
-    record[31] <= !enable && (tile_state == TILE_BOUNDARY || tile_state == TILE_SKIP);
-    record[32] <= settings_gen;
+    record_index <= index_now;
+    record_short <= tile_short;
+    record_new_context <= new_context;
+    record_gen <= settings_gen;
+    record_idle <= !enable && (tile_state == TILE_BOUNDARY || tile_state == TILE_SKIP);
   end
+
+  assign record = {
+    record_idle,
+    record_dropped,
+    record_gen,
+    record_new_context,
+    record_open,
+    record_close,
+    record_short,
+    record_index,
+    frame_context,
+    tile_lane,
+    record_tile
+  };
 
 endmodule

@@ -46,7 +46,7 @@ module dl_merge (
   output logic [255:0] buffer_data,
   output logic [9:0]   buffer_available,
 
-  output logic [7:0]   num_states,
+  output logic [4:0]   state_beats,
   output logic         empty
 );
 
@@ -64,14 +64,14 @@ module dl_merge (
   logic [5:0]   header_picked;
   logic         header_valid;
   logic [2:0]   header_choice;
-  logic [5:0]   header_mask;
+  logic [5:1]   header_mask;
   logic [5:0]   header_grant;
-  logic [5:0]   header_next_mask;
+  logic [5:1]   header_next_mask;
   logic         grant_valid;
   logic [2:0]   grant_choice;
-  logic [5:0]   grant_mask;
+  logic [5:1]   grant_mask;
   logic [5:0]   grant_grant;
-  logic [5:0]   grant_next_mask;
+  logic [5:1]   grant_next_mask;
   logic [5:0]   pick_lanes;
   logic [1:0]   chosen_header_slot;
   logic [1:0]   chosen_tile_slot;
@@ -256,15 +256,17 @@ module dl_merge (
       grant_select <= link_grant;
       pick_start <= start;
     end
-    grant_state <= chosen_state;
     grant_cut <= chosen_cut;
   end
 
+  // The tile queue takes the kind of the granted group from the pick stage
+  assign grant_state = pick_state;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_mask <= 6'd0;
-      grant_mask <= 6'd0;
-      num_states <= 8'd0;
+      header_mask <= 5'd0;
+      grant_mask <= 5'd0;
+      state_beats <= 5'd0;
     end else begin
       if (do_header) begin
         header_mask <= header_next_mask;
@@ -273,7 +275,7 @@ module dl_merge (
         grant_mask <= grant_next_mask;
       end
       if (pick_start != 2'b00 && pick_state) begin
-        num_states <= {1'b0, pick_beats, 2'b00};
+        state_beats <= pick_beats;
       end
     end
   end

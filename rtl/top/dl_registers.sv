@@ -80,6 +80,7 @@ module dl_registers (
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        commit_wait;
+  logic        write_refused;
   logic        table_bump;
   logic        execute;
   logic        commit_done;
@@ -124,7 +125,7 @@ module dl_registers (
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
       s_axil_bvalid <= 1'b0;
-      s_axil_bresp <= 2'b00;
+      write_refused <= 1'b0;
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       commit_wait <= 1'b0;
@@ -152,10 +153,10 @@ module dl_registers (
       end
       if (execute && !(commit_request && !commit_refused)) begin
         s_axil_bvalid <= 1'b1;
-        s_axil_bresp <= ((commit_request && commit_refused) || (table_request && !table_allowed)) ? 2'b10 : 2'b00;
+        write_refused <= (commit_request && commit_refused) || (table_request && !table_allowed);
       end else if (commit_wait && commit_done) begin
         s_axil_bvalid <= 1'b1;
-        s_axil_bresp <= 2'b00;
+        write_refused <= 1'b0;
       end
     end
   end
@@ -309,6 +310,8 @@ module dl_registers (
     end
   end
 
+  // Writes answer OKAY or SLVERR, reads always OKAY
+  assign s_axil_bresp = {write_refused, 1'b0};
   assign s_axil_rresp = 2'b00;
 
 endmodule

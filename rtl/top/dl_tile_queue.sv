@@ -54,7 +54,7 @@ module dl_tile_queue (
 );
 
   logic [2:0]  tail;
-  logic [2:0]  ready_pointer;
+  logic [1:0]  ready_pointer;
   logic [2:0]  granted;
   logic [2:0]  header;
   logic [2:0]  head;
@@ -85,9 +85,9 @@ module dl_tile_queue (
   assign words_write = ready && ready_state;
   assign ready_full = ready && !ready_state && ready_count == 6'd32;
   assign ready_partial = ready && !ready_state && ready_count != 6'd32;
-  assign words_select = {2'd0, words_write} << ready_pointer[1:0];
-  assign ready_full_select = {2'd0, ready_full} << ready_pointer[1:0];
-  assign ready_partial_select = {2'd0, ready_partial} << ready_pointer[1:0];
+  assign words_select = {2'd0, words_write} << ready_pointer;
+  assign ready_full_select = {2'd0, ready_full} << ready_pointer;
+  assign ready_partial_select = {2'd0, ready_partial} << ready_pointer;
   assign grant_word_select = {2'd0, grant && !grant_state} << granted[1:0];
   assign grant_data_select = {2'd0, grant && !grant_cut} << granted[1:0];
   assign grant_cut_select = {2'd0, grant && grant_cut} << granted[1:0];
@@ -125,16 +125,21 @@ module dl_tile_queue (
     .state_group    (state_groups)
   );
 
-  // Three entries. A pointer is an entry number and a wrap bit.
+  // Three entries. A pointer is an entry number and a wrap bit. The ready
+  // pointer is never compared, so it has no wrap bit.
   function automatic logic [2:0] next_pointer(input logic [2:0] pointer);
     return (pointer[1:0] == 2'd2) ? {!pointer[2], 2'd0} : pointer + 3'd1;
+  endfunction
+
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
   endfunction
 
   // Pointers: tail, ready groups, grant, header and head, in that order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= 3'd0;
-      ready_pointer <= 3'd0;
+      ready_pointer <= 2'd0;
       granted <= 3'd0;
       header <= 3'd0;
       head <= 3'd0;
@@ -144,7 +149,7 @@ module dl_tile_queue (
         tail <= next_pointer(tail);
       end
       if (words_write) begin
-        ready_pointer <= next_pointer(ready_pointer);
+        ready_pointer <= next_entry(ready_pointer);
         state_count <= ready_count;
       end
       if (grant && grant_state) begin

@@ -30,7 +30,7 @@ module dl_write_master (
   input  logic [17:0]  tile_errors,
   input  logic [35:0]  tile_contexts,
   input  logic [63:0]  numbers,
-  input  logic [7:0]   num_states,
+  input  logic [4:0]   state_beats,
 
   // AXI4 write channels
   output logic         m_axi_awvalid,
@@ -64,12 +64,12 @@ module dl_write_master (
   logic [7:0]        address_select;
   logic [7:0]        data_select;
   logic [7:0]        data_select_next;
-  logic [47:0]       data_entry_next;
-  // Each reader uses only its own fields of an entry
+  logic [11:0]       data_entry_next;
+  // The address reader uses only its own fields of an entry
   /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0]       address_entry;
-  logic [47:0]       data_entry;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0]       data_entry;
   logic              address_header;
   logic [4:0]        address_tile;
   logic [39:0]       address_fields;
@@ -89,7 +89,8 @@ module dl_write_master (
   logic [4:0]        data_available;
   logic              beat_ready;
   logic [127:0]      beat_data;
-  logic [15:0]       beat_strobe;
+  logic              beat_lower_strobe;
+  logic              lower_strobe;
   logic              beat_last;
 
   logic [5:0]        response_fifo [8];
@@ -101,6 +102,7 @@ module dl_write_master (
 
   logic [4:0]        tile_select;
   logic [33:0]       header_tile;
+  logic [52:0]       header_fields;
   logic [127:0]      header_beat;
   logic [1:0]        head_moved;
   logic [1:0]        head_unissued;
@@ -141,19 +143,20 @@ module dl_write_master (
     (entries[6] & {48{address_select[6]}}) |
     (entries[7] & {48{address_select[7]}});
 
-  // The head entry of the data channel is held in a register, loaded with
-  // the entry that the pointer moves to
+  // The fields of the data channel's head entry are held in a register,
+  // loaded from the entry that the pointer moves to: header, buffer, lane
+  // and slot, length and odd. The address is not needed there.
   assign data_select_next = (data_push && beat_last) ? {data_select[6:0], data_select[7]} : data_select;
 
   assign data_entry_next =
-    (entries[0] & {48{data_select_next[0]}}) |
-    (entries[1] & {48{data_select_next[1]}}) |
-    (entries[2] & {48{data_select_next[2]}}) |
-    (entries[3] & {48{data_select_next[3]}}) |
-    (entries[4] & {48{data_select_next[4]}}) |
-    (entries[5] & {48{data_select_next[5]}}) |
-    (entries[6] & {48{data_select_next[6]}}) |
-    (entries[7] & {48{data_select_next[7]}});
+    ({entries[0][47:41], entries[0][4:0]} & {12{data_select_next[0]}}) |
+    ({entries[1][47:41], entries[1][4:0]} & {12{data_select_next[1]}}) |
+    ({entries[2][47:41], entries[2][4:0]} & {12{data_select_next[2]}}) |
+    ({entries[3][47:41], entries[3][4:0]} & {12{data_select_next[3]}}) |
+    ({entries[4][47:41], entries[4][4:0]} & {12{data_select_next[4]}}) |
+    ({entries[5][47:41], entries[5][4:0]} & {12{data_select_next[5]}}) |
+    ({entries[6][47:41], entries[6][4:0]} & {12{data_select_next[6]}}) |
+    ({entries[7][47:41], entries[7][4:0]} & {12{data_select_next[7]}});
 
   always_ff @(posedge clk) begin
     data_entry <= data_entry_next;
@@ -163,9 +166,9 @@ module dl_write_master (
   assign address_header = address_entry[47];
   assign address_tile = address_entry[45:41];
   assign address_fields = address_entry[40:1];
-  assign data_header = data_entry[47];
-  assign data_buffer = data_entry[46];
-  assign tile_select = 5'(3 * data_entry[45:43]) + {3'd0, data_entry[42:41]};
+  assign data_header = data_entry[11];
+  assign data_buffer = data_entry[10];
+  assign tile_select = 5'(3 * data_entry[9:7]) + {3'd0, data_entry[6:5]};
   assign data_len = data_entry[4:1];
   assign data_odd = data_entry[0];
 
@@ -201,7 +204,9 @@ module dl_write_master (
   // Build the header beat in two register stages: the tile's fields, then
   // its frame number. The stages follow the head entry two cycles late, so a
   // header waits two cycles after the pointer moves and after its address is
-  // issued (a new entry can become the head before that).
+  // issued (a new entry can become the head before that). Only the fields
+  // that vary are registered: frame number, state count in beats, flags,
+  // word count and tile index.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_moved <= 2'b00;
@@ -218,29 +223,39 @@ module dl_write_master (
       tile_words[13 * tile_select +: 13],
       tile_indexes[16 * tile_select +: 16]
     };
-    header_beat <= {
-      32'd0,
+    header_fields <= {
       numbers[16 * header_tile[33:32] +: 16],
-      num_states,
-      5'd0,
-      header_tile[31:29],
-      18'd0,
-      header_tile[28:16],
-      1'b0,
-      16'd0,
-      header_tile[15:0]
+      state_beats,
+      header_tile[31:0]
     };
   end
 
+  assign header_beat = {
+    32'd0,
+    header_fields[52:37],
+    1'b0,
+    header_fields[36:32],
+    2'b00,
+    5'd0,
+    header_fields[31:29],
+    18'd0,
+    header_fields[28:16],
+    1'b0,
+    16'd0,
+    header_fields[15:0]
+  };
+
   assign beat_data = data_header ? header_beat : (data_buffer ? buffer_data[255:128] : buffer_data[127:0]);
-  assign beat_strobe = (data_beat == 4'd0 && data_odd) ? 16'hff00 : 16'hffff;
+  assign beat_lower_strobe = !(data_beat == 4'd0 && data_odd);
   assign beat_last = data_beat == data_len;
   assign buffer_advance[0] = data_push && !data_header && !data_buffer;
   assign buffer_advance[1] = data_push && !data_header && data_buffer;
 
-  // Write data slice, so wready goes into its registers only
+  // Write data slice, so wready goes into its registers only. A strobe is
+  // 0xFFFF, or 0xFF00 on the first beat of an odd group, so one bit carries
+  // the lower eight strobes and the upper eight are tied high.
   dl_skid_buffer #(
-    .WIDTH   (145),
+    .WIDTH   (130),
     .CLEARED (1)
   ) u_data_slice (
     .clk       (clk),
@@ -249,11 +264,13 @@ module dl_write_master (
     .accept    (1'b1),
     .in_valid  (data_push),
     .in_ready  (data_ready),
-    .in_data   ({beat_data, beat_strobe, beat_last}),
+    .in_data   ({beat_data, beat_lower_strobe, beat_last}),
     .out_valid (m_axi_wvalid),
     .out_ready (m_axi_wready),
-    .out_data  ({m_axi_wdata, m_axi_wstrb, m_axi_wlast})
+    .out_data  ({m_axi_wdata, lower_strobe, m_axi_wlast})
   );
+
+  assign m_axi_wstrb = {8'hff, {8{lower_strobe}}};
 
   // Queue pointers
   always_ff @(posedge clk) begin
