@@ -85,16 +85,6 @@ proc add_buffer {master name x y {input ""}} {
     return $net
 }
 
-# Run a feed of repeaters along the north channel, about every 70 um, from one place to another
-proc add_feed {name from to input} {
-    set count [expr {max(1, int(ceil(abs($to - $from) / (70.0 * $::dbu))))}]
-    set net $input
-    for {set i 1} {$i <= $count} {incr i} {
-        set net [add_buffer BUFx16f_ASAP7_75t_L ${name}_$i [expr {$from + ($to - $from) * $i / $count}] $::trunk_y $net]
-    }
-    return $net
-}
-
 # Take the lanes off the clock, since the tree builder would put them on a macro tree of their own
 set clock_net [[$block findBTerm clk] getNet]
 foreach pin $lane_pins { $pin disconnect }
@@ -134,37 +124,11 @@ dict for {group terms} $groups {
     puts "cts: $family $region, [llength $terms] clock pins, $count registers"
 }
 
-# Feed the lanes and the registers from two roots in the middle of the north channel, each with a tree over its
-# taps: a tap above each lane's clock pin, and every family's tap. The lanes then share no pads with the
-# registers, and every register shares its root and the upper tree with every other, which keeps the unshared
-# part of the clock paths between families, and between port registers, short.
-set east_x [node_x east]
-set centre_x [expr {([node_x west] + $east_x) / 2}]
-set root_net [add_buffer BUFx16f_ASAP7_75t_L clock_root $east_x $trunk_y $clock_net]
-set root_net [add_feed clock_feed $east_x $centre_x $root_net]
-set lane_root_net [add_buffer BUFx16f_ASAP7_75t_L clock_root_lanes $centre_x $y $root_net]
-set register_root_net [add_buffer BUFx16f_ASAP7_75t_L clock_root_registers $centre_x $y $root_net]
-set lane_taps {}
-set index 0
-foreach pin $lane_pins {
-    set x [centre_x [$pin getBBox]]
-    $pin connect [add_buffer BUFx12f_ASAP7_75t_L clock_lane_$index $x [expr {$lanes_north + round(1.08 * $dbu)}] \
-        $lane_root_net]
-    lappend lane_taps [$block findInst clock_lane_$index]
-    incr index
-}
-dict for {family inst} $families {
-    [$inst findITerm A] connect $register_root_net
-}
-
-# Build the two roots' trees, the leaves' trees and the register clock's tree in one run. Each root and leaf gets
-# a clock of its own for the run, so that the tree builder builds nothing twice and balances nothing: its
-# balancing of gated against free branches left the east units' registers 400 to 1,700 ps apart. The regions are
-# taken off their families meanwhile, because a tree that the builder put between them lost a region's tap.
-set sources [list [$block findInst clock_root_lanes] [$block findInst clock_root_registers]]
-dict for {group kinds} $leaves {
-    set sources [concat $sources [dict values $kinds]]
-}
+# Build the leaves' trees and the register clock's tree in one run. Each leaf gets a clock of its own for the
+# run, so that the tree builder builds nothing twice and balances nothing: its balancing of gated against free
+# branches left the east units' registers 400 to 1,700 ps apart. The regions are taken off their families
+# meanwhile, because a tree that the builder put between them lost a region's tap.
+set sources [concat {*}[lmap kinds [dict values $leaves] { dict values $kinds }]]
 set region_inputs {}
 dict for {group inst} $regions {
     set input [$inst findITerm A]
@@ -199,9 +163,7 @@ dict for {group terms} $groups {
 }
 puts "cts: $orphans clock pins put back on their leaves"
 
-# Hang the register clock's tree on a tap of its own, to pad it like the others. Its feed runs to the middle of
-# the north channel and back, as the core clock's does to reach the east units, so that the two clocks keep
-# the same share of wire delay and stay balanced at the fast corner too.
+# Put the register clock's registers behind a tap of their own, to pad it like the others
 set axil_net [[$block findBTerm s_axil_aclk] getNet]
 set axil_tap [add_buffer BUFx12f_ASAP7_75t_L clock_tap_axil [node_x east] [expr {$trunk_y - round(2.16 * $dbu)}]]
 foreach term [$axil_net getITerms] {
@@ -209,20 +171,118 @@ foreach term [$axil_net getITerms] {
     $term disconnect
     $term connect $axil_tap
 }
-set feed [add_feed clock_feed_axil_out $east_x $centre_x $axil_net]
-[[$block findInst clock_tap_axil] findITerm A] connect [add_feed clock_feed_axil_back $centre_x $east_x $feed]
 
-# Legalize the trees, then buffer the long clock wires and legalize again. Clock wires are cut at 70 um, half
-# the usual length, and with LVT buffers only, so that every branch's delay lies mostly in cells like the pads:
-# a branch of long wires or of another threshold that is balanced with pads at SS is left well behind at FF.
+# Legalize the trees, then buffer their long wires and legalize again. Each family's tap and the register
+# clock's tap are timed as clocks of their own meanwhile, since the upper tree is not built yet. Clock wires
+# are cut at 70 um, half the usual length, and with LVT buffers only, so that the delay below every tap lies
+# mostly in cells like the pads.
 detailed_placement
+set tap_clocks [concat [dict values $families] [list [$block findInst clock_tap_axil]]]
+foreach inst $tap_clocks {
+    create_clock -name [$inst getName] -period 937.5 [get_pins [$inst getName]/Y]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set faster_buffers [get_lib_cells {BUF*_ASAP7_75t_SL BUF*_ASAP7_75t_R}]
 set_dont_use $faster_buffers
 repair_clock_nets -max_wire_length 70
 unset_dont_use $faster_buffers
+foreach inst $tap_clocks {
+    delete_clock [get_clocks [$inst getName]]
+}
+
+# Upper tree: one trunk from the clock port along the north channel to a split between the two halves of the
+# lanes, an arm to the middle lane of each half, and a branch from there to every lane of the half, each
+# branch two stages and one lane pitch of wire long (the middle lane's runs out and back). Every lane node
+# thus lies the same number of stages and the same wire from the port, so that the balance holds at every
+# corner without pads between lanes. Its nets run on M6 at twice the width and spacing (the global route
+# stage keeps non-leaf clock nets on M5 to M7), with repeaters about 160 um apart, from the wire's RC:
+# BUFx16f stages on that wire read 0.34 ps/um at 140 to 280 um against 0.63 ps/um at 70 um on M4.
+set trunk_master BUFx16f_ASAP7_75t_L
+set trunk_segment_um 170.0
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_rule [[ord::get_db_tech] findNonDefaultRule clock_trunk]
+set trunk_nets {}
+proc add_stage {name x y input {master ""}} {
+    if {$master eq ""} { set master $::trunk_master }
+    set net [add_buffer $master $name $x $y $input]
+    lappend ::trunk_nets $net
+    return $net
+}
+proc add_run {name from to y input} {
+    set count [expr {max(1, int(ceil(abs($to - $from) / ($::trunk_segment_um * $::dbu))))}]
+    set net $input
+    for {set i 1} {$i <= $count} {incr i} {
+        set net [add_stage ${name}_$i [expr {$from + ($to - $from) * $i / $count}] $y $net]
+    }
+    return $net
+}
+set lane_xs [lmap pin $lane_pins { centre_x [$pin getBBox] }]
+set lane_indices [lsearch -all $lane_pins *]
+set half_size [expr {[llength $lane_indices] / 2}]
+set halves [list [lrange $lane_indices 0 [expr {$half_size - 1}]] [lrange $lane_indices $half_size end]]
+set middles [lmap half $halves { lindex $half [expr {[llength $half] / 2}] }]
+set pitch [expr {([lindex $lane_xs end] - [lindex $lane_xs 0]) / ([llength $lane_indices] - 1)}]
+set split_x [expr {([lindex $lane_xs [lindex $middles 0]] + [lindex $lane_xs [lindex $middles 1]]) / 2}]
+set east_x [node_x east]
+
+# Build one copy of the upper tree from a port, with a node for each target {name x lane}, fed by that lane's
+# branch, and return the nodes' nets by name
+proc add_upper_tree {prefix port_net y targets} {
+    set wanted [lsort -unique -integer [lmap target $targets { lindex $target 2 }]]
+    set root [add_stage ${prefix}_root $::east_x $y $port_net]
+    set split [add_run ${prefix}_trunk $::east_x $::split_x $y $root]
+    set mids [dict create]
+    foreach half $::halves middle $::middles side {west east} {
+        set used [lmap index $half { expr {$index in $wanted ? $index : [continue]} }]
+        if {![llength $used]} continue
+        set half_x [lindex $::lane_xs $middle]
+        set arm [add_stage ${prefix}_arm_$side $half_x $y $split]
+        set toward [expr {$half_x < $::split_x ? 1 : -1}]
+        foreach index $used {
+            set x [lindex $::lane_xs $index]
+            set mid_x [expr {$index == $middle ? $half_x + $toward * $::pitch / 2 : ($half_x + $x) / 2}]
+            dict set mids $index [add_stage ${prefix}_branch_$index $mid_x $y $arm]
+        }
+    }
+    set nodes [dict create]
+    foreach target $targets {
+        lassign $target name x index
+        dict set nodes $name [add_stage ${prefix}_node_$name $x $y [dict get $mids $index]]
+    }
+    return $nodes
+}
+set last [lindex $lane_indices end]
+set targets [lmap index $lane_indices { list $index [lindex $lane_xs $index] $index }]
+lappend targets [list intake [node_x west] 0] [list east $east_x $last]
+set nodes [add_upper_tree clock $clock_net $trunk_y $targets]
+
+# Hang every lane's clock pin and every family on its node
+set lane_taps {}
+foreach pin $lane_pins index $lane_indices {
+    set x [lindex $lane_xs $index]
+    $pin connect [add_buffer BUFx12f_ASAP7_75t_L clock_lane_$index $x [expr {$lanes_north + round(1.08 * $dbu)}] \
+        [dict get $nodes $index]]
+    lappend lane_taps [$block findInst clock_lane_$index]
+}
+dict for {family inst} $families {
+    set node [expr {[regexp {^lane(\d+)$} $family -> index] ? $index : $family}]
+    [$inst findITerm A] connect [dict get $nodes $node]
+}
+
+# Give the register clock a copy of the upper tree down to a node of its own beside the east units' node, so
+# that its path to the registers has the same stages and wire as the core clock's to the east units, and the
+# two stay balanced at every corner
+set axil_y [expr {$trunk_y - round(2.16 * $dbu)}]
+set axil_nodes [add_upper_tree clock_axil $axil_net $axil_y [list [list east $east_x $last]]]
+[[$block findInst clock_tap_axil] findITerm A] connect [dict get $axil_nodes east]
+foreach net $trunk_nets {
+    $net setNonDefaultRule $trunk_rule
+}
+puts "cts: upper trees of [llength $trunk_nets] nets at twice the width and spacing on M6 and M7"
+
 detailed_placement
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Lengthen a clock input by buffers in front of it, or shorten it by taking them out again

@@ -10,7 +10,7 @@ LANE_SLOW := $(TOP_LANE_VIEWS)/dateline_lane_SS.lib
 TOP_SESSION := EXTRA_LEFS=$(LANE_LEF) $(foreach corner,SS FF TT,EXTRA_LIBS_$(corner)=$(TOP_LANE_VIEWS)/dateline_lane_$(corner).lib)
 
 .PHONY: synth-top floorplan-top grid-top global-place-top place-top picture-top check-floorplan lane-latency-top \
-	cts-top global-route-top route-top eco-top finish-top gds-top top
+	cts-top port-hold-top global-route-top route-top eco-top finish-top gds-top top
 
 # Synthesis with the lane as a black box, from its slow view
 synth-top: $(TOP)/synth.v
@@ -74,21 +74,23 @@ $(TOP)/place.png: $(TOP)/place.odb flow/common/picture.py
 check-floorplan: place-lane
 	$(OPENROAD) -python -exit scripts/check_floorplan.py
 
-# The lane's own clock latency at each corner, from the database of its early views, each corner in a session of its own
+# The lane's own clock latency at each corner, from the database of its views, each corner in a session of its own
 TOP_VIEWS := $(LANE_LEF) $(foreach corner,SS FF TT,$(TOP_LANE_VIEWS)/dateline_lane_$(corner).lib)
 TOP_CLOCK := flow/top/clock_arrivals.tcl flow/top/clock_report.tcl flow/top/clock_corner.tcl
 lane-latency-top: $(TOP)/lane_latency.txt
 
 $(TOP)/stamps/lane_latency: $(TOP_LANE_DB) FORCE
 	@$(STAMP) $@ $< $(TOP_LANE_SPEF) flow/top/lane_latency.tcl flow/top/clock_arrivals.tcl $(TIMING) $(LANE_SDC) \
-		$(SESSION)
+		$(SESSION) -- SS FF TT
 
 $(TOP)/lane_latency.txt: $(TOP)/stamps/lane_latency
 	$(call openroad_stage,$(TOP),lane_latency_SS,flow/top/lane_latency.tcl,IN_DB=$(TOP_LANE_DB) \
 		SPEF=$(TOP_LANE_SPEF) SDC=$(LANE_SDC) CORNERS=SS OUT_FILE=$(TOP)/lane_latency_SS.txt)
 	$(call openroad_stage,$(TOP),lane_latency_FF,flow/top/lane_latency.tcl,IN_DB=$(TOP_LANE_DB) \
 		SPEF=$(TOP_LANE_SPEF) SDC=$(LANE_SDC) CORNERS=FF OUT_FILE=$(TOP)/lane_latency_FF.txt)
-	cat $(TOP)/lane_latency_SS.txt $(TOP)/lane_latency_FF.txt > $@
+	$(call openroad_stage,$(TOP),lane_latency_TT,flow/top/lane_latency.tcl,IN_DB=$(TOP_LANE_DB) \
+		SPEF=$(TOP_LANE_SPEF) SDC=$(LANE_SDC) CORNERS=TT OUT_FILE=$(TOP)/lane_latency_TT.txt)
+	cat $(TOP)/lane_latency_SS.txt $(TOP)/lane_latency_FF.txt $(TOP)/lane_latency_TT.txt > $@
 
 # Clock trees at SS: the feed, the lanes' clock pins and the register trees, then the balance at FF
 cts-top: $(TOP)/cts.odb
@@ -105,21 +107,39 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts
 	$(call openroad_stage,$(TOP),cts_FF,flow/top/clock_corner.tcl,IN_DB=$@ SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 \
 		CORNERS=FF LANE_LATENCY=$(TOP)/lane_latency.txt REPORT_DIR=$(TOP)/reports/cts $(TOP_SESSION))
 
+# Hold on the input ports' paths, on the built tree: the core clock's inputs with SS and FF loaded, then the
+# register clock's with FF alone, since it is generated and takes the SS latency at FF with both loaded
+PORT_HOLD_MARGIN ?= 15
+port-hold-top: $(TOP)/port_hold.odb
+
+$(TOP)/stamps/port_hold: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/top/port_hold.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) -- $(PORT_HOLD_MARGIN)
+
+$(TOP)/port_hold.odb: $(TOP)/stamps/port_hold
+	$(call openroad_stage,$(TOP),port_hold_core,flow/top/port_hold.tcl,IN_DB=$(TOP)/cts.odb \
+		OUT_DB=$(TOP)/port_hold_core.odb SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) PORT_GROUP=core \
+		HOLD_MARGIN=$(PORT_HOLD_MARGIN) SETUP_MARGIN=$(PORT_HOLD_MARGIN) REPORT_DIR=$(TOP)/reports/port_hold \
+		$(TOP_SESSION))
+	$(call openroad_stage,$(TOP),port_hold_registers,flow/top/port_hold.tcl,IN_DB=$(TOP)/port_hold_core.odb \
+		OUT_DB=$@ SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 CORNERS=FF PORT_GROUP=registers \
+		HOLD_MARGIN=$(PORT_HOLD_MARGIN) SETUP_MARGIN=0 REPORT_DIR=$(TOP)/reports/port_hold $(TOP_SESSION))
+
 # Timing repair at SS and FF, then global route with repair on its estimates
 global-route-top: $(TOP)/global_route.odb
 
 # The channels hold few cells, so the top leaves less of each layer for pin access than the lane does, and it
-# routes over the lanes on M7. Clock nets stay on M4 to M7: on M2 and M3 (33 mm of the tree in run T7) they
-# are up to 2.4 times as resistive as the M5 that the tree was built for.
+# routes over the lanes on M7. Clock nets that drive no register stay on M5 to M7, so that the upper tree runs
+# along the channel on M6 at its non-default width: on M2 and M3 (33 mm of the tree in run T7) they are up to 2.4
+# times as resistive as the M5 that the tree was built for, and on M4 (run T15) 1.7 times as M6.
 # Hold from scan_en is repaired too: shift times it from the same clock ports, and its setup is a 10 ns path.
-TOP_ADJUSTMENTS := LAYER_ADJUSTMENT=0.05 M2_ADJUSTMENT=0.20 OVER_BLOCKS=1 CLOCK_BOTTOM_LAYER=M4 SCAN_ENABLE_HOLD=1
+TOP_ADJUSTMENTS := LAYER_ADJUSTMENT=0.05 M2_ADJUSTMENT=0.20 OVER_BLOCKS=1 CLOCK_BOTTOM_LAYER=M5 SCAN_ENABLE_HOLD=1
 
-$(TOP)/stamps/global_route: $(TOP)/cts.odb FORCE
+$(TOP)/stamps/global_route: $(TOP)/port_hold.odb FORCE
 	@$(STAMP) $@ $< flow/common/global_route.tcl flow/common/report.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
 		-- "$(TOP_ADJUSTMENTS)"
 
 $(TOP)/global_route.odb: $(TOP)/stamps/global_route
-	$(call openroad_stage,$(TOP),global_route,flow/common/global_route.tcl,IN_DB=$(TOP)/cts.odb SDC=$(TOP_SDC) \
+	$(call openroad_stage,$(TOP),global_route,flow/common/global_route.tcl,IN_DB=$(TOP)/port_hold.odb SDC=$(TOP_SDC) \
 		SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) $(TOP_ADJUSTMENTS) TOP_LAYER=M7 REPORT_DIR=$(TOP)/reports/global_route \
 		REPORT_STAGE=global_route OUT_DB=$@ $(TOP_SESSION))
 
@@ -175,7 +195,7 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco
 		ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) REPORT_DIR=$(TOP)/reports/eco \
 		OUT_DB=$@ $(TOP_SESSION))
 
-# Fill, final database, netlist, parasitics and picture, then the clock balance on the extracted wires
+# Fill, final database, netlist, parasitics and picture, then the clock balance on the extracted wires at each corner
 finish-top: $(TOP)/final.odb
 
 $(TOP)/stamps/finish: $(TOP)/eco.odb FORCE
@@ -191,6 +211,9 @@ $(TOP)/final.odb: $(TOP)/stamps/finish
 		$(TOP_SESSION))
 	$(call openroad_stage,$(TOP),final_FF,flow/top/clock_corner.tcl,IN_DB=$@ SPEF=$(TOP)/final.spef SDC=$(TOP_SDC) \
 		SDC_EXPECTED=STA-1062 CORNERS=FF LANE_LATENCY=$(TOP)/lane_latency.txt REPORT_DIR=$(TOP)/reports/final \
+		$(TOP_SESSION))
+	$(call openroad_stage,$(TOP),final_TT,flow/top/clock_corner.tcl,IN_DB=$@ SPEF=$(TOP)/final.spef SDC=$(TOP_SDC) \
+		SDC_EXPECTED=STA-1062 CORNERS=TT LANE_LATENCY=$(TOP)/lane_latency.txt REPORT_DIR=$(TOP)/reports/final \
 		$(TOP_SESSION))
 
 $(TOP)/final.png: $(TOP)/final.odb flow/common/picture.py
