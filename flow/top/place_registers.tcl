@@ -98,10 +98,14 @@ proc pack {registers rows} {
     return $placed
 }
 
+# Sort by instance name, because a sort of the handles themselves follows their memory addresses, which change
+# from run to run
 proc registers_named {pattern} {
-    return [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
-        expr {[string match $pattern [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] ? $inst : [continue]}
-    }]]
+    set found [lmap inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        expr {[string match $pattern $name] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] ? [list $name $inst] : [continue]}
+    }]
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
 }
 
 proc centre_x {box} {
