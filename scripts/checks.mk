@@ -10,28 +10,33 @@ CHECK_TOP_SPEF ?= $(CHECK_TOP)/final.spef
 CHECK_LANE_REPORT ?= $(BUILD)/signoff/dateline_lane/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/dateline_top/report.json
 CHECK_TOP_SYNTH ?= $(CHECK_TOP)/synth.v
+CHECK_TOP_ODB ?= $(CHECK_TOP)/final.odb
+CHECK_LANE_SIGNOFF ?= $(BUILD)/signoff/dateline_lane
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/dateline_top
 CHECK_LANE_LIB ?= $(TOP_LANE_VIEWS)/dateline_lane_SS.lib
 CHECK_WORK ?= $(BUILD)/scratch_checks
 
 # Faults to plant, each of which must make its check fail:
 # SCAN_FAULT cut, swap or list; FLAT_FAULT net; LEVELS_FAULT high or missing; TARGETS_FAULT slvt or latency;
-# RTL_FAULT pair
+# RTL_FAULT pair; IR_FAULT lumped or cut
 SCAN_FAULT ?=
 FLAT_FAULT ?=
 LEVELS_FAULT ?=
 TARGETS_FAULT ?=
 RTL_FAULT ?=
+IR_FAULT ?=
 
 # Every flat session reads both netlists and parasitics
 CHECK_FLAT_INPUTS = KIT_DIR=$(BUILD)/kit TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	TOP_SPEF=$(CHECK_TOP_SPEF) LANE_SPEF=$(CHECK_LANE_SPEF)
 
-.PHONY: own-checks check-scan-shift check-flat-timing check-levels check-targets check-rtl-merges
+.PHONY: own-checks check-scan-shift check-flat-timing check-levels check-targets check-rtl-merges check-ir-levels
 
 # Run every check, and fail at the end if any of them failed
 own-checks:
 	@status=0; \
-	for check in check-scan-shift check-flat-timing check-levels check-targets check-rtl-merges; do \
+	for check in check-scan-shift check-flat-timing check-levels check-targets check-rtl-merges check-ir-levels \
+		check-lane-abstract check-pin-order; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -51,6 +56,14 @@ check-flat-timing:
 check-levels:
 	$(PYTHON) scripts/check_levels.py --lane-report $(CHECK_LANE_REPORT) --top-report $(CHECK_TOP_REPORT) \
 		--work $(CHECK_WORK)/levels $(if $(LEVELS_FAULT),--fault $(LEVELS_FAULT))
+
+# Solve the top's grid with each lane's current at the via stacks of its own grid, and add the lane's drop
+check-ir-levels:
+	@command -v $(OPENROAD) > /dev/null || { echo "FAIL check-ir-levels $(OPENROAD) is not installed"; exit 1; }
+	$(PYTHON) scripts/ir_levels.py --odb $(CHECK_TOP_ODB) --top-report $(CHECK_TOP_REPORT) \
+		--power $(CHECK_TOP_SIGNOFF)/power/instances.tsv --check-ir $(CHECK_TOP_SIGNOFF)/ir \
+		--lane-report $(CHECK_LANE_REPORT) --lane-ir $(CHECK_LANE_SIGNOFF)/ir --openroad $(OPENROAD) \
+		--work $(CHECK_WORK)/ir_levels $(if $(IR_FAULT),--fault $(IR_FAULT))
 
 # Count threshold voltages and compare clock latencies at the registers that exchange data
 check-targets:

@@ -16,9 +16,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Add the upper straps over the whole die
-# M7 straps are 0.544 um at a 10.8 um pitch, about 11% of the M7 tracks,
-# which leaves the rest of M7 to the top's signals.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -extend_to_boundary
+# M7 straps are 0.544 um at a 3.6 um pitch, which leaves about 55% of M7 to the
+# top's signals (1.7% of M7 was used in run T18). At a 10.8 um pitch the lanes'
+# current crowded into too few straps, and the top dropped 2.7% with each lane's
+# current spread over its via stacks (make check-ir-levels, run T15).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 3.6 -offset 2.0 -extend_to_boundary
 # Each lane draws its whole current through the M7 straps over it, so M8 crosses them every 5.4 um
 # and the M7 run from any lane pin to M8 stays under 2.7 um.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.5 -extend_to_boundary
