@@ -44,10 +44,10 @@ test: model-test reset-xcheck bench-lane bench-top coverage-lane coverage-top mu
 
 ci: test
 
-# Every level to GDS, the whole sign-off of each, then the project's own checks. Every step runs, and the target
+# Every level to GDS and its hand-off views, the whole sign-off of each, then the project's own checks. Every step runs, and the target
 # fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: lane top
+signoff: lane top views
 	@status=0; \
 	for level in dateline_lane dateline_top; do \
 		$(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/signoff_$$level.log 2>&1 || status=1; \
@@ -59,3 +59,4 @@ signoff: lane top
 include flow/flow.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include flow/views.mk

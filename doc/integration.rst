@@ -2,106 +2,618 @@ Integration notes
 =================
 
 Dateline-EC is delivered as one hardened block, ``dateline_top``, which contains six placements of the hardened lane ``dateline_lane``.
-This page tells you what the SoC must provide around the block and how the lane is arranged inside it.
-The ports and registers are in :doc:`interface`, and the behaviour behind them in :doc:`spec`.
+The block is about 935 um by 152 um in run T17, with its pins on the two short edges only.
+The ports and registers are specified in :doc:`interface`, and the behaviour behind them in :doc:`spec`.
 
-Clocks and resets
------------------
+Clocks
+------
 
-You must deliver ``s_axil_aclk`` as ``clk`` divided by two, with rising edges aligned.
-The two clock ports may arrive at most 20 ps apart, and the block's constraints already count that skew between the clocks.
-No synchronizer sits between the two domains, so a clock that is not derived from ``clk`` cannot be used.
+==================  ================  =============  ==================================================
+Port                SDC clock         Period         Relation
+==================  ================  =============  ==================================================
+``clk``             ``clk``           0.9375 ns      core clock, 1,066.7 MHz
+``s_axil_aclk``     ``axil_clk``      1.875 ns       ``clk`` divided by two, rising edges aligned
+==================  ================  =============  ==================================================
 
-============================  ===============================  ==========================================
-Reset                         Minimum length                   Note
-============================  ===============================  ==========================================
-``rst_n``                     16 ``clk`` cycles                also resets the NPU stream and NoC ports
-``s_axil_aresetn``            4 ``s_axil_aclk`` cycles         registers and interrupt only
-============================  ===============================  ==========================================
+You must deliver ``s_axil_aclk`` as ``clk`` divided by two in the SoC's clock controller, with rising edges aligned.
+The constraints declare ``axil_clk`` as a generated clock of ``clk`` and time every path between the two clocks as a synchronous path, because no synchronizer sits between the domains.
+A clock that is not derived from ``clk`` therefore cannot be used.
 
-Both resets are synchronous and active low.
-Drive the NPU stream's and the NoC port's ARESETn from the same ``rst_n``, because the block abandons a burst in progress when it is reset.
-``STATUS.CORE_RESET`` tells software when the core has left reset.
+The two clock ports may arrive at most 20 ps apart.
+The functional constraints count that skew by adding 20 ps to the uncertainty of every path between the clocks, which gives 76 ps for setup and 30 ps for hold in both directions, against 28 ps and 10 ps within ``clk`` and 56 ps and 10 ps within ``axil_clk``.
 
-Programming
------------
+The block's clock trees start at its ports.
+In run T17 the ``clk`` registers have a mean clock latency of 1,027 ps at SS and 679 ps at FF, and the ``axil_clk`` registers are balanced to the ``clk`` registers that exchange data with them.
+The block's timing models (see "Hand-off views") count this latency in every arc from a clock pin, so the clock-to-output of ``s_axis_tready`` is 1,188 ps at SS at the smallest load, and the SoC can time the block from its model with the clock at its ports.
 
-A typical start sequence is:
+Resets
+------
 
-1. Wait for ``STATUS.CORE_RESET`` to read 0 and ``STATUS.IDLE`` to read 1.
-2. Write ``TBL_ADDR`` once, then the 1,024 entries as ``TBL_DATA_LO`` and ``TBL_DATA_HI`` pairs.
-   The address advances after each accepted entry.
-3. Write ``NEXT_BASE_LO``, ``NEXT_BASE_HI``, ``NEXT_STRIDE`` and ``NEXT_TILES``, then ``COMMIT``.
-4. Set ``IRQ_ENABLE`` and then ``CTRL.ENABLE``.
-5. For the next frame, write the next-frame registers and ``COMMIT`` at any time after the current frame's first beat has been accepted.
+==================  ==========================  ==========================================================
+Reset               Minimum length              Clears
+==================  ==========================  ==========================================================
+``rst_n``           16 ``clk`` cycles           intake, lanes, crossbar, write master, counters, and the
+                                                latent stream and write master interfaces
+``s_axil_aresetn``  4 ``s_axil_aclk`` cycles    registers, AXI4-Lite slave and interrupt
+==================  ==========================  ==========================================================
 
-To change the tables, clear ``CTRL.ENABLE``, wait for ``STATUS.IDLE``, write the entries and set the enable again.
-A table write at any other time is answered with SLVERR and changes nothing.
+Both resets are synchronous to their clocks and active low.
+The ``rst_n`` length covers the eight register stages from the port to the westernmost lane and eight more cycles in which the NPU and NoC ports drop their own valid signals.
+Drive the ARESETn of the NPU stream and of the NoC port from the same ``rst_n``, because the block abandons a burst in progress when it is reset.
+``STATUS.CORE_RESET`` tells software when the core has left reset, 8 ``clk`` cycles after ``rst_n`` rises.
 
-Size the stride for the worst tile you expect.
-A slot of stride ``S`` holds ``S - 256`` bytes of words, and a tile that needs more is cut and flagged.
-Realistic latents need a few bits a symbol, about 1 KB a tile at 4 bits.
-The largest tile that the coder can produce, all escapes at the narrowest table, needs 3,568 words at 48 states, so a stride of 7,424 bytes never cuts.
+Port budgets and loads
+----------------------
 
-Floorplan and pins
-------------------
+Every functional port is registered at the block edge.
+The constraints take an external delay at each port, relative to the clock at the block's registers, and a driver and load as listed below.
 
-The block is about 1,005 um by 162 um.
-Its long edges face the NPU cluster and the ISP and hold no pins.
-The latent stream pins are on the west edge.
-On the east edge, from north to south, you find the clocks, resets and scan pins, then the AXI4-Lite pins and ``irq``, then the write master.
-Signals use layers up to M7, and M8 and M9 carry the block's power straps.
+========================  ===================================  ============  ==============  ===========  ======
+Interface                 Ports                                Clock         External delay  Output load  Edge
+========================  ===================================  ============  ==============  ===========  ======
+Latent stream             ``s_axis_*``                         ``clk``       420 ps          5 fF         west
+Write master              ``m_axi_*``                          ``clk``       470 ps          10 fF        east
+AXI4-Lite slave           ``s_axil_*``                         ``axil_clk``  750 ps          5 fF         east
+Interrupt                 ``irq``                              ``axil_clk``  750 ps          5 fF         east
+Core reset                ``rst_n``                            ``clk``       470 ps                       east
+Scan                      ``scan_en``, ``scan_in``,            ``clk``       470 ps          10 fF        east
+                          ``scan_out``
+========================  ===================================  ============  ==============  ===========  ======
 
-Lane arrangement
-~~~~~~~~~~~~~~~~
+The external delay is the maximum.
+The minimum is 0 on every port, so each port register is checked for hold against an arrival at the clock edge itself.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints.
+Each budget is the part of the cycle that belongs to the SoC, counted from the mean clock arrival at the block's registers (``at_mean_arrival`` in the constraints) and not from the clock port, so your side must be timed against the block's clock latency given above.
 
-The six lanes stand in one row, ``u_lane0`` at the west end next to the intake and ``u_lane5`` at the east end next to the crossbar.
-Lane 0 is therefore the farthest from the write master and has three link stages, and lane 5 has one.
+Pins
+----
 
-Inside a lane the data flows from north to south.
+The north and south edges face the NPU cluster and the ISP and hold no pins.
+The latent stream is on the west edge.
+On the east edge you find, from north to south, the clocks, resets and scan ports in the top 16 um, then the AXI4-Lite slave and ``irq`` in the next 36 um, then the write master below them.
+The pins are on M4 and M6, signals are routed up to M7, and M8 and M9 carry the block's power straps only.
+The table below gives each port's span along its edge in run T17 (see "Bank arrangement and pin order" for how it is generated).
 
-=======================  ===============================================  =====================
-Macro                    Place                                            Orientation
-=======================  ===============================================  =====================
-Symbol buffer half 0     west edge, flush with the north edge of the core  MY, pins east
-Symbol buffer half 1     east edge, flush with the north edge              R0, pins west
-Table banks 0 to 3       west column of the centre, north to south         MY, pins east
-Table banks 4 to 7       east column of the centre, north to south         R0, pins west
-FIFO banks 0 and 1       flush with the south edge, under the columns      MY and R0, pins facing
-=======================  ===============================================  =====================
+.. list-table:: Top ports on the short edges, north to south, heights above the south edge (build/dateline_top/final.odb, die 935.1 x 152.3 um)
+   :header-rows: 1
 
-Bank ``k`` holds scale tables ``4k`` to ``4k + 3`` (table address bits 9:7).
-The two table columns face each other across a 19.4 um channel that holds the eight-way mux and the entry register, so no bank output runs farther than about 45 um.
-The state file, multiplier and packer lie between the columns and the FIFO banks.
+   * - Edge
+     - Port
+     - Bits
+     - From (um)
+     - To (um)
+   * - West
+     - ``s_axis_tdata``
+     - 128
+     - 87.4
+     - 74.8
+   * - West
+     - ``s_axis_tvalid``
+     - 1
+     - 87.3
+     - 87.3
+   * - West
+     - ``s_axis_tuser``
+     - 1
+     - 87.2
+     - 87.2
+   * - West
+     - ``s_axis_tready``
+     - 1
+     - 87.1
+     - 87.1
+   * - West
+     - ``s_axis_tlast``
+     - 1
+     - 87.0
+     - 87.0
+   * - East
+     - ``scan_in``
+     - 8
+     - 140.6
+     - 139.9
+   * - East
+     - ``scan_en``
+     - 1
+     - 137.5
+     - 137.5
+   * - East
+     - ``clk``
+     - 1
+     - 137.4
+     - 137.4
+   * - East
+     - ``rst_n``
+     - 1
+     - 137.3
+     - 137.3
+   * - East
+     - ``scan_out``
+     - 8
+     - 137.2
+     - 136.3
+   * - East
+     - ``s_axil_aclk``
+     - 1
+     - 136.8
+     - 136.8
+   * - East
+     - ``s_axil_aresetn``
+     - 1
+     - 136.4
+     - 136.4
+   * - East
+     - ``s_axil_awaddr``
+     - 12
+     - 110.5
+     - 102.6
+   * - East
+     - ``s_axil_araddr``
+     - 12
+     - 110.3
+     - 101.3
+   * - East
+     - ``irq``
+     - 1
+     - 110.1
+     - 110.1
+   * - East
+     - ``s_axil_wdata``
+     - 32
+     - 110.0
+     - 100.3
+   * - East
+     - ``s_axil_rdata``
+     - 32
+     - 109.9
+     - 101.2
+   * - East
+     - ``s_axil_bready``
+     - 1
+     - 108.8
+     - 108.8
+   * - East
+     - ``s_axil_arready``
+     - 1
+     - 108.5
+     - 108.5
+   * - East
+     - ``s_axil_wstrb``
+     - 4
+     - 108.1
+     - 102.1
+   * - East
+     - ``s_axil_rvalid``
+     - 1
+     - 107.2
+     - 107.2
+   * - East
+     - ``s_axil_rready``
+     - 1
+     - 107.1
+     - 107.1
+   * - East
+     - ``s_axil_bvalid``
+     - 1
+     - 106.1
+     - 106.1
+   * - East
+     - ``s_axil_rresp``
+     - 2
+     - 105.2
+     - 103.3
+   * - East
+     - ``s_axil_wready``
+     - 1
+     - 104.9
+     - 104.9
+   * - East
+     - ``s_axil_bresp``
+     - 2
+     - 104.1
+     - 101.6
+   * - East
+     - ``s_axil_wvalid``
+     - 1
+     - 103.2
+     - 103.2
+   * - East
+     - ``s_axil_awready``
+     - 1
+     - 101.9
+     - 101.9
+   * - East
+     - ``s_axil_arvalid``
+     - 1
+     - 101.8
+     - 101.8
+   * - East
+     - ``s_axil_awvalid``
+     - 1
+     - 100.6
+     - 100.6
+   * - East
+     - ``m_axi_wstrb``
+     - 16
+     - 78.7
+     - 75.5
+   * - East
+     - ``m_axi_wready``
+     - 1
+     - 78.3
+     - 78.3
+   * - East
+     - ``m_axi_wlast``
+     - 1
+     - 78.3
+     - 78.3
+   * - East
+     - ``m_axi_wdata``
+     - 128
+     - 78.2
+     - 66.0
+   * - East
+     - ``m_axi_wvalid``
+     - 1
+     - 75.4
+     - 75.4
+   * - East
+     - ``m_axi_bvalid``
+     - 1
+     - 65.9
+     - 65.9
+   * - East
+     - ``m_axi_bresp``
+     - 2
+     - 65.8
+     - 65.7
+   * - East
+     - ``m_axi_bready``
+     - 1
+     - 65.6
+     - 65.6
+   * - East
+     - ``m_axi_awvalid``
+     - 1
+     - 65.5
+     - 65.5
+   * - East
+     - ``m_axi_awsize``
+     - 3
+     - 65.4
+     - 65.2
+   * - East
+     - ``m_axi_awready``
+     - 1
+     - 65.1
+     - 65.1
+   * - East
+     - ``m_axi_awprot``
+     - 3
+     - 65.0
+     - 64.8
+   * - East
+     - ``m_axi_awlen``
+     - 8
+     - 64.7
+     - 64.0
+   * - East
+     - ``m_axi_awcache``
+     - 4
+     - 63.9
+     - 63.7
+   * - East
+     - ``m_axi_awburst``
+     - 2
+     - 63.6
+     - 63.5
+   * - East
+     - ``m_axi_awaddr``
+     - 40
+     - 63.4
+     - 59.6
 
-Lane pin order
-~~~~~~~~~~~~~~
+Supply
+------
+
+The block has one supply, VDD and VSS, brought out as straps on M9.
+You connect your grid to 22 VDD and 22 VSS straps, each 1.6 um wide and running the whole height of the block, one pair every 43.2 um from the west edge (the first VSS strap at x = 6.28 um and the first VDD strap at x = 9.48 um in run T17).
+Below them the top has M8 straps of 2.0 um at a 5.4 um pitch and M7 straps of 0.544 um at a 10.8 um pitch over the whole die (run T17), and M1, M2, M5 and M6 in the channels and end regions.
+Each lane has its own M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps, and the top drops its M7 straps onto them through 316 via stacks on each net of each lane.
+
+The drop analysis assumes that the SoC feeds the block through one 16 um bump on each M9 strap, in two rows at a quarter and three quarters of the block's height (y = 38.1 um and 114.2 um), 44 bumps on each net.
+``scripts/power_sources.py`` writes these feed points from the top's grid into ``signoff/dateline_top.power.toml``.
+If your bumps or your grid feed the straps elsewhere, the top's figures below no longer apply.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at TT, workload run
+     - Drop limit
+     - Drop measured, VDD / VSS
+   * - Lane
+     - 67.8 mW each, about 97 mA at 0.7 V (L8)
+     - 1%
+     - 0.41% / 0.33% (L8)
+   * - Top
+     - 19.4 mW of its own logic (T15)
+     - 2%
+     - 2.60% / 2.93% at lane 5's feed node (T15), 1.56% at the worst standard cell (T11)
+   * - Block
+     - 425.9 mW with the six lanes, about 610 mA (T15)
+     - 3%
+     - not met in the sign-off figures, see below
+
+The power figures come from the sign-off command's power check on each level's workload run.
+The drop analysis takes each 256 x 128 macro at 4 mW and each 128 x 64 macro at 1.5 mW, the specification's figures.
+The sign-off command feeds each lane's whole current into the top's grid at one node, where the layout has 316 via stacks on each net, so the top's figures at the feed node overstate the drop that a lane sees.
+Added to the lane's figures they give 3.01% on VDD and 3.26% on VSS, over the 3% limit, and the limit stays open until the drop is measured with each lane's current spread over its supply pins.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, of 4,187 to 4,191 flip-flops each in the chain list of the present top database.
+Each chain takes every eighth top register along the channels and the east and intake regions, and three of the 24 lane chains, which have 892 or 893 flip-flops each (run L8).
+Every flip-flop is a scan flip-flop.
+``scan_en`` drives a buffer tree from its port and is not registered, because a registered scan enable would itself shift chain data.
+In functional mode it must be held at 0.
+
+In shift mode the tester drives both clock ports with one 100 MHz clock.
+The shift constraints (``flow/sdc/dateline_top.shift.sdc`` in its present form) declare two shift clocks.
+
+=================  ================  ==========  ====================================================
+SDC clock          Port              Period      Note
+=================  ================  ==========  ====================================================
+``scan_clk``       ``clk``           10 ns       every core port is timed against it
+``scan_axil_clk``  ``s_axil_aclk``   10 ns       generated from ``scan_clk`` undivided; the
+                                                 AXI4-Lite ports and ``irq`` are timed against it
+=================  ================  ==========  ====================================================
+
+Each shift clock has 28 ps of setup and 10 ps of hold uncertainty.
+The two ports may again arrive 20 ps apart, so paths between the two shift clocks take 48 ps for setup and 30 ps for hold.
+Every port is 4 ns from the tester, with a ``BUFx4_ASAP7_75t_L`` on every input and 10 fF on every output.
+Runs up to T17 were timed in shift with a single ``scan_clk`` on both ports and 20 ps of late source latency for the skew between them.
+
+A chain that passes from ``clk`` flip-flops to ``s_axil_aclk`` flip-flops does so through a lock-up latch, so shift keeps its hold margin across the two trees.
+Each chain ends with its 31 or 32 ``s_axil_aclk`` flip-flops behind one latch, eight latches in all (``scan_lock_up_latch_*`` in the T17 netlist).
+
+SRAM set
+--------
+
+=====================  =====  ====  =====  ====================================================
+Macro                  Words  Bits  Total  Use in each lane
+=====================  =====  ====  =====  ====================================================
+``fakeram7_128x64``    128    64    60     eight scale table banks and two fragment FIFO banks
+``fakeram_256x128``    256    128   12     two symbol buffer halves, one tile each
+=====================  =====  ====  =====  ====================================================
+
+The SRAM release in use withdrew the 256 x 64 single-port macro, which the first architecture used for the scale table and the fragment FIFO.
+Each table is therefore eight 128 x 64 banks and each FIFO two, at the specified latency.
+The set-up script (``flow/common/kit.py``) builds the flow's macro set from the installed kit without that shape.
+``scripts/check_withdrawn_macro.py`` shows that it is absent: it reads every netlist, DEF, LEF, Liberty file and macro list under the folders it is given, lists the masters of every database through OpenROAD, and fails if ``fakeram_256x64`` appears.
+On the present databases (runs L8 and T17), the hand-off views and the macro set it searched 94 files and databases and found none.
+It does not read GDS or SPEF, so ``make views`` also searches every hand-off view, the GDS included, for the name.
+
+The macros have typical views only.
+Timing derates them by 10%, and the following figures rest on those views and are estimates:
+
+- every setup and hold figure on a path through a macro pin, at every corner, in particular the table read below;
+- the lane's timing models at SS and FF, whose internal paths include the macros;
+- the power of each lane (the macros' share is 59.0 of the 67.8 mW in run L8) and the static IR drop of both levels.
+
+
+Bank arrangement and pin order
+------------------------------
+
+Inside a lane the data flows from north to south: the intake beats arrive at the north edge, the symbols are read from the symbol buffers, looked up in the table and encoded, and the fragments leave the FIFO at the south edge.
+The macros are placed for that flow, as the table below gives them in run L8 (lane outline 138.7 um by 128.5 um).
+
+- The two symbol buffer halves stand upright against the west and east edges, flush with the north edge of the core.
+  Half 0 is mirrored (MY) and half 1 is not turned (R0), so both have their pins facing inward.
+- The eight 128 x 64 table banks form two facing columns of four in the middle of the lane.
+  Banks 0 to 3 are the west column, north to south, mirrored so that their pins face east.
+  Banks 4 to 7 are the east column, in R0 with their pins facing west.
+  Bank ``k`` holds scale tables ``4k`` to ``4k + 3`` (table address bits 9:7).
+- The two FIFO banks stand at the south edge under the two columns, bank 0 mirrored and bank 1 in R0, so their pins face each other above the fragment pins.
+
+The columns face each other across 19.5 um, which holds the eight-way mux and the 64-bit entry register.
+This keeps the table read within one cycle, from the symbol register to the registered entry, as the specification requires.
+The banks take the table address on the edge that loads the symbol register.
+In the next cycle each bank output runs along its column to the mux, at most about 45 um by the floorplan's design, and the mux output loads the entry register.
+
+The table paths of the signed-off lane, run L8, from its sign-off run's timing report:
+
+==============================================  ==============  ==============  ==============  ==============
+Path                                            Setup at SS     Setup at FF     Hold at SS      Hold at FF
+==============================================  ==============  ==============  ==============  ==============
+Word register to bank address (symbol stage)    +40.2 ps        +413.0 ps       +86.4 ps        +15.1 ps
+Banks and mux to entry register (entry stage)   +389.9 ps       +530.8 ps       +49.7 ps        +18.9 ps
+Whole lane, worst endpoint                      +19.8 ps                        +2.8 ps         +3.2 ps
+==============================================  ==============  ==============  ==============  ==============
+
+The lane's worst setup path is in the state update (``u_update.sum_rows`` into the state file), not in the table.
+The run is recorded in ``runs/lane_route.rst`` and ``runs/signoff.csv``.
+Every figure through a bank rests on the macros' typical view with 10% derate and is an estimate.
+
+.. list-table:: Lane macros, north to south, corners from the lane origin (build/dateline_lane/final.odb)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - West, south (um)
+     - East, north (um)
+     - Orientation
+   * - ``u_symbol_buffer.g_half[0].u_half.u_macro``
+     - ``fakeram_256x128``
+     - 1.1, 43.4
+     - 17.8, 127.4
+     - MY
+   * - ``u_symbol_buffer.g_half[1].u_half.u_macro``
+     - ``fakeram_256x128``
+     - 120.9, 43.4
+     - 137.6, 127.4
+     - R0
+   * - ``u_table.g_bank[0].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 42.9, 100.4
+     - 59.6, 122.0
+     - MY
+   * - ``u_table.g_bank[4].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 79.1, 100.4
+     - 95.8, 122.0
+     - R0
+   * - ``u_table.g_bank[1].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 42.9, 76.7
+     - 59.6, 98.3
+     - MY
+   * - ``u_table.g_bank[5].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 79.1, 76.7
+     - 95.8, 98.3
+     - R0
+   * - ``u_table.g_bank[2].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 42.9, 52.9
+     - 59.6, 74.5
+     - MY
+   * - ``u_table.g_bank[6].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 79.1, 52.9
+     - 95.8, 74.5
+     - R0
+   * - ``u_table.g_bank[3].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 42.9, 29.1
+     - 59.6, 50.7
+     - MY
+   * - ``u_table.g_bank[7].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 79.1, 29.1
+     - 95.8, 50.7
+     - R0
+   * - ``u_fragment_fifo.g_bank[0].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 42.9, 1.1
+     - 59.6, 22.7
+     - MY
+   * - ``u_fragment_fifo.g_bank[1].u_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 79.1, 1.1
+     - 95.8, 22.7
+     - R0
 
 The lane's pins are on M5, on its north and south edges only.
+The intake beats, table writes, reset, clock, events and scan enter or leave on the north edge from the north channel, and the fragment link on the south edge into the south channel, centred under the FIFO banks, so no top signal crosses a lane.
+Each bus is placed in bit order, lowest bit to the west.
 
-=======  ===========================================================================================
-Edge     Order, west to east
-=======  ===========================================================================================
-North    ``scan_en``, ``scan_in[3:0]``, ``in_valid``, ``in_last``, ``in_data[0..127]``, ``rst_n``,
-         ``clk``, ``tbl_valid``, ``tbl_addr[0..9]``, ``tbl_data[0..63]``, ``stat_sym_read``,
-         ``stat_frag_word``, ``stat_frag_state``, ``stat_release``, ``scan_out[3:0]``
-South    ``frag_grant``, ``frag_ready``, ``frag_ready_state``, ``frag_ready_count``,
-         ``frag_ready_words``, ``frag_valid``, ``frag_last``, ``frag_state``, ``frag_data[0..63]``,
-         centred under the FIFO banks
-=======  ===========================================================================================
+.. list-table:: Lane pins, west to east, spans from the west edge (build/dateline_lane/final.odb, die 138.7 x 128.5 um)
+   :header-rows: 1
+   :widths: 10 70 10 10
 
-The intake bus and table broadcast enter from the north channel, and the fragment link leaves into the south channel, so neither crosses the lane.
+   * - Edge
+     - Order
+     - Pins
+     - Span (um)
+   * - North
+     - ``scan_en``, ``scan_in[0..3]``, ``in_valid``, ``in_last``, ``in_data[0..127]``, ``rst_n``, ``clk``, ``tbl_valid``, ``tbl_addr[0..9]``, ``tbl_data[0..63]``, ``stat_sym_read``, ``stat_frag_word``, ``stat_frag_state``, ``stat_release``, ``scan_out[0..3]``
+     - 220
+     - 2.0 to 136.7
+   * - South
+     - ``frag_grant``, ``frag_ready``, ``frag_ready_state``, ``frag_ready_count[0..5]``, ``frag_ready_words[0..12]``, ``frag_valid``, ``frag_last``, ``frag_state``, ``frag_data[0..63]``
+     - 89
+     - 44.0 to 94.7
 
-Power
------
-
-The lane has M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps.
-The top adds M7, M8 and M9 straps, joins the lanes from above and brings its supply pins out on M9.
-The static IR-drop limit of 3% per rail is shared as 1% inside a lane and 2% at the top.
+The tables in this section and under "Pins" are written by ``scripts/pin_order.py`` from the final databases of runs L8 and T17.
+``make check-pin-order`` writes them into ``build/pin_order.rst`` and holds the databases to the plan: the lane's order on each edge to the port lists of ``flow/lane/floorplan.tcl``, the top's ports to the edge regions of ``flow/top/floorplan.tcl``, and both levels' pin sides to ``flow/floorplan_targets.json``.
+It passes on both runs.
+The order within each of the top's regions is the pin placer's.
 
 Hand-off views
 --------------
 
-``make`` builds the views of both levels under ``build/``.
-At present the flow reaches placement, so the views are the synthesized netlists, the placed databases, the constraints by mode and the lane abstract (LEF and one Liberty model per corner from the placed lane).
-GDS, routed netlists and parasitics follow once the clock tree and routing stages exist.
+``make views`` writes the views of both levels from their final databases into ``build/views/dateline_lane`` and ``build/views/dateline_top``, and builds a level first when its final database is out of date.
+To write them from databases kept elsewhere, give the level folders as ``VIEWS_LANE`` and ``VIEWS_TOP``.
+Nothing there is committed.
+The writer lists every view with its size and corner, and fails if a view is missing or empty, if a Liberty file is not at its corner's voltage and temperature, if the clock-to-output of the three corners is not slower at SS than at TT and FF, or if any view names the withdrawn macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Lane (L8)
+     - Top (T17)
+     - Written from
+   * - GDS
+     - 35.5 MB
+     - 123.4 MB
+     - ``final.gds``, the top's with the lane's layout merged
+   * - LEF abstract
+     - 50.9 kB
+     - 102.3 kB
+     - the final database, every used layer blocked over the outline
+   * - Liberty at SS, TT and FF
+     - 227 kB each
+     - 377 to 381 kB
+     - the final database and its parasitics, one corner a session
+   * - Verilog netlist
+     - 3.1 MB
+     - 6.8 MB
+     - ``final.v``, without taps, fillers and decaps
+   * - SPEF at SS, TT and FF
+     - 38.8 MB each
+     - 101.2 MB each
+     - the finish stage's extraction
+   * - SDC, ``func`` and ``shift``
+     - 2.9 and 2.2 kB
+     - 3.4 and 2.7 kB
+     - ``flow/sdc/dateline_lane.*.sdc`` and ``flow/sdc/dateline_top.*.sdc``
+
+Each Liberty view is written in a session with only its corner loaded, because with several corners loaded every view gets the slow clock-to-output.
+It is written from constraints without driving cells, because ``write_timing_model`` adds the driver's delay to every arc (about 25 ps on ASAP7).
+The lane's constraints leave their drivers out for views, and ``flow/top/views.tcl`` reads the top's constraints with ``set_driving_cell`` turned off.
+The top's timing model is written on the lane's Liberty view of the same corner.
+
+The platform's extraction rules hold one process corner, so the parasitics of all three corners are one extraction.
+Apart from its date line, it is the same as the sign-off command's extraction of each corner in run L8 and in the slack run on T17.
+
+The constraints source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which takes each port budget from the mean clock arrival at the registers.
+Outside this flow you need that file, or you replace each ``at_mean_arrival`` reference with the clock that it names and the latency given under "Clocks".
+The SDC views are copies of the present constraints, and the shift constraints are newer than run T17 (see "Scan").
+
+Lane abstract
+~~~~~~~~~~~~~
+
+The top's sign-off timing reads each lane from its Liberty view, and ``make check-lane-abstract`` compares that with the flat timing of both levels on the lane-to-channel paths: from the lanes' outputs into the top's channel registers, and from the channel registers into the lanes' inputs.
+It times both in functional mode at each corner, reports the worst slack of each kind and the difference, and fails when they differ by more than 10 ps.
+On the present databases (L8 and T17) it fails:
+
+======  ================  ======  =========  ===========  ==========
+Corner  Paths             Check   Flat       Abstract     Difference
+======  ================  ======  =========  ===========  ==========
+SS      lane to channel   setup   +405.9 ps  +377.2 ps    -28.7 ps
+SS      lane to channel   hold    -21.1 ps   +17.3 ps     +38.4 ps
+SS      channel to lane   setup   +244.9 ps  +281.3 ps    +36.4 ps
+SS      channel to lane   hold    +74.7 ps   +86.2 ps     +11.5 ps
+TT      lane to channel   setup   +538.5 ps  +519.0 ps    -19.5 ps
+TT      lane to channel   hold    -17.2 ps   +10.7 ps     +27.9 ps
+TT      channel to lane   setup   +406.8 ps  +434.0 ps    +27.2 ps
+TT      channel to lane   hold    +34.3 ps   +42.2 ps     +7.9 ps
+FF      lane to channel   setup   +607.0 ps  +594.8 ps    -12.2 ps
+FF      lane to channel   hold    -17.1 ps   +4.4 ps      +21.5 ps
+FF      channel to lane   setup   +497.3 ps  +518.2 ps    +20.9 ps
+FF      channel to lane   hold    +4.7 ps    +11.9 ps     +7.2 ps
+======  ================  ======  =========  ===========  ==========
+
+The worst hold path at every corner runs from lane 0's ``stat_frag_state`` register into its channel stage (``u_stage0.stat_out[2]``), and it fails flat while the abstract passes it.
+The path reports of the check show that the lane's timing model, which has one delay for each arc, is slower on these paths than the lane's own netlist timed flat.
+At SS, lane 0's clock-to-output on ``stat_frag_state`` is 351.6 ps on the model and 318 ps flat, both with the early derate, and lane 4's on ``frag_ready_words[11]`` is 432.1 ps on the model and 405 ps flat, both with the late derate, each counted from the lane's ``clk`` pin.
+A late output is safe for setup and unsafe for hold.
+On the inputs the model's setup arcs are 36.4 ps optimistic at SS.
+Why the model's arcs differ from the flat figures by more than the derates has not been traced.
+The abstract is optimistic on every kind of path but setup on the lane outputs, so the flat check (``make check-flat-timing``) is the one to trust on these paths.
+
