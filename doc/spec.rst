@@ -29,6 +29,23 @@ Both levels are hardened.
 The lane is hardened once and placed six times.
 The modes are ``func`` (functional) and ``shift`` (scan shift).
 
+Planned sizes
+~~~~~~~~~~~~~
+
+The first synthesis with ``NUM_STATES`` set corrects the planned sizes to about 16,000 cells for a lane and about 28,600 cells of the top's own logic.
+
+=================  ==============  ===========  ======================================
+Level              First estimate  Planned now  Basis
+=================  ==============  ===========  ======================================
+``dateline_lane``  24,000          16,000       15,896 cells after synthesis, run L2
+``dateline_top``   16,000          28,600       28,601 cells after synthesis, run T5
+=================  ==============  ===========  ======================================
+
+The lane stays about 8,000 cells below its first estimate because the scale table, the symbol buffer and the fragment FIFO are macros, and the state file, the only part that grows with ``NUM_STATES``, is already at the largest allowed setting.
+The top is about 12,600 cells above its first estimate, mainly because the merge crossbar's two 256-byte burst buffers are built from flip-flops and take about 7,000 cells.
+The channel register stages and the tile queues take most of the rest.
+No logic is added or removed to bring either level nearer its first estimate.
+
 Symbols and tiles
 -----------------
 
@@ -351,13 +368,14 @@ The write master uses one AXI ID and keeps at most eight bursts outstanding.
 Clocks
 ------
 
-==============  ================  =============  ======  =============================
-SDC clock       Port              Period         Mode    Uncertainty setup / hold
-==============  ================  =============  ======  =============================
-``clk``         ``clk``           0.9375 ns      func    28 ps / 10 ps
-``axil_clk``    ``s_axil_aclk``   1.875 ns       func    56 ps / 10 ps
-``scan_clk``    both clock ports  10 ns          shift   28 ps / 10 ps
-==============  ================  =============  ======  =============================
+=================  ===============  =========  =====  =============================
+SDC clock          Port             Period     Mode   Uncertainty setup / hold
+=================  ===============  =========  =====  =============================
+``clk``            ``clk``          0.9375 ns  func   28 ps / 10 ps
+``axil_clk``       ``s_axil_aclk``  1.875 ns   func   56 ps / 10 ps
+``scan_clk``       ``clk``          10 ns      shift  28 ps / 10 ps
+``scan_axil_clk``  ``s_axil_aclk``  10 ns      shift  28 ps / 10 ps
+=================  ===============  =========  =====  =============================
 
 The SoC's clock controller divides ``s_axil_aclk`` by two from the core clock, with rising edges aligned, and delivers both clocks.
 The SDC declares ``axil_clk`` as a generated clock of ``clk``.
@@ -380,8 +398,53 @@ The ``axil_clk`` tree is balanced to the ``clk`` tree's latency at the registers
 Inside a lane, every SRAM is clocked from the ungated tree through a buffer of its own beside the nearest leaf, so its clock arrives with the registers, and no clock pin has more than 60 ps of slew at TT.
 
 In shift mode the tester drives both clock ports with one 100 MHz clock.
+The shift SDC gives each port a clock of its own, ``scan_axil_clk`` generated undivided from ``scan_clk``, and adds the 20 ps of port skew to the uncertainty between the two, as the functional SDC does.
+Each port group counts its budget from its own clock's mean arrival, so the skew acts only on paths between the two trees.
 Every flip-flop is on a scan chain.
 Where a chain passes from flip-flops of one clock port to those of the other, a lock-up latch is inserted.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+A port path is timed from the late clock of the register that the port budget counts from to the early clock of the capture register, and the timer removes no reconvergence pessimism between the two.
+The 5% derates therefore act on the whole clock latency ``L`` at both ends, and a port path loses about ``0.1 L`` at SS in setup and ``0.1 L`` at FF in hold.
+Inputs have a minimum delay of 0, so each input path needs ``t_hold + 10 ps + 0.1 L_FF`` of its own delay at FF, and delay added for hold costs ``r`` times as much at SS.
+For the super-low threshold buffers and hold cells that the flow uses on port paths, ``r`` is 1.63 to 1.75 (Liberty, 10 ps slew, 5.8 fF).
+
+==============================================  ===================================================
+Term                                            Write master input, SS setup and FF hold
+==============================================  ===================================================
+Period less input delay                         937.5 - 470 = 467.5 ps
+Setup uncertainty and setup time (SDFHx1, SS)   28 + 23 = 51 ps
+Derates on the latency, setup                   0.1 L_SS
+Hold delay needed at FF                         5 + 10 + 0.1 L_FF, less the path's own FF delay
+Cost at SS of that hold delay                   r times the hold delay, r = 1.63 to 1.75
+==============================================  ===================================================
+
+The window of a port path is its setup slack at SS plus ``r`` times its hold slack at FF, and a path can be closed only while it is positive.
+With ``L_FF`` about 0.64 ``L_SS``, every 100 ps of latency at SS takes ``10 + 6.4 r``, about 21 ps, of the window.
+Run T15 had ``L_SS`` = 913 ps, so the derates took about 190 ps of every input's window, and the write master's inputs and ``scan_in`` were left with 11 to 21 ps of slack in setup and hold together.
+
+The least latency that the floorplan allows sets the target.
+The farthest lane's clock pin lies about 830 um of wire from the clock port, which a repeated M6 wire at twice the width crosses in about 280 ps at SS (0.34 ps/um with BUFx16f repeaters 140 to 280 um apart), and the lane adds 242 ps of its own.
+The target is therefore at most 700 ps of mean register latency at SS (450 ps at FF), which gives every input about 45 ps more window than run T15.
+
+The tree is built in two parts.
+The upper tree, built by the flow's own script, runs from the clock port on the east edge west along the north channel to a split midway between the middle lanes of the two halves (lanes 1 and 4).
+From the split an arm runs to each of those middle lanes, and from each arm a branch of two stages runs to a node above every lane of its half; the middle lane's branch runs half a lane pitch out and back.
+Every lane node is thus the same seven stages and nearly the same wire (the trunk, one 211 um arm and one 141 um lane pitch) from the port, so the nodes agree at every corner without pads between them.
+The intake and the east units have nodes of their own beside lanes 0 and 5.
+The upper tree's nets are routed on M6 at twice the width and spacing, with BUFx16f repeaters about 160 um apart; non-leaf clock nets are kept on M5 to M7.
+
+Each lane node drives the lane's clock pin through a tap and the taps of the lane's channel-stage and link-stage registers.
+Below each register tap, the tree builder builds one tree for the flip-flops and one for the clock gates of each region.
+The register taps are padded with BUFx4 cells until the registers see the clock with the lane's own port registers, the lane pin's arrival plus the lane's own latency (242 ps at SS and 161 ps at FF in run L8), because a pad and the lane's own tree are both made of cells and scale alike across corners.
+The AXI4-Lite clock runs a copy of the upper tree from its own port to a node beside the east units' node, so its path has the same stages and wire as the core clock's path to the east units, and it is padded at its tap to the core registers that exchange data with it.
+After routing, the balance stage reads the extracted tree at SS and adds the pads that the routed wires call for.
+
+Hold on input-port paths is placed on the built tree before routing, from the super-low threshold cells, next to the capture register.
+The core clock's inputs are repaired with SS and FF loaded, so that every delay keeps 15 ps of setup at SS.
+The AXI4-Lite inputs are repaired with FF alone, because ``axil_clk`` is a generated clock and, with several corners loaded, its latency at FF takes the SS delays.
 
 Resets
 ------
@@ -502,3 +565,9 @@ RTL freeze
 
 The RTL of both levels is frozen at commit ``f3cb12f``, whose last change made the intake take the beats before the first frame while it is disabled.
 A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and the commit that makes it names that reason.
+
+The top's RTL was changed after the freeze because of the report of the sign-off RTL comparison on run T15, which left 1,108 of the top's registers, 15 outputs and one lane input differing or unmatched.
+The top held registers that always equal another register, which synthesis merged, registers that never change, which synthesis turned into constants, and three state machines in the intake, which synthesis recoded.
+Each such value now has one register, read wherever it is needed, a value that never changes is written as a constant, and the intake's state registers keep their codes and names through synthesis.
+The function at the ports is unchanged, and the lane's RTL was not touched.
+``make check-rtl-merges`` fails when synthesis merges, removes or recodes a register of the top.
