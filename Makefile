@@ -40,7 +40,7 @@ reset-xcheck:
 	scripts/reset_xcheck.sh
 
 # Checks that run on every landing
-test: model-test reset-xcheck bench-lane bench-top coverage-lane coverage-top mutants-lane mutants-top ci-flow
+test: model-test reset-xcheck bench-lane bench-top coverage-lane coverage-top mutants-lane mutants-top formal-link ci-flow
 
 ci: test
 
@@ -60,3 +60,4 @@ include flow/flow.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include flow/views.mk
+include formal/formal.mk

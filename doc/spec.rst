@@ -93,6 +93,8 @@ Bits     Field             Content
 For ``f = 1`` and for every power of two, ``rcp`` is 0.
 The reciprocal is 33 bits wide with its top bit implied, which makes the quotient below exact for every 32-bit state.
 With ``rcp = (2^(32+s) + e) / f`` and ``0 <= e < f <= 2^s``, the error term ``x * e / 2^(32+s)`` stays below 1 for ``x < 2^32``, so it never carries into the quotient.
+The encoder uses ``rcp`` as written and does not check it against ``f`` and ``s``.
+An entry with another reciprocal gives another quotient wherever the product reaches a carry into bit ``32 + s``, and the bitstream can then not be decoded; the testbench writes such an entry once to reach the multiplier's low bits (``+case=tables``).
 
 Encoding one symbol
 ~~~~~~~~~~~~~~~~~~~

@@ -11,8 +11,8 @@ from . import latents
 from . import topcase as tc
 from .config import NUM_STATES
 from .frame import beats_from_symbols
-from .rans import (TABLE_ENTRIES, check_round_trip, default_tables, encode_tile,
-                   laplace_frequencies, table_from_frequencies, table_width)
+from .rans import (STATE_BITS, TABLE_ENTRIES, check_round_trip, default_tables, encode_tile, entry_index,
+                   laplace_frequencies, make_symbol, quotient, table_from_frequencies, table_width, unpack_entry)
 
 SEED = 20261222
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -714,6 +714,47 @@ def before_frame(case, rng, scale, tiles):
             raise ValueError("tables: the table written before the frame does not change the coding")
 
 
+# An entry of frequency 1 only meets states below 2^20, and there a reciprocal of 4096 in place of 0 still
+# gives q = x. The product x * 4096 then lies within 2^18 below a carry into bit 32 for the 64 states from
+# 2^20 - 64 up, so one more partial product bit of weight 2^18 (reciprocal bit 6, state bit 12) changes q.
+CARRY_SCALE = 0
+CARRY_VALUE = 15
+CARRY_RECIPROCAL = 4096
+CARRY_WEIGHT = 1 << 18
+
+
+def carry_entry(table):
+    address = CARRY_SCALE * TABLE_ENTRIES + entry_index(CARRY_VALUE)
+    entry = unpack_entry(table[address])
+    if entry.freq != 1 or entry.rcp != 0:
+        raise ValueError("tables: entry %d does not have a frequency of 1 and a reciprocal of 0" % address)
+    word = (table[address] & 0xFFFF_FFFF) | (CARRY_RECIPROCAL << 32)
+    highest = (entry.freq << 20) - 1
+    if quotient(highest, unpack_entry(word)) != highest:
+        raise ValueError("tables: the reciprocal %d is not exact below 2^20" % CARRY_RECIPROCAL)
+    return address, word
+
+
+def stuck_quotient(x, entry):
+    # Add the partial product bit that a stuck reciprocal bit 6 would add for state bit 12
+    product = x * ((1 << STATE_BITS) + entry.rcp)
+    if x >> 12 & 1 and not entry.rcp >> 6 & 1:
+        product += CARRY_WEIGHT
+    return product >> (STATE_BITS + entry.shift)
+
+
+def carry_tile(rng, table, word):
+    # Search latent tiles for a state that the stuck bit carries over, and code that symbol with the entry
+    entry = unpack_entry(word)
+    while True:
+        symbols = latents.realistic_tile(rng)
+        states = encode_tile(symbols, table, NUM_STATES).symbol_states
+        for k, x in enumerate(states):
+            if x < entry.freq << 20 and stuck_quotient(x, entry) != quotient(x, entry):
+                symbols[k] = make_symbol(CARRY_VALUE, CARRY_SCALE)
+                return symbols
+
+
 def tables():
     rng = case_rng("tables")
     case = start_case("tables")
@@ -765,6 +806,25 @@ def tables():
     send_frame(case, [latents.realistic_tile(rng, reserved_rate=0.01) for _ in range(24)])
     case.finish_frames()
     case.stall()
+    case.check_counters()
+
+    # Give one entry of frequency 1 a reciprocal that is exact for every state it meets, then send six
+    # tiles, one for each lane, each with a symbol whose state puts x * rcp just below a carry into bit 32
+    address, word = carry_entry(case.table)
+    plain_table = list(case.table)
+    case.enable(False)
+    case.wait_idle()
+    case.table_write(address, word)
+    case.enable()
+    case.frame_settings(base=0x5300_0000, stride=2048, tiles=6)
+    carry_tiles = [carry_tile(rng, case.table, word) for _ in range(6)]
+    for symbols in carry_tiles:
+        plain = encode_tile(symbols, plain_table, NUM_STATES)
+        coded = encode_tile(symbols, case.table, NUM_STATES)
+        if (plain.words, plain.states) != (coded.words, coded.states):
+            raise ValueError("tables: the reciprocal of 4096 changes the coding")
+    send_frame(case, carry_tiles)
+    case.finish_frames()
     case.check_counters()
     write_top_case(case)
 

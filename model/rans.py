@@ -137,6 +137,7 @@ class CodedTile:
     word_fragment_steps: list
     state_fragments: list
     state_fragment_steps: list
+    symbol_states: list
 
     @property
     def word_count(self):
@@ -154,6 +155,7 @@ def encode_tile(symbols, table_words, num_states):
     state = [STATE_LOW] * num_states
     words = []
     word_steps = []
+    symbol_states = [0] * TILE_SYMBOLS
 
     for step in range(TILE_SYMBOLS):
         k = TILE_SYMBOLS - 1 - step
@@ -162,6 +164,7 @@ def encode_tile(symbols, table_words, num_states):
         entry = entries[symbol_scale(symbols[k]) * TABLE_ENTRIES + index]
         slot = k % num_states
         x = STATE_LOW if k >= TILE_SYMBOLS - num_states else state[slot]
+        symbol_states[k] = x
 
         # Emit bypass word, then renormalization word
         if index == ESCAPE:
@@ -182,7 +185,7 @@ def encode_tile(symbols, table_words, num_states):
     word_fragments, word_fragment_steps = pack_words(words, word_steps)
     state_fragments, state_fragment_steps = pack_states(state)
     return CodedTile(num_states, words, word_steps, state, word_fragments,
-                     word_fragment_steps, state_fragments, state_fragment_steps)
+                     word_fragment_steps, state_fragments, state_fragment_steps, symbol_states)
 
 
 def pack_words(words, word_steps):

@@ -120,7 +120,7 @@ A frame counts as complete in memory once every one of its header lines has been
 | `all_bypass` | twelve tiles of escapes, five frames of six tiles of the most words, each drained before the next, then one tile cut at stride 512 |
 | `core_reset` | a checked frame, a core reset in mid-frame, and a frame from the first cycle after reset |
 | `axil_reset` | a register reset in mid-tile, the frame completed with its own settings, then one more frame |
-| `tables` | beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset, with one scale table rewritten among them and used by the first frame; table writes refused while encoding and after a disable, then a new table used by the next frame, then 24 tiles of latents back to back with `awready` low in 60% of cycles and `wready` always high |
+| `tables` | beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset, with one scale table rewritten among them and used by the first frame; table writes refused while encoding and after a disable, then a new table used by the next frame, then 24 tiles of latents back to back with `awready` low in 60% of cycles and `wready` always high; then one entry rewritten with a reciprocal of 4096 and a frame of six tiles that use it near a carry |
 | `one_beat_after_full` | a one-beat tile in the cycle after beat 255 of a full tile, twice (not in the bench's runs) |
 | `disabled_before_frame` | three beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset (not in the bench's runs) |
 
@@ -133,6 +133,8 @@ Both resets together clear the committed set, so the model gives every frame aft
 A `tuser` beat that waits at the port for a frame context may reach the intake after a later commit, and then latches that set. The cases therefore wait for a frame to finish before they commit the set of the frame after a waiting `tuser` beat.
 
 The run of `tables` opens with the sequence of the disable section of the specification: after reset `CTRL.ENABLE` is 0, and the intake still takes and discards the beats before the first frame. Three such beats come first, `STATUS` must then read `IDLE` and `DISABLE_ACK`, and 16 entries of scale table 9 are written. Each of the other 16 entries is written right after one more beat of the same run, so table writes meet arriving beats. Every write must be answered OKAY, `DROPPED` must read 1 and `IRQ_STATUS` must read `FRAMING`. The first frame then codes with the new table, so a write that was answered but never reached the lanes shows in its bitstream.
+
+The last frame of `tables` checks the reciprocal multiply where a single partial product bit decides the quotient. With the reciprocals of the specification no state can come that close to a carry, because x < f · 2^20 leaves every product at least 2^24 below the next multiple of 2^(32+s). The case therefore rewrites entry 30 of scale table 0 (value +15, frequency 1) with a reciprocal of 4096 in place of 0. That entry only meets states below 2^20, where x · 4096 stays below 2^32, so q = x and the bitstream is the one the standard entry gives. For the 64 states from 2^20 - 64 up, x · 4096 lies less than 2^18 below 2^32, and one more 2^18 (reciprocal bit 6 stuck at 1, state bit 12 set) makes q = x + 1. The generator searches latent tiles for such a state, codes that symbol with the entry, and checks that a quotient with the extra 2^18 differs there. Each of the six tiles carries one such symbol (states 0xFFFE5, 0xFFFC3, 0xFFFCA, 0xFFFD5, 0xFFFF7 and 0xFFFDE), so the case does not depend on which lane takes which tile.
 
 `disabled_before_frame` holds the same beats alone, as a short reproduction of a fixed intake defect that took no beat at all while the enable was 0 before the first frame. The current RTL passes it. Run it with `+case=disabled_before_frame +watchdog_cycles=20000`.
 
