@@ -197,11 +197,14 @@ foreach inst $tap_clocks {
 # thus lies the same number of stages and the same wire from the port, so that the balance holds at every
 # corner without pads between lanes. Its nets run on M6 at twice the width and spacing (the global route
 # stage keeps non-leaf clock nets on M5 to M7), with repeaters about 160 um apart, from the wire's RC:
-# BUFx16f stages on that wire read 0.34 ps/um at 140 to 280 um against 0.63 ps/um at 70 um on M4.
+# BUFx16f stages on that wire read 0.34 ps/um at 140 to 280 um against 0.63 ps/um at 70 um on M4. The split
+# drives both arms, over 100 fF in run T18, and is a BUFx24.
 set trunk_master BUFx16f_ASAP7_75t_L
+set split_master BUFx24_ASAP7_75t_L
 set trunk_segment_um 170.0
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set trunk_rule [[ord::get_db_tech] findNonDefaultRule clock_trunk]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} { error "cts: no non-default rule clock_trunk" }
 set trunk_nets {}
 proc add_stage {name x y input {master ""}} {
     if {$master eq ""} { set master $::trunk_master }
@@ -232,6 +235,7 @@ proc add_upper_tree {prefix port_net y targets} {
     set wanted [lsort -unique -integer [lmap target $targets { lindex $target 2 }]]
     set root [add_stage ${prefix}_root $::east_x $y $port_net]
     set split [add_run ${prefix}_trunk $::east_x $::split_x $y $root]
+    [[$split getFirstOutput] getInst] swapMaster [$::db findMaster $::split_master]
     set mids [dict create]
     foreach half $::halves middle $::middles side {west east} {
         set used [lmap index $half { expr {$index in $wanted ? $index : [continue]} }]
