@@ -196,12 +196,13 @@ foreach inst $tap_clocks {
 # branch two stages and one lane pitch of wire long (the middle lane's runs out and back). Every lane node
 # thus lies the same number of stages and the same wire from the port, so that the balance holds at every
 # corner without pads between lanes. Its nets run on M6 at twice the width and spacing (the global route
-# stage keeps non-leaf clock nets on M5 to M7), with repeaters about 160 um apart, from the wire's RC:
-# BUFx16f stages on that wire read 0.34 ps/um at 140 to 280 um against 0.63 ps/um at 70 um on M4. The split
-# drives both arms, over 100 fF in run T18, and is a BUFx24.
+# stage keeps non-leaf clock nets on M5 to M7), with repeaters about 100 um apart. BUFx16f stages on that wire
+# read 0.41 ps/um at 100 um and 0.34 ps/um at 140 to 280 um against 0.63 ps/um at 70 um on M4, but the
+# extraction takes a straight run as one resistor and may put its coupling at the far end: in run T18 one of the
+# split's two 211 um arms read 126 ps and the other 75 ps. The split drives both arms and is a BUFx24.
 set trunk_master BUFx16f_ASAP7_75t_L
 set split_master BUFx24_ASAP7_75t_L
-set trunk_segment_um 170.0
+set trunk_segment_um 110.0
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} { error "cts: no non-default rule clock_trunk" }
@@ -241,7 +242,7 @@ proc add_upper_tree {prefix port_net y targets} {
         set used [lmap index $half { expr {$index in $wanted ? $index : [continue]} }]
         if {![llength $used]} continue
         set half_x [lindex $::lane_xs $middle]
-        set arm [add_stage ${prefix}_arm_$side $half_x $y $split]
+        set arm [add_run ${prefix}_arm_$side $::split_x $half_x $y $split]
         set toward [expr {$half_x < $::split_x ? 1 : -1}]
         foreach index $used {
             set x [lindex $::lane_xs $index]
