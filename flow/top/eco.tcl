@@ -145,7 +145,8 @@ for {set round 1} {$round <= 12} {incr round} {
     foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
         lappend ends [get_property $end endpoint]
     }
-    set ends [lsort -unique $ends]
+    # Sort by name: timer pin handles hold memory addresses, which change from run to run
+    set ends [lmap entry [lsort -unique -index 0 [lmap pin $ends { list [get_full_name $pin] $pin }]] { lindex $entry 1 }]
     if {![llength $ends]} break
     set inserted 0
     foreach pin $ends {
