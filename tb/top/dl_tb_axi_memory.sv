@@ -262,7 +262,7 @@ module dl_tb_axi_memory #(
       fail($sformatf("write to %h with strobe %h, expected %h", address, beat.strobe, line[143:128]));
     end
     for (int b = 0; b < 16; b++) begin
-      if (beat.strobe[b] && beat.data[8*b +: 8] != line[8*b +: 8]) begin
+      if (line[128 + b] && beat.data[8*b +: 8] != line[8*b +: 8]) begin
         fail($sformatf("write to %h: data %h, expected %h under strobe %h", address, beat.data, line[127:0], beat.strobe));
       end
     end
@@ -272,6 +272,17 @@ module dl_tb_axi_memory #(
     end
     note_header(index);
   endtask
+
+  // Judge a strobe by its burst alone, so beats outside the expected image
+  // are held to the rule too. Only a word group ends at a 256-byte block
+  // boundary (the states end by slot offset 208), and only its first beat
+  // can carry a single fragment in its upper half.
+  function automatic bit strobe_allowed(input burst_t burst, input int index, input logic [15:0] strobe);
+    if (strobe == 16'hFFFF) begin
+      return 1'b1;
+    end
+    return strobe == 16'hFF00 && index == 0 && int'(burst.address[7:0]) + 16 * burst.beats == 256;
+  endfunction
 
   // Pair data beats with addresses in order
   task automatic match_beats();
@@ -284,6 +295,8 @@ module dl_tb_axi_memory #(
       address = burst.address + 40'(16 * beat_index);
       rule(beat.last == (beat_index == burst.beats - 1),
            $sformatf("WLAST %0d on beat %0d of a %0d-beat burst at %h", beat.last, beat_index, burst.beats, burst.address));
+      rule(strobe_allowed(burst, beat_index, beat.strobe),
+           $sformatf("WSTRB %h on beat %0d of a %0d-beat burst at %h", beat.strobe, beat_index, burst.beats, burst.address));
       store_beat(address, beat);
       beat_index++;
       if (beat_index == burst.beats) begin
