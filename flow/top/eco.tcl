@@ -16,6 +16,11 @@ set ::clock_tree_built 1
 source flow/common/read_sdc.tcl
 set_propagated_clock [all_clocks]
 
+# Take the lanes' clock-to-output 15% early for hold in this session, in place of 5%: the lane's timing model
+# reads it up to 34 ps later than flat timing of both levels (run L8 in run T17, make check-lane-abstract), so a
+# hold path from a lane into its channel registers passed here by 17 ps and missed flat by 21 ps
+set_timing_derate -early -cell_delay 0.85 [get_cells u_lane*]
+
 # Time shift paths too, as the global route stage does: scan_en is free, and its own paths are left out unless
 # SCAN_ENABLE_HOLD=1 asks for their hold
 unset_case_analysis [get_ports scan_en]
