@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
-A second review of the plan added cases R2-1 to R2-5.
+A second review of the plan added cases R2-1 to R2-5, and a review of the top's closure at commit ``d53f8f6`` added R3-1 to R3-8.
 Each finding below has its failing case, its severity, the fix now in :doc:`spec`, and the test or run that covers it.
 Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the top bench (``tb/top``).
 
@@ -109,9 +109,49 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - Skew between the two clock ports is seen by no block-level check, and chains mix both ports without lock-up latches.
      - serious
      - 20 ps of port skew added to the uncertainty between the clocks, lock-up latches where a chain changes port.
-     - Top func SDC (76 ps setup and 30 ps hold uncertainty between the clocks) and shift SDC (20 ps late source latency); lock-up latches in the top's chain stitching, checked by the floorplan check; the scan shift simulation through every chain passes on run T13's netlist (``make check-scan-shift``).
+     - Top func SDC (76 ps setup and 30 ps hold uncertainty between the clocks) and shift SDC (48 ps setup and 30 ps hold between ``scan_clk`` and ``scan_axil_clk``, R3-3); lock-up latches in the top's chain stitching, checked by the floorplan check; the scan shift simulation through every chain passes on run T13's netlist (``make check-scan-shift``).
    * - R2-5
      - Enable and lane status take several channel stages, so a table write can be accepted after a tile has started.
      - serious
      - The intake acknowledges the disable behind its last tile record, and table writes wait for it.
      - Top bench ``+case=tables``.
+   * - R3-1
+     - The top's registers sit at about 1 ns of clock latency at SS, so the derates take about 140 ps of setup at SS and 90 ps of hold at FF from every port path, and the write master's inputs and ``scan_in`` keep only 11 to 21 ps of setup and hold together.
+     - serious
+     - Port-path window and latency target derived in the specification; upper tree of equal branches on M6 at twice the width, repeaters about 100 um apart.
+     - Runs T18 and T19, latency and skew per family at SS, TT and FF (``runs/top_closure.rst``).
+   * - R3-2
+     - Port-path hold mended after routing is read too hopefully: a replaced cell loses its extracted wires, new cells have none, and a two-corner session misreads the generated clock.
+     - serious
+     - Input-port hold placed on the built tree before routing, the AXI4-Lite inputs with FF alone; the ECO mends only what is left.
+     - Port-hold stage report of T19; T19 sign-off slack.
+   * - R3-3
+     - In shift, the 20 ps port skew counts on every port path, and the AXI4-Lite inputs count from the core tree's mean.
+     - serious
+     - Two shift clocks, ``scan_clk`` and ``scan_axil_clk``, with the skew in the uncertainty between them.
+     - Sign-off slack on T17's database (shift FF hold -41.9 ps on 287 endpoints before, -20.4 ps on 19 after, the func figures); crossings and the scan shift simulation pass; T19 sign-off.
+   * - R3-4
+     - The RTL comparison leaves 1,108 registers unmatched because synthesis merges copies, removes constants and recodes state machines.
+     - serious
+     - Every copy written as one register and every constant as a constant, state registers kept.
+     - ``make check-rtl-merges`` (fails when synthesis merges, removes or recodes a register); T19 sign-off rtl check.
+   * - R3-5
+     - The top's drop over the lanes exceeds 2%, and the pending row blames the check.
+     - serious
+     - The check was right; M7 straps at 3.6 um in place of 10.8 um.
+     - ``make check-ir-levels`` (each lane's current spread over its via stacks), T19 sign-off ir.
+   * - R3-6
+     - Global placement at the top does not repeat, and the record check holds a rebuild to 2%.
+     - serious
+     - Hand-placed registers sorted by name, not by handle.
+     - Two runs of each stage from the same inputs compared (``runs/top_repeatability.rst``).
+   * - R3-7
+     - A stuck multiplier bit in lane 3 and a link base that wraps at 210 survive the mutant check.
+     - minor
+     - A directed table entry that puts products just below a carry; a proof for the link.
+     - Top bench ``+case=tables``; ``make formal-link``.
+   * - R3-8
+     - Flat timing and the sum of both levels' drop were last run on an older database than the sign-off run judged.
+     - minor
+     - Every own check runs on the database that the sign-off run judges.
+     - ``make own-checks`` on T19's final database.
