@@ -14,12 +14,12 @@ The review findings and the tests that cover them are listed in :doc:`design_rev
 Levels and names
 ----------------
 
-=================  ================  ==========================  ==============
-Level              Module            Instances                   Planned cells
-=================  ================  ==========================  ==============
-Lane partition     ``dateline_lane``  ``u_lane0`` to ``u_lane5``   24,000 each
-Top                ``dateline_top``   one                         16,000 own
-=================  ================  ==========================  ==============
+=================  =================  ==========================  =========================
+Level              Module             Instances                   Planned cells
+=================  =================  ==========================  =========================
+Lane partition     ``dateline_lane``  ``u_lane0`` to ``u_lane5``  24,000 each (16,000 now)
+Top                ``dateline_top``   one                         16,000 own (28,600 now)
+=================  =================  ==========================  =========================
 
 ``NUM_STATES`` is 48.
 The first synthesis gave 14,268 lane cells at 16 states, 15,097 at 32 and 15,908 at 48, so 48 is the setting nearest the planned 24,000 cells.
@@ -452,12 +452,12 @@ The AXI4-Lite inputs are repaired with FF alone, because ``axil_clk`` is a gener
 Resets
 ------
 
-===================  ==============  =======================================================================
-Reset                Clock           Clears
-===================  ==============  =======================================================================
-``rst_n``            ``clk``         intake, lanes, crossbar, write master, counters, frame contexts
+===================  ===============  =======================================================================
+Reset                Clock            Clears
+===================  ===============  =======================================================================
+``rst_n``            ``clk``          intake, lanes, crossbar, write master, counters, frame contexts
 ``s_axil_aresetn``   ``s_axil_aclk``  registers, AXI4-Lite slave, interrupt
-===================  ==============  =======================================================================
+===================  ===============  =======================================================================
 
 Both resets are active low and synchronous to their clocks, because ASAP7 has no scan flip-flop with an asynchronous reset.
 ``rst_n`` is also the ARESETn of the latent stream and of the write master interface, so the NPU port and the NoC port reset with the block and no burst or response is left half done.

@@ -273,3 +273,25 @@ Area is the core area of the level.
      - 0
      - 140,056
      - :doc:`top_route`
+   * - T18
+     - top from T17's placement: upper clock tree on M6 (routed at minimum width, its rule not found), port hold before routing
+     - clock tree and port-hold stages of 2b638b7, on T17's placement
+     - detailed route, extraction; ECO stopped
+     - +7.7 (global route), -50.5 (extracted, before the ECO)
+     - 0 (global route)
+     - +4.8 (global route)
+     - 0
+     - 0
+     - 140,056
+     - :doc:`top_closure`
+   * - T19
+     - top from synthesis: RTL without copies or constants, M7 straps at 3.6 um, upper tree at twice the width with 100 um stages, port hold, two shift clocks, repeatable sorts
+     - 97ab8b8
+     - ECO, fill, GDS, sign-off run
+     - met (signoff)
+     - 0 (signoff)
+     - -2.4 at FF, -0.9 at TT, func and shift, 4 scan paths (signoff)
+     - 0
+     - 2 (ECO's router), routing and LVS clean in signoff
+     - 140,056
+     - :doc:`top_closure`

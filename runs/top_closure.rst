@@ -73,3 +73,56 @@ The routed DEF showed the upper tree on M6, as intended (156 um of M6 on each tr
 ``create_ndr`` puts the rule on the block, and the script looked it up on the technology, found none and set none, without an error; the extracted segments read 2.1 kOhm for 157 um (13.5 Ohm/um).
 The stage now looks the rule up on the block and stops if it is missing, and the split, which drives both arms (103 fF), is a BUFx24.
 T18's ECO was stopped to leave its cores to T19, so T18 has no final database and no sign-off run.
+
+T19, the whole closure from synthesis
+-------------------------------------
+
+T19 built the top from synthesis with every change of this closure: the RTL without duplicate or constant registers (12,078 flip-flops, each under its RTL name), the M7 straps at 3.6 um, the hand-placed registers sorted by name, the upper tree on M6 at twice the width with repeaters about 100 um apart, the port-hold stage, the two shift clocks, and an ECO that sorts its endpoints by name and reads the lanes' clock-to-output 15% early for hold.
+Its flow scripts and RTL are those of commit ``97ab8b8``; the later commits change records and documents only.
+Two earlier starts of T19 were stopped at the detailed route, when T18's extraction showed the missing rule and then the lumped arms.
+
+The global route had no overflow (setup +6.2 ps, hold +1.5 ps on its estimates) and the detailed route ended with 0 markers after 49 minutes.
+Routed and extracted before the ECO, the registers sat at 770 ps at SS and 515 ps at FF, the lanes' clock pins within 10 ps of each other, and the inputs' setup at SS plus hold at FF read 34.6 ps (stream), 44.6 ps (write master), 92.4 ps (``scan_in``) and 84.9 ps (``rst_n``).
+The ECO read::
+
+   eco: before: setup 6.1 ps, hold -10.7 ps
+   eco: clock: 1 pads in front of clock_tap_lane1_south
+   eco: hold buffers added: 177, cells resized: 1
+   eco: 2 markers left
+
+T15's ECO had added 518 hold buffers.
+The two markers are an M6 short and an M6 spacing marker at lane 5's east edge, between the lane's abstract obstruction and two slew buffers' nets; the sign-off routing, DRC and LVS checks read the GDS with the lane's real layout.
+The final report read setup +3.5 ps and hold -2.4 ps, 150,497 cells, SLVT 1.1%.
+
+Clock latency and skew per family on the final database (``reports/final/clock_balance_*.txt``, lanes' own latency 242.1, 190.0 and 160.8 ps at SS, TT and FF added to their pins):
+
+======================================  ===========  ===========  ===========
+Family                                  SS           TT           FF
+======================================  ===========  ===========  ===========
+All 11,824 registers, mean              762.9 ps     602.4 ps     509.0 ps
+All registers, least to most            739.9-795.8  582.0-626.5  489.4-531.5
+Lane clock pins                         524.0-534.7  419.8-427.3  357.8-364.5
+East units (9,033), mean                759.0        600.8        509.0
+Intake (539), mean                      748.4        588.8        495.3
+Channel registers, most off lane        31.2          28.1         27.1
+AXI4-Lite against ``clk``, exchanging   +9.4         +6.7         +3.0
+======================================  ===========  ===========  ===========
+
+(The channel-register row is ``make check-targets``, limit 50 ps. It measures the AXI4-Lite clock at +16.5, +12.0 and +7.4 ps at SS, TT and FF on its own register set, against the 20 ps target.)
+The mean latency at SS is 763 ps against 1,031 ps on T13's routing, from which T14 to T17 started, so the derates now take about 160 ps from every input's window (``0.1 L_SS + 1.7 x 0.1 L_FF``), against about 220 ps; the plan's 700 ps was not reached, because the upper tree's 100 um stages are slower than its 157 um ones, and each lane family waits the lane's own 242 ps behind its node.
+
+Sign-off
+--------
+
+A run of the timing checks alone on T19's final database (``--only slack,routing,electrical,clocks``) read::
+
+   OPEN  slack        26 of 30 items passed
+         fail hold/func/FF: -0.002383 ns (at least 0), u_link1_stage0.east_out[2]$_DFF_P_/QN to u_link0_stage0.east_out[82]$_DFF_P_/SI; 4 of 25572 endpoints miss
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 30 pins over; worst _26173_/A 0.3228 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+
+Setup is met at SS in both modes, and every port path is met in both modes at every corner; T15 missed setup by 35.0 ps and port hold by up to 39.8 ps on 190 endpoints.
+The four hold misses are scan paths between two link stages' leaves, and the 30 slew pins lie at most 2.8 ps over the limit.
+Repeatability of the top stages is recorded in :doc:`top_repeatability`.
