@@ -125,4 +125,17 @@ A run of the timing checks alone on T19's final database (``--only slack,routing
 
 Setup is met at SS in both modes, and every port path is met in both modes at every corner; T15 missed setup by 35.0 ps and port hold by up to 39.8 ps on 190 endpoints.
 The four hold misses are scan paths between two link stages' leaves, and the 30 slew pins lie at most 2.8 ps over the limit.
+The whole sign-off run on T19's final database (``signoff run signoff/dateline_top.toml --record -j 10``) ended::
+
+   FAIL  drc          3 of 5 items passed, 2005 s
+         fail rule/M6.W.3: 6 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (868.91, 144.59) in dateline_top, ...
+         fail rule/M7.W.3: 4 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (868.88, 144.94) in dateline_top, ...
+   SIGNOFF FAIL dateline_top (not signed off): 25 passed; failed: drc; open: ir, slack, electrical
+
+Setup reads +0.8 ps at SS, hold -2.4 ps at FF, and the ir check 2.07% on VSS at lane 2's feed node (VDD within 2%).
+The RTL comparison passes, for the first time at the top, as do LVS, routing, clocks, crossings, gate-level simulation, equivalence, mutants and the levels check.
+The DRC markers sit at the upper clock tree's short cross-direction pieces: its non-default rule doubles the width on M6 and M7, and the deck forbids an even multiple of the minimum width in a layer's cross direction.
+Three times the width is an odd multiple; that change needs the top rebuilt from its clock tree, and stands in ``signoff/pending`` until then.
+A run of the timing checks just before had set the slack, electrical and ir rows; the DRC markers were not expected, since T15's grid and tree had none, so the verdict is FAIL, not OPEN.
+
 Repeatability of the top stages is recorded in :doc:`top_repeatability`.

@@ -9,8 +9,8 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 **The design is not signed off.**
 The lane is signed off: its whole `signoff run` ends in SIGNOFF PASS (run L8, commit 2b4a794, and again today with the limits of RTL freeze on the same database).
 The top was rebuilt from synthesis with a new clock tree, input-port hold placed before routing, two shift clocks, the RTL without duplicate or constant registers and a denser M7 grid (run T19, flow and RTL of commit 97ab8b8).
-Setup is now met at SS in both modes and every port path is met at every corner. Its whole sign-off run leaves open hold by 2.4 ps on four scan paths between two link stages, slew on 30 pins by at most 2.8 ps, and the VSS drop at 2.07% against 2%; routing, LVS, electrical aside from those pins, the RTL comparison, gate-level simulation, equivalence, crossings, clocks and the levels check pass.
-The pending rows of `signoff/pending` give each open figure; the sign-off run's verdict and its figures are in `runs/top_closure.rst` and `runs/signoff.csv`.
+Setup is now met at SS in both modes (+0.8 ps) and every port path is met at every corner. Its whole sign-off run fails DRC on 10 markers of the clock tree's wider wires, and leaves open hold by 2.4 ps on four scan paths between two link stages, slew on 30 pins by at most 2.8 ps, and the VSS drop at 2.07% against 2%; routing, LVS, the RTL comparison, gate-level simulation, equivalence, crossings, clocks and the levels check pass.
+The whole sign-off run of T19 ends SIGNOFF FAIL on DRC: 10 markers where the upper clock tree's non-default rule makes short cross-direction pieces of M6 and M7 twice the minimum width, which the deck forbids. That row and the open figures stand in `signoff/pending`; the run's figures are in `runs/top_closure.rst` and `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -46,6 +46,7 @@ Closed: the specification, interface, integration notes and review table in `doc
 
 Open, each listed with its figure in `signoff/pending`:
 
+- DRC: 6 markers of M6.W.3 and 4 of M7.W.3 at the upper clock tree's jogs, from its rule of twice the width; three times the width is the fix, with a rebuild from the clock tree.
 - Hold at the top misses by 2.4 ps at FF and 0.9 ps at TT, in func and in shift, on four scan paths from lane 1's link stage into lane 0's (register to register). Every port path now meets hold and setup.
 - Slew: 30 pins at SS and 60 at FF lie over the 320 ps limit, by at most 2.8 ps at SS and 12.4 ps at FF. The ECO repairs slew on the wires extracted before its hold repair and reroute, and these nets crossed the limit after them.
 - IR drop at the top reads 2.07% on VSS against 2% (VDD within it). The M7 straps now lie at 3.6 um, against 10.8 um in T15 (2.60% and 2.93%). `make check-ir-levels` feeds each lane's current through its via stacks, and showed that the earlier `tool:` reason was wrong: the grid over the lanes was short.
