@@ -138,4 +138,8 @@ The DRC markers sit at the upper clock tree's short cross-direction pieces: its 
 Three times the width is an odd multiple; that change needs the top rebuilt from its clock tree, and stands in ``signoff/pending`` until then.
 A run of the timing checks just before had set the slack, electrical and ir rows; the DRC markers were not expected, since T15's grid and tree had none, so the verdict is FAIL, not OPEN.
 
+The own checks on T19's final database: scan shift passes (8 chains, 33,504 flip-flops), ``check-rtl-merges`` passes (12,078 register bits, each on a flip-flop of its own name), ``check-targets`` and ``check-pin-order`` pass, and ``check-levels`` sums the sign-off figures to 2.23% on VDD and 2.40% on VSS.
+``check-ir-levels`` reads 1.409% on VDD and 1.546% on VSS at the top with each lane's current spread over its via stacks (sums 1.822% and 1.874%); these equal, to the third decimal, the estimate made on T15's cells with the same grid, which was not looked into.
+Flat timing fails (setup -7.7 ps on seven stream inputs at SS, hold on the four scan paths), and ``check-lane-abstract`` fails (the lane's Liberty up to 38.4 ps off flat).
+
 Repeatability of the top stages is recorded in :doc:`top_repeatability`.
