@@ -195,15 +195,17 @@ foreach inst $tap_clocks {
 # lanes, an arm to the middle lane of each half, and a branch from there to every lane of the half, each
 # branch two stages and one lane pitch of wire long (the middle lane's runs out and back). Every lane node
 # thus lies the same number of stages and the same wire from the port, so that the balance holds at every
-# corner without pads between lanes. Its nets run on M6 at twice the width and spacing (the global route
-# stage keeps non-leaf clock nets on M5 to M7), with repeaters about 100 um apart. BUFx16f stages on that wire
+# corner without pads between lanes. Its nets run on M6 at three times the width and twice the spacing (the
+# global route stage keeps non-leaf clock nets on M5 to M7), with repeaters about 100 um apart. The width is an
+# odd multiple of the minimum because the deck forbids an even multiple across a layer's direction (M6.W.3 and
+# M7.W.3): run T19's twice-width jogs left 10 markers. BUFx16f stages on that wire
 # read 0.41 ps/um at 100 um and 0.34 ps/um at 140 to 280 um against 0.63 ps/um at 70 um on M4, but the
 # extraction takes a straight run as one resistor and may put its coupling at the far end: in run T18 one of the
 # split's two 211 um arms read 126 ps and the other 75 ps. The split drives both arms and is a BUFx24.
 set trunk_master BUFx16f_ASAP7_75t_L
 set split_master BUFx24_ASAP7_75t_L
 set trunk_segment_um 110.0
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} { error "cts: no non-default rule clock_trunk" }
 set trunk_nets {}

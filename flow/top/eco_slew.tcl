@@ -9,11 +9,12 @@
 # So each net found here gets twice the spacing on M2 to M7, which the clock tree's root nets also have, and a
 # net to one load a BUFx6f midway, where the middle lies outside the lanes, or else beside its driver. A net to
 # several loads gets the buffer beside a driver that is a lane's pin or a flip-flop, whose drive is weak and can't
-# be sized, and up to 8 loads; else only the spacing. Run T14 took the lanes for plain cells here (the ECO makes
+# be sized, and up to 8 loads; a plain buffer that drives more than 8 loads becomes a BUFx24; else only the spacing. Run T14 took the lanes for plain cells here (the ECO makes
 # their masters covers, to route over them), so its buffers went to the lanes' corners, 130 um from the pins.
 
 set slew_find_ps [expr {[info exists ::env(SLEW_FIND_PS)] ? $::env(SLEW_FIND_PS) : 270}]
 set slew_buffer BUFx6f_ASAP7_75t_L
+set slew_driver BUFx24_ASAP7_75t_L
 create_ndr -name eco_slew_spacing -spacing {M2:M7 *2}
 
 # Nets with a pin over the finding level, or a driver over its capacitance limit
@@ -90,6 +91,14 @@ foreach sta_net $slew_found {
         set location [list $dx $dy]
     }
     set before_name [$net getName]
+    # A net to many loads from a plain buffer gets the largest buffer in its place: in run T19, net15669 from a
+    # BUFx10 to 107 loads in u_stream's head had only the spacing and read 323 ps at SS and 332 ps at FF in sign-off
+    set upsized ""
+    if {$location eq "" && !$weak && [llength $loads] > 8 && [string match BUFx* $master] \
+            && $master ne $slew_driver} {
+        replace_cell [$inst getName] $slew_driver
+        set upsized $slew_driver
+    }
     if {$location ne ""} {
         insert_buffer -buffer_cell $slew_buffer -load_pins $pins \
             -location [list [expr {[lindex $location 0] / $um}] [expr {[lindex $location 1] / $um}]] \
@@ -99,7 +108,8 @@ foreach sta_net $slew_found {
     }
     lappend slew_ndr_nets $net
     note [format "slew: %s from %s (%s), %d loads, %s" $before_name [$inst getName] $master [llength $loads] \
-        [expr {$location eq "" ? "spacing only" : "BUFx6f at [lmap v $location { format %.1f [expr {$v / $um}] }] and spacing"}]]
+        [expr {$location ne "" ? "BUFx6f at [lmap v $location { format %.1f [expr {$v / $um}] }] and spacing" : \
+            ($upsized ne "" ? "driver now $upsized, and spacing" : "spacing only")}]]
 }
 foreach net $slew_ndr_nets {
     $net setNonDefaultRule $slew_rule

@@ -24,7 +24,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 3.6 -offse
 # Each lane draws its whole current through the M7 straps over it, so M8 crosses them every 5.4 um
 # and the M7 run from any lane pin to M8 stays under 2.7 um.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.5 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 6.0 -extend_to_boundary
+# M9 carries the current from the feed points to M8: two straps a net every 43.2 um at the layer's largest width
+# (2.0 um, rule M9.W.5). With one strap a net at 1.6 um, run T19's sign-off read VSS at 2.07% and VDD at 1.82%;
+# the same run with its M9 straps widened to 4.0 um in the database read 1.93% and 1.73%.
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 21.6 -offset 6.0 -extend_to_boundary
 
 # Join the layers
 # Vias between M6 and M7, and between M8 and M9, need a wider cut pitch than

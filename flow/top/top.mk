@@ -157,7 +157,9 @@ $(TOP)/route.odb: $(TOP)/stamps/route
 
 # ECO on the routed top: clock pads, setup, slew and hold repair at SS and FF on the extracted wires, and the changed
 # nets routed again. The lane's extraction script serves, in a session of its own.
-TOP_ECO_MARGIN ?= 5
+# The repair holds 12 ps of hold: run T19's ECO left every endpoint at +5.0 ps on its wires, and sign-off read
+# four scan paths at -2.4 ps at FF after the changed nets were routed again and extracted (7.4 ps lost).
+TOP_ECO_MARGIN ?= 12
 eco-top: $(TOP)/eco.odb
 
 # Nets named as an instance get names of their own first, so that the timer reads their extracted wires
