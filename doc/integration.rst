@@ -317,11 +317,12 @@ Supply
 ------
 
 The block has one supply, VDD and VSS, brought out as straps on M9.
-You connect your grid to 22 VDD and 22 VSS straps, each 1.6 um wide and running the whole height of the block, one pair every 43.2 um from the west edge (the first VSS strap at x = 6.28 um and the first VDD strap at x = 9.48 um in run T17).
-Below them the top has M8 straps of 2.0 um at a 5.4 um pitch and M7 straps of 0.544 um at a 10.8 um pitch over the whole die (run T17), and M1, M2, M5 and M6 in the channels and end regions.
-Each lane has its own M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps, and the top drops its M7 straps onto them through 316 via stacks on each net of each lane.
+You connect your grid to 43 VDD and 43 VSS straps, each 2.0 um wide (the layer's largest width) and running the whole height of the block, one pair every 21.6 um from the west edge (strap centres at x = 7.08 um for the first VSS strap and x = 10.28 um for the first VDD strap).
+Below them the top has M8 straps of 2.0 um at a 5.4 um pitch and M7 straps of 0.544 um at a 3.6 um pitch over the whole die, and M1, M2, M5 and M6 in the channels and end regions.
+Each lane has its own M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps, and the top drops its M7 straps onto them through via stacks on each net of each lane.
 
-The drop analysis assumes that the SoC feeds the block through one 16 um bump on each M9 strap, in two rows at a quarter and three quarters of the block's height (y = 38.1 um and 114.2 um), 44 bumps on each net.
+The drop analysis assumes that the SoC feeds the block through one 16 um bump on each M9 strap, in two rows at a quarter and three quarters of the block's height (y = 38.1 um and 114.2 um), 86 bumps on each net.
+Such a bump map can't be built, because the VDD and VSS straps of a pair lie 3.2 um apart, so read it as feed points from the SoC's grid above the block at those places.
 ``scripts/power_sources.py`` writes these feed points from the top's grid into ``signoff/dateline_top.power.toml``.
 If your bumps or your grid feed the straps elsewhere, the top's figures below no longer apply.
 
