@@ -113,19 +113,32 @@ read_spef $top_spef
 foreach lane $lanes { read_spef -path [get_full_name $lane] $lane_spef }
 
 # Read the mode's constraints with the clocks propagated, as sign-off times them
-# The lanes' own constraints derate their macros by 10%, because the macros
-# have a typical view only. The top's have no macro to name, so the same
-# derate is set here.
+# Each lane's clock input is held off while the constraints are read, because
+# sign-off times the top on the lane's Liberty and so counts the port budgets
+# from the mean clock arrival at the top's own registers alone.
+set lane_clock_loads {}
+foreach lane $lanes {
+    set net [get_nets -quiet [get_full_name $lane]/clk]
+    if {$net ne ""} { lappend lane_clock_loads {*}[get_pins -quiet -of_objects $net -filter "direction == input"] }
+}
+if {![llength $lane_clock_loads]} { fail "no clock load inside the lanes" }
+set_disable_timing $lane_clock_loads
 set ::clock_tree_built 1
 read_sdc $sdc
+unset_disable_timing $lane_clock_loads
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+
+# Derate the macros as the lanes' own constraints do
+# The macros have a typical view only, and the top's constraints have no macro
+# to name, so the lanes' 10% is set here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 puts "$label: read $sdc, clocks [lsort [lmap clock [all_clocks] { get_full_name $clock }]] propagated"
+puts "$label: port budgets from the top's own registers, [llength $lane_clock_loads] lane clock loads held off meanwhile"
 if {[info exists ::flat_load_only]} return
 
 # Count the loaded nets that lack parasitics
