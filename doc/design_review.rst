@@ -118,8 +118,8 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
    * - R3-1
      - The top's registers sit at about 1 ns of clock latency at SS, so the derates take about 140 ps of setup at SS and 90 ps of hold at FF from every port path, and the write master's inputs and ``scan_in`` keep only 11 to 21 ps of setup and hold together.
      - serious
-     - Port-path window and latency target derived in the specification; upper tree of equal branches on M6 at twice the width, repeaters about 100 um apart.
-     - Runs T18 and T19, latency and skew per family at SS, TT and FF (``runs/top_closure.rst``).
+     - Port-path window and latency target derived in the specification; upper tree of equal branches on M6 and M7 at three times the width (twice the width in T19 left even multiples of the minimum width, which the deck forbids), repeaters about 100 um apart.
+     - Runs T18, T19 and R1, latency and skew per family at SS, TT and FF (``runs/top_closure.rst``, ``runs/release_1_0.rst``).
    * - R3-2
      - Port-path hold mended after routing is read too hopefully: a replaced cell loses its extracted wires, new cells have none, and a two-corner session misreads the generated clock.
      - serious
@@ -138,8 +138,8 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
    * - R3-5
      - The top's drop over the lanes exceeds 2%, and the pending row blames the check.
      - serious
-     - The check was right; M7 straps at 3.6 um in place of 10.8 um.
-     - ``make check-ir-levels`` (each lane's current spread over its via stacks), T19 sign-off ir.
+     - The check was right; M7 straps at 3.6 um in place of 10.8 um, and two M9 straps of 2.0 um a net every 43.2 um in place of one of 1.6 um.
+     - ``make check-ir-levels`` (each lane's current spread over its via stacks), sign-off ir of T19 (VSS 2.07%) and R1 (VDD 1.40%, VSS 1.44%).
    * - R3-6
      - Global placement at the top does not repeat, and the record check holds a rebuild to 2%.
      - serious

@@ -338,20 +338,20 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
    * - Lane
      - 67.8 mW each, about 97 mA at 0.7 V (L8)
      - 1%
-     - 0.41% / 0.33% (L8)
+     - 0.41% / 0.33% (L8, the same lane in R1)
    * - Top
-     - 19.4 mW of its own logic (T15)
+     - 19.0 mW of its own logic (R1)
      - 2%
-     - 2.60% / 2.93% at lane 5's feed node (T15), 1.56% at the worst standard cell (T11)
+     - 1.40% / 1.44% (R1)
    * - Block
-     - 425.9 mW with the six lanes, about 610 mA (T15)
+     - 425.5 mW with the six lanes, about 610 mA (R1)
      - 3%
-     - not met in the sign-off figures, see below
+     - 1.81% / 1.77%, the two levels added (R1)
 
-The power figures come from the sign-off command's power check on each level's workload run.
+The power figures come from the sign-off command's power check on each level's workload run, in release run R1.
 The drop analysis takes each 256 x 128 macro at 4 mW and each 128 x 64 macro at 1.5 mW, the specification's figures.
-The sign-off command feeds each lane's whole current into the top's grid at one node, where the layout has 316 via stacks on each net, so the top's figures at the feed node overstate the drop that a lane sees.
-Added to the lane's figures they give 3.01% on VDD and 3.26% on VSS, over the 3% limit, and the limit stays open until the drop is measured with each lane's current spread over its supply pins.
+The sign-off command feeds each lane's whole current into the top's grid at one node, where the layout has 1,090 via stacks on each net of each lane (T19), so the top's figure at that node overstates the drop that a lane sees; ``make check-ir-levels`` spreads each lane's current over its via stacks instead.
+The block's figure adds the lane's drop to the top's on each rail (``make check-levels``).
 
 Scan
 ----

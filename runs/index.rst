@@ -295,3 +295,14 @@ Area is the core area of the level.
      - 2 (ECO's router), routing and LVS clean in signoff
      - 140,056
      - :doc:`top_closure`
+   * - R1
+     - both levels from a clean clone with ``make signoff`` (release 1.0): clock trunk at three times the width, two 2.0 um M9 straps a net every 43.2 um, BUFx24 slew fix, ECO hold margin 12 ps
+     - 3e433aa
+     - lane and top to GDS, views, both sign-off runs, own checks, ``--release`` on each level
+     - lane +19.8; top -32.5 on 3 ``clk`` to ``axil_clk`` paths (signoff)
+     - top -58.0 (signoff)
+     - lane +2.8; top -2.1 at FF, -0.45 at TT, 2 scan paths (signoff)
+     - 0
+     - 0 (signoff DRC, both levels)
+     - 140,056
+     - :doc:`release_1_0`
