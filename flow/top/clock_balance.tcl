@@ -58,11 +58,9 @@ set axil_mean [mean_arrival $axil]
 set count [pads_for $core_mean $axil_mean]
 puts [format "clock_balance: %-24s %4d registers at %7.1f ps, clk %7.1f ps, %+6.1f ps, %+d pads" clock_tap_axil \
     [llength $axil] $axil_mean $core_mean [expr {$axil_mean - $core_mean}] $count]
-# The register clock's tree carries the clock tree stage's pads, which were counted on placement estimates, so a late
-# register clock gets pads taken out as well as put in
-if {$count != 0} {
+if {$count > 0} {
     puts $out "clock_tap_axil $count"
-    incr total [expr {abs($count)}]
+    incr total $count
 }
 close $out
-puts "clock_balance: $total pads asked for or taken out"
+puts "clock_balance: $total pads asked for"

@@ -61,8 +61,7 @@ foreach inst [$block getInsts] {
 }
 set um [expr {double([$block getDbUnitsPerMicron])}]
 
-# Pad the clock taps that the clock balance stage found early on the extracted tree, with the clock tree stage's pad,
-# and take pads out in front of the register clock's tap where it reads late
+# Pad the clock taps that the clock balance stage found early on the extracted tree, with the clock tree stage's pad
 if {[info exists ::env(BALANCE)] && $::env(BALANCE) ne ""} {
     set file [open $::env(BALANCE)]
     set requests [split [string trim [read $file]] "\n"]
@@ -79,25 +78,7 @@ if {[info exists ::env(BALANCE)] && $::env(BALANCE) ne ""} {
                 -buffer_name clock_pad_eco -net_name clock_pad_eco_net
             [[$inst findITerm A] getNet] setSigType CLOCK
         }
-
-        # Take out the pads right in front of a late tap, joining the tap to the net ahead of each
-        set input [$inst findITerm A]
-        for {set i 0} {$i > $count} {incr i -1} {
-            set driver [[$input getNet] getFirstOutput]
-            if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} {
-                error "eco: $tap has no pad left in front of it to take out"
-            }
-            set padded [$driver getInst]
-            set ahead [[$padded findITerm A] getNet]
-            set old [$input getNet]
-            if {[llength [$old getITerms]] != 2} { error "eco: pad [$padded getName] drives more than $tap" }
-            note "clock: pad [$padded getName] taken out in front of $tap"
-            $input disconnect
-            odb::dbInst_destroy $padded
-            odb::dbNet_destroy $old
-            $input connect $ahead
-        }
-        note "clock: [expr {$count >= 0 ? "$count pads in front of" : "[expr {-$count}] pads taken out in front of"}] $tap"
+        note "clock: $count pads in front of $tap"
     }
     note "after clock pads: setup [worst max] ps, hold [worst min] ps"
 }
