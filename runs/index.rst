@@ -306,3 +306,14 @@ Area is the core area of the level.
      - 0 (signoff DRC, both levels)
      - 140,056
      - :doc:`release_1_0`
+   * - R2
+     - top: balance stage and ECO again on R1's routed database, with the register clock's pads taken out when read late (reverted after this run)
+     - 7088595
+     - ECO, fill, final reports; no sign-off run
+     - +10.7 (flow report)
+     - 0 (flow report)
+     - -2.2 at FF (flow report)
+     - 0
+     - 4 (ECO's router)
+     - 140,056
+     - :doc:`release_1_0`

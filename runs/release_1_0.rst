@@ -101,8 +101,32 @@ Timed on each database, one stage of the register clock's tree differs: ``clock_
 Its net was routed again in the ECO, and why the two routes of it differ by 29 ps was not found.
 The hold misses on the link stages' scan paths also came back after the reroute (-2.1 ps), as in T19, which points at the ECO's reading of the routed database more than at its margin.
 
-Commit ``7088595`` lets the ECO take pads out in front of the register clock's tap when the balance stage reads it late.
-That change acts on the route stage's reading, which R1 shows to be off for this tree, so a run of it tests the reading as much as the fix.
+Run R2
+------
+
+R2 tested that reading.
+It ran the balance stage and the ECO again on R1's routed and extracted database, with the ECO changed (commit ``7088595``) to take pads out in front of the register clock's tap when the balance stage reads it late, and stopped at the flow's final reports, with no sign-off run.
+The balance stage asked for two pads out, and the ECO read::
+
+   eco: before: setup 11.4 ps, hold -29.0 ps
+   eco: clock: 2 pads taken out in front of clock_tap_axil
+   eco: after clock pads: setup 11.4 ps, hold 0.9 ps
+   eco: hold buffers added: 2173, cells resized: 2
+   eco: 4 markers left
+
+=====================================  ====================  ====================
+Final report                           R1                    R2
+=====================================  ====================  ====================
+Setup at SS                            -32.5 ps              +10.7 ps
+Hold                                   -2.1 ps               -2.2 ps
+AXI4-Lite against ``clk``, SS          +16.1 ps              -35.8 ps
+AXI4-Lite against ``clk``, TT / FF     +13.3 / +9.4 ps       -25.2 / -21.2 ps
+Hold buffers                           2,285                 2,173
+=====================================  ====================  ====================
+
+Setup is met without the hold cells on the ``clk`` to ``axil_clk`` paths, but the final extraction puts the register clock 35.8 ps before ``clk``, about the two pads' 52 ps from where R1 had it, and a new hold path misses by 1.9 ps (``axil_rst_n`` into ``u_control.commit_gen``).
+The route stage's reading of that tree is what is wrong, so the change is reverted, and the fix belongs where the two extractions part.
+Nearly all of the hold buffers come from the 12 ps margin, not from the register clock: R2 added 2,173 of R1's 2,285 with the ``clk`` to ``axil_clk`` paths at +0.9 ps.
 
 What went unchecked
 -------------------
