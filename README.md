@@ -47,7 +47,7 @@ Closed: the specification, interface, integration notes and review table in `doc
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Setup at the top misses by 32.5 ps at SS on three paths from the event counters into the AXI4-Lite read data register. Before its repair, the ECO read the register clock 40.7 ps late against `clk` on the route stage's extraction and put hold buffers on 46 `clk` to `axil_clk` paths. The final extraction reads the register clock 16.1 ps late, so the buffers were not needed, and they cost the setup (see `runs/release_1_0.rst`).
+- Setup at the top misses by 32.5 ps at SS on three paths from the event counters into the AXI4-Lite read data register. Before its repair, the ECO read the register clock 40.7 ps late against `clk` on the route stage's extraction and put hold buffers on 46 `clk` to `axil_clk` paths. The final extraction reads the register clock 16.1 ps late, so the buffers were most likely not needed, and they cost the setup. Run R2 took two of the register clock's pads out on the route stage's reading, which met setup but put the register clock 35.8 ps early on the final extraction, so the fix lies in why the two extractions differ (see `runs/release_1_0.rst`).
 - Hold at the top misses by 2.1 ps at FF and 0.45 ps at TT, in func and shift, on two scan paths from lane 1's link stage into lane 0's.
 - Flat timing of both levels reads the same setup and hold misses as the sign-off run, and every port path is met in it.
 - The AXI4-Lite registers sit 23.1 ps after their `clk` partners at SS against the 20 ps target (`make check-targets`); the register clock's tree is the same one whose reading moved between extractions.
@@ -61,7 +61,7 @@ Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD
 Release 1.0 is commit 3e433aa: the RTL, testbenches, flow, constraints and documents of both levels.
 Run R1 built it from a clean clone with `make signoff`, and its figures are those above and in `runs/signoff.csv`.
 `signoff run --release` ends in SIGNOFF PASS on the lane (29 checks passed) and in SIGNOFF FAIL on the top (26 passed; failed: ir, drc, slack, electrical), on setup and hold and on the three pending rows that R1 closed (DRC, slew and IR), which the release commit still listed.
-Later commits change the ECO's clock balance of the register clock and the flat timing check, and no release run has built them yet.
+Later commits change the flat timing check and the records. Run R2 tried taking the register clock's pads out in the ECO on R1's routed database, which met setup and moved the register clock 35.8 ps early, so that change was reverted (`runs/release_1_0.rst`).
 
 ## Using the repository
 
