@@ -43,7 +43,7 @@ Every figure comes from release run R1 (commit 3e433aa, `make signoff` from a cl
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and review table in `doc/`, the reference model, the RTL of both levels, both testbenches (twelve runs each), full line and branch coverage at both levels, mutants at both levels (the top's multiplier-bit survivor is killed by `+case=tables`, and the lane's link-base survivor is proved equivalent by `make formal-link`), the four-state reset check, the lane from RTL to GDS and views with a whole sign-off run that passes, the top from RTL to GDS with DRC, slew, IR drop, routing and LVS clean, the RTL comparison, gate-level simulation, equivalence, crossings, repeatable top stages, the hand-off views (`make views`), and the project's own checks, each seen to fail on a planted fault.
+Closed: the specification, interface, integration notes and review table in `doc/`, the reference model, the RTL of both levels, both testbenches (twelve runs each), full line and branch coverage at both levels, mutants at both levels (the top's multiplier-bit survivor is killed by `+case=tables`, and the lane's link-base survivor is proved equivalent by `make formal-link`), the four-state reset check, the lane from RTL to GDS and views with a whole sign-off run that passes, the top from RTL to GDS with DRC, slew, IR drop, routing and LVS clean, the RTL comparison, gate-level simulation, equivalence, crossings, repeatable top stages, the hand-off views (`make views`), and the project's own check scripts, each seen to fail on a planted fault (flat timing, targets and the lane abstract fail on R1, as listed below).
 
 Open, each listed with its figure in `signoff/pending`:
 
