@@ -10,7 +10,7 @@ LANE_SLOW := $(TOP_LANE_VIEWS)/dateline_lane_SS.lib
 TOP_SESSION := EXTRA_LEFS=$(LANE_LEF) $(foreach corner,SS FF TT,EXTRA_LIBS_$(corner)=$(TOP_LANE_VIEWS)/dateline_lane_$(corner).lib)
 
 .PHONY: synth-top floorplan-top grid-top global-place-top place-top picture-top check-floorplan lane-latency-top \
-	cts-top port-hold-top global-route-top route-top eco-top finish-top gds-top top
+	cts-top port-hold-top global-route-top route-top eco-top trim-top finish-top gds-top top
 
 # Synthesis with the lane as a black box, from its slow view
 synth-top: $(TOP)/synth.v
@@ -197,15 +197,44 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco
 		ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) REPORT_DIR=$(TOP)/reports/eco \
 		OUT_DB=$@ $(TOP_SESSION))
 
+# Trim on the ECO's own wires, extracted in a session of their own: the register clock's pads at SS, then the last
+# setup and hold misses at SS, TT and FF, by threshold voltage alone (flow/top/trim_balance.tcl, flow/top/trim.tcl).
+# The goals keep 5 ps at each corner, and the register clock within 6 ps of clk at SS (make check-targets: 20 ps).
+TOP_TRIM_GOALS := SETUP_GOAL_PS=5 HOLD_GOAL_PS=5 BALANCE_GOAL_PS=6
+trim-top: $(TOP)/trim.odb
+
+$(TOP)/stamps/eco_spef: $(TOP)/eco.odb FORCE
+	@$(STAMP) $@ $< flow/lane/extract.tcl $(TOP_VIEWS) $(SESSION)
+
+$(TOP)/eco.spef: $(TOP)/stamps/eco_spef
+	$(call openroad_stage,$(TOP),eco_extract,flow/lane/extract.tcl,IN_DB=$(TOP)/eco.odb SPEF=$@ $(TOP_SESSION))
+
+$(TOP)/stamps/trim_balance: $(TOP)/eco.odb $(TOP)/eco.spef FORCE
+	@$(STAMP) $@ $< $(TOP)/eco.spef flow/top/trim_balance.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
+		-- $(TOP_TRIM_GOALS)
+
+$(TOP)/trim_balance.odb: $(TOP)/stamps/trim_balance
+	$(call openroad_stage,$(TOP),trim_balance,flow/top/trim_balance.tcl,IN_DB=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef \
+		OUT_DB=$@ SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 CORNERS=SS $(TOP_TRIM_GOALS) REPORT_DIR=$(TOP)/reports/trim \
+		$(TOP_SESSION))
+
+$(TOP)/stamps/trim: $(TOP)/trim_balance.odb $(TOP)/eco.spef FORCE
+	@$(STAMP) $@ $< $(TOP)/eco.spef flow/top/trim.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) -- $(TOP_TRIM_GOALS)
+
+$(TOP)/trim.odb: $(TOP)/stamps/trim
+	$(call openroad_stage,$(TOP),trim,flow/top/trim.tcl,IN_DB=$(TOP)/trim_balance.odb SPEF=$(TOP)/eco.spef OUT_DB=$@ \
+		SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 CORNERS="SS TT FF" $(TOP_TRIM_GOALS) REPORT_DIR=$(TOP)/reports/trim \
+		$(TOP_SESSION))
+
 # Fill, final database, netlist, parasitics and picture, then the clock balance on the extracted wires at each corner
 finish-top: $(TOP)/final.odb
 
-$(TOP)/stamps/finish: $(TOP)/eco.odb FORCE
+$(TOP)/stamps/finish: $(TOP)/trim.odb FORCE
 	@$(STAMP) $@ $< flow/common/finish.tcl flow/common/report.tcl flow/common/picture.tcl $(TOP_CLOCK) \
 		$(TOP)/lane_latency.txt $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION)
 
 $(TOP)/final.odb: $(TOP)/stamps/finish
-	$(call openroad_stage,$(TOP),finish,flow/common/finish.tcl,IN_DB=$(TOP)/eco.odb SDC=$(TOP_SDC) \
+	$(call openroad_stage,$(TOP),finish,flow/common/finish.tcl,IN_DB=$(TOP)/trim.odb SDC=$(TOP_SDC) \
 		SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) OUT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports/final REPORT_STAGE=final \
 		PICTURE_BOXES=$(TOP)/final.boxes $(TOP_SESSION))
 	$(call openroad_stage,$(TOP),final_SS,flow/top/clock_corner.tcl,IN_DB=$@ SPEF=$(TOP)/final.spef SDC=$(TOP_SDC) \
