@@ -69,7 +69,7 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - A separate ``axil_clk`` tree arrives about 210 ps before the late east ``clk`` leaves, failing hold on every register path.
      - serious
      - ``axil_clk`` tree balanced to the ``clk`` latency at the exchanging registers.
-     - Own clock-balance check (``make check-targets``, limit 20 ps) and sign-off hold between the clocks. In run T13 the AXI4-Lite clock was 22.0 ps from ``clk`` at SS at the registers that exchange data. Run T15 pads its tap on the extracted tree: the check passes at 17.8 ps (SS), 16.1 ps (FF) and 19.9 ps (TT), and sign-off's func hold, which covers the paths between the clocks, misses only at input-port paths; in shift the AXI4-Lite inputs miss hold by up to 22.4 ps at FF (open in ``signoff/pending``).
+     - Own clock-balance check (``make check-targets``, limit 20 ps) and sign-off hold between the clocks. In run T13 the AXI4-Lite clock was 22.0 ps from ``clk`` at SS at the registers that exchange data. Run T15 pads its tap on the extracted tree: the check passes at 17.8 ps (SS), 16.1 ps (FF) and 19.9 ps (TT), and sign-off's func hold, which covers the paths between the clocks, misses only at input-port paths; in shift the AXI4-Lite inputs miss hold by up to 22.4 ps at FF. Release run R1 read +23.1 ps at SS, after the ECO routed the register clock's branch again; the trim after the ECO swaps the register clock's pads to a faster threshold on the ECO's own wires, and run R3 reads +4.4 ps (SS), +9.2 ps (FF) and +8.1 ps (TT), with sign-off hold met in func and shift.
    * - DR-12
      - The kit's 256 x 128 model ORs writes, corrupting a reused buffer half.
      - minor
@@ -123,8 +123,8 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
    * - R3-2
      - Port-path hold mended after routing is read too hopefully: a replaced cell loses its extracted wires, new cells have none, and a two-corner session misreads the generated clock.
      - serious
-     - Input-port hold placed on the built tree before routing, the AXI4-Lite inputs with FF alone; the ECO mends only what is left.
-     - Port-hold stage report of T19; T19 sign-off slack.
+     - Input-port hold placed on the built tree before routing, the AXI4-Lite inputs with FF alone; the ECO mends only what is left. The ECO routes every net again, the clock tree too, so a trim after it reads its own wires, extracted in a session of their own, and changes only cells' threshold voltage, which keeps every wire and the extraction valid (``runs/top_trim.rst``).
+     - Port-hold stage report of T19; T19 sign-off slack; trim stage reports and sign-off slack of R3 and R4.
    * - R3-3
      - In shift, the 20 ps port skew counts on every port path, and the AXI4-Lite inputs count from the core tree's mean.
      - serious

@@ -1,0 +1,69 @@
+Top trim on the ECO's own wires, runs R3 and R4
+===============================================
+
+Release run R1 missed setup at the top by 32.5 ps at SS on three ``clk`` to ``axil_clk`` paths, and hold by 2.1 ps at FF on two scan paths between link stages, and put the AXI4-Lite registers 23.1 ps after their ``clk`` partners at SS against the 20 ps target.
+This record finds the cause in R1's databases, describes the stage that answers it, and gives two runs of it: R3 on a copy of R1's build, and R4 from a clean clone.
+
+Cause
+-----
+
+The clock balance stage and the ECO read the route stage's extraction (``route.spef``), and the ECO then routes every net again in detail, the clock tree included.
+The register clock's branch net ``clock_axil_branch_5_net`` (52 um, mostly M6 at the clock rule's width) came out of the two detailed routes with the same layers but a different shape.
+On the route stage's wires it steps down from M6 to M4 and back about every 4 um; its extracted network has 97 resistors in series from driver to load, 59 of them vias of about 49 ohm, 4,961 ohm in all, and an Elmore delay of 82.8 ps.
+On the ECO's wires it has 38 resistors, 16 of them vias, 3,320 ohm, and 49.9 ps.
+The stage that the net drives (``clock_axil_node_east``) read 105.1 ps at SS on the first and 76.0 ps on the second, and 98.0 against 68.5 ps at FF; the core clock's matching stage moved by 6.5 ps at SS.
+
+So the ECO, reading the route stage's wires, saw the register clock about 30 ps later than the final wires have it: hold at FF read -29.0 ps on 46 ``clk`` to ``axil_clk`` paths, and the ECO put hold cells on them, five HB4xp67 on each of the three paths that then missed setup at SS.
+On the final wires, one of the 46 (into ``u_registers.write_refused``) reads +79.6 ps of hold at FF with its ECO cell in place; the others were not read one by one.
+
+A session with SS and FF loaded read the same FF hold on these paths as a session with FF alone, on both the route stage's and the final database (``u_registers.write_refused``: -29.0 ps and +79.6 ps), so the generated clock's corner mixing named in ``signoff help closing`` is not the cause here.
+
+The ECO's last reading, on the route stage's wires, put every hold path at 12.0 ps or more; the two link-stage scan paths read -2.1 ps on the final wires, and their wires were not compared.
+
+The stage
+---------
+
+Two stages now run between the ECO and the finish, on the ECO's own wires, extracted in a session of their own (``eco.spef``).
+Both change only the threshold voltage of cells: the low, regular and super-low threshold twins of an ASAP7 cell share one footprint and one set of pins, so no wire changes, the extraction stays valid, and the finish stage's extraction reads the same wires.
+
+* ``flow/top/trim_balance.tcl``, at SS alone: measures the AXI4-Lite registers against their ``clk`` partners as ``make check-targets`` does (the registers on either side of the paths between the clocks, each at its latency midway between early and late), and swaps the register clock's pads (BUFx4, 24.5 ps at SS in LVT, 21.0 ps in SLVT) one at a time to the super-low threshold while the register clock reads more than 6 ps late, or to the regular one while it reads more than 6 ps early.
+* ``flow/top/trim.tcl``, at SS, TT and FF together, with the ECO's view of shift (``scan_en`` free): for each path short of 5 ps of setup, it swaps cells on the path one step faster, hold cells first and never a register, while the hold slack through each cell stays 7 ps above zero by a share of its delay; for each path short of 5 ps of hold, it swaps cells one step slower, the launching register last, while the setup slack through each cell stays 10 ps above zero. After each round it reads the wires again, since ``replace_cell`` drops the extracted wires of a cell's nets in the session; it stops when no path is short or no cell is left.
+
+Run R3
+------
+
+Run R3 is ``make signoff`` on a clone of commit ``313e1f2`` with ``build/`` a copy of R1's build folder.
+Every stage up to the ECO had the same inputs as in R1 and was not redone (the stamps hash contents); the lane's GDS and picture were written again because their rules follow file dates, and the rest of the top from ``eco.spef`` on, both sign-off runs and the own checks ran.
+The extraction took 29 s, ``trim_balance`` 133 s and ``trim`` 156 s.
+
+``trim_balance`` read the register clock 23.1 ps late at SS over 195 AXI4-Lite and 741 ``clk`` registers, the figure that ``make check-targets`` gave on R1, and swapped five of the eight pads::
+
+   before: axil_clk minus clk +23.1 ps at SS over 195 and 741 registers, goal 6.0
+   clock_pad_axil_200 from BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL: +18.9 ps
+   ...
+   after: 5 pads swapped, axil_clk minus clk +4.4 ps at SS (-18.7 ps)
+
+``trim`` then found ten paths short of its goals and closed them in one round of 22 swaps: 11 HB4xp67 hold cells to SLVT on the ``clk`` to ``axil_clk`` setup paths, and on the five link-stage scan paths the ECO's slew buffer (BUFx6f) and the launching register (SDFHx1) each to RVT::
+
+   before: setup -50.0 ps, hold -2.1 ps, goals 5 and 5 ps, corners SS TT FF
+   round 1: 10 paths short of the goals, 22 cells swapped (2 paths short by the plan); wires read again: setup 14.5 ps, hold 7.3 ps
+   round 2: no path short of the goals
+
+The setup of -50.0 ps is R1's -32.5 ps with the register clock 18.7 ps earlier.
+The trim's hold reading takes the lanes' clock-to-output 15% early, as the ECO does, so it is lower than the sign-off run's.
+
+R3's sign-off run on the top passed every timing item; its one failing item was the pending row for slack, which the sign-off command refuses to keep once nothing fails under it::
+
+   FAIL  slack        30 of 31 items passed, 249 s
+         fail pending/*: nothing fails under the pending row dateline_top:slack: remove the row
+
+=====================  ============  ============  ============
+Worst slack (ps)       SS            TT            FF
+=====================  ============  ============  ============
+setup, func            +15.0         +184.3        +217.2
+hold, func             +38.5         +20.7         +12.3
+setup, shift           +4,678.9      +4,743.5      +4,776.4
+hold, shift            +38.5         +20.7         +12.3
+=====================  ============  ============  ============
+
+The finish stage's clock report reads the register clock -2.7 ps (SS), +2.8 ps (TT) and +4.8 ps (FF) from its reference over its 132 registers.
