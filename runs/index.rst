@@ -317,3 +317,14 @@ Area is the core area of the level.
      - 4 (ECO's router)
      - 140,056
      - :doc:`release_1_0`
+   * - R3
+     - top: trim stages after the ECO (register clock pads and the last setup and hold misses, by threshold voltage), ``make signoff`` on a copy of R1's build
+     - 313e1f2
+     - trim, fill, GDS, views, both sign-off runs, own checks
+     - +15.0 (signoff)
+     - 0 (signoff)
+     - +7.3 at FF, +13.0 at TT (signoff)
+     - 0
+     - 0 (signoff DRC)
+     - 140,056
+     - :doc:`top_trim`

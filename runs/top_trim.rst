@@ -60,10 +60,42 @@ R3's sign-off run on the top passed every timing item; its one failing item was 
 =====================  ============  ============  ============
 Worst slack (ps)       SS            TT            FF
 =====================  ============  ============  ============
-setup, func            +15.0         +184.3        +217.2
-hold, func             +38.5         +20.7         +12.3
+setup, func            +15.0         +141.8        +209.5
+hold, func             +16.3         +13.0         +7.3
 setup, shift           +4,678.9      +4,743.5      +4,776.4
-hold, shift            +38.5         +20.7         +12.3
+hold, shift            +16.3         +13.0         +7.3
 =====================  ============  ============  ============
 
+The figures are the least slack over every endpoint in the sign-off run's timing tables (``timing/MODE/CORNER/sta.tsv``).
+The worst setup path at SS is ``u_counters.u_count[12].q[30]`` into ``u_registers.s_axil_rdata[30]``, still through four low threshold HB4xp67 that the trim did not need to swap, and the worst hold path at FF is the scan path into ``u_link3_stage1.east_out[2]``.
+
 The finish stage's clock report reads the register clock -2.7 ps (SS), +2.8 ps (TT) and +4.8 ps (FF) from its reference over its 132 registers.
+R3's sign-off run of the top ended::
+
+   PASS  drc          3 of 3 items passed, 1960 s
+   FAIL  record       16 of 17 items passed, 0 s
+         fail setup_slack_ns: 0.015038, recorded as -0.032455 (within 0.0187)
+   SIGNOFF FAIL dateline_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+Both failures are records of R1, not misses: the pending slack row, and ``runs/signoff.csv``, which held R1's setup figure.
+With the pending row removed (commit ``7aaab77``), ``signoff run --only slack`` on R3's database ended ``PASS slack 30 of 30 items passed``.
+The lane's sign-off run ended in SIGNOFF PASS with 29 checks passed, as in R1.
+
+The own checks of ``make signoff`` on R3's databases:
+
+=========================  ======  ============================================================================
+Check                      Result  Figure
+=========================  ======  ============================================================================
+``check-scan-shift``       pass    lane 4 chains, top 8 chains, 33,504 flip-flops
+``check-flat-timing``      pass    setup +15.0 ps at SS in func; hold +7.3 ps at FF, +13.0 ps at TT, +14.9 ps at SS
+``check-levels``           pass    VDD 1.812%, VSS 1.769% for both levels added
+``check-targets``          pass    AXI4-Lite +4.4 ps (SS), +8.1 ps (TT), +9.2 ps (FF); channel registers within
+                                   32.7 ps of their lane; SLVT lane 0.6%, top 2.1%
+``check-rtl-merges``       pass    25,799 points proven, 12,078 RTL register bits each on a flip-flop of its name
+``check-ir-levels``        pass    top VDD 0.977%, VSS 1.019%; with the lane 1.390% and 1.347%
+``check-lane-abstract``    fail    up to 39.9 ps off flat timing at SS (10 ps allowed), R1's figures, since the
+                                   lane and its views are unchanged
+``check-pin-order``        pass    lane and top pins in their planned order and regions
+=========================  ======  ============================================================================
+
+What went unchecked in R3: the trim's shares of delay are a plan, not a reading, and the readings after each round decide; the trim times shift with the func constraints and ``scan_en`` free, as the ECO does, and the sign-off run's shift mode was read only afterwards; the ECO's 2,285 hold cells were not revisited, and no cell was taken out.
