@@ -205,11 +205,13 @@ LANE_VIEWS := $(LANE)/views
 LANE_VIEW_STAGE ?= final
 LANE_VIEW_DB := $(LANE)/$(LANE_VIEW_STAGE).odb
 LANE_VIEW_SPEF := $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE)/final.spef)
+# The Liberty writer: stock (write_timing_model) or corrected (flow/lane/views.tcl names what it corrects)
+LANE_VIEW_WRITER ?= stock
 views-lane: $(LANE_VIEWS)/dateline_lane.lef $(LANE_VIEWS)/dateline_lane_SS.lib \
 	$(LANE_VIEWS)/dateline_lane_FF.lib $(LANE_VIEWS)/dateline_lane_TT.lib
 
 $(LANE)/stamps/views: $(LANE_VIEW_DB) FORCE
-	@$(STAMP) $@ $< $(LANE_VIEW_SPEF) flow/lane/views.tcl $(TIMING) $(LANE_SDC) $(SESSION)
+	@$(STAMP) $@ $< $(LANE_VIEW_SPEF) flow/lane/views.tcl $(TIMING) $(LANE_SDC) $(SESSION) -- $(LANE_VIEW_WRITER)
 
 $(LANE_VIEWS)/dateline_lane.lef: $(LANE)/stamps/views
 	$(call openroad_stage,$(LANE),views_lef,flow/lane/views.tcl,IN_DB=$(LANE_VIEW_DB) SDC=$(LANE_SDC) \
@@ -217,7 +219,7 @@ $(LANE_VIEWS)/dateline_lane.lef: $(LANE)/stamps/views
 
 $(LANE_VIEWS)/dateline_lane_%.lib: $(LANE)/stamps/views
 	$(call openroad_stage,$(LANE),views_$*,flow/lane/views.tcl,IN_DB=$(LANE_VIEW_DB) SDC=$(LANE_SDC) \
-		SPEF=$(LANE_VIEW_SPEF) VIEW_DIR=$(LANE_VIEWS) VIEW=liberty CORNERS=$*)
+		SPEF=$(LANE_VIEW_SPEF) VIEW_DIR=$(LANE_VIEWS) VIEW=liberty CORNERS=$* VIEW_WRITER=$(LANE_VIEW_WRITER))
 
 # The top is built on the lane's final views. To start the top before the lane's detailed route, write an early
 # abstract from the globally routed lane (make views-lane-early) and build the top with
@@ -232,7 +234,7 @@ views-lane-early: $(EARLY_VIEWS)/dateline_lane.lef $(EARLY_VIEWS)/dateline_lane_
 	$(EARLY_VIEWS)/dateline_lane_FF.lib $(EARLY_VIEWS)/dateline_lane_TT.lib
 
 $(LANE)/stamps/views_early: $(EARLY_DB) FORCE
-	@$(STAMP) $@ $< flow/lane/views.tcl $(TIMING) $(LANE_SDC) $(SESSION)
+	@$(STAMP) $@ $< flow/lane/views.tcl $(TIMING) $(LANE_SDC) $(SESSION) -- $(LANE_VIEW_WRITER)
 
 $(EARLY_VIEWS)/dateline_lane.lef: $(LANE)/stamps/views_early
 	$(call openroad_stage,$(LANE),views_early_lef,flow/lane/views.tcl,IN_DB=$(EARLY_DB) SDC=$(LANE_SDC) \
@@ -240,7 +242,7 @@ $(EARLY_VIEWS)/dateline_lane.lef: $(LANE)/stamps/views_early
 
 $(EARLY_VIEWS)/dateline_lane_%.lib: $(LANE)/stamps/views_early
 	$(call openroad_stage,$(LANE),views_early_$*,flow/lane/views.tcl,IN_DB=$(EARLY_DB) SDC=$(LANE_SDC) \
-		VIEW_DIR=$(EARLY_VIEWS) VIEW=liberty CORNERS=$*)
+		VIEW_DIR=$(EARLY_VIEWS) VIEW=liberty CORNERS=$* VIEW_WRITER=$(LANE_VIEW_WRITER))
 
 # The lane through global placement, then the macro check on what it built
 ci-flow-lane: $(LANE)/global.odb

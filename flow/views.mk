@@ -53,7 +53,7 @@ $(LANE_HANDOFF)/dateline_lane.lef: $(VIEWS_LANE)/final.odb flow/lane/views.tcl f
 $(LANE_HANDOFF)/dateline_lane_%.lib: $(VIEWS_LANE)/final.odb $(VIEWS_LANE)/final.spef flow/lane/views.tcl \
 	$(VIEW_SESSION) $(LANE_SDC)
 	$(call view_session,dateline_lane_$*,flow/lane/views.tcl,IN_DB=$(VIEWS_LANE)/final.odb SDC=$(LANE_SDC) \
-		SPEF=$(VIEWS_LANE)/final.spef VIEW_DIR=$(LANE_HANDOFF) VIEW=liberty CORNERS=$*)
+		SPEF=$(VIEWS_LANE)/final.spef VIEW_DIR=$(LANE_HANDOFF) VIEW=liberty CORNERS=$* VIEW_WRITER=$(LANE_VIEW_WRITER))
 
 # Copy the lane's parasitics and constraints
 # The platform's extraction rules hold one process corner, so every corner's parasitics are the finish stage's
