@@ -328,3 +328,14 @@ Area is the core area of the level.
      - 0 (signoff DRC)
      - 140,056
      - :doc:`top_trim`
+   * - R4
+     - both levels from a clean clone with ``make signoff``: the flow of R3 (trim stages after the top's ECO)
+     - 7aaab77
+     - lane and top to GDS, views, both sign-off runs (SIGNOFF PASS at each), own checks, ``--release`` on each level
+     - lane +19.8; top +15.0 (signoff)
+     - 0 (signoff)
+     - lane +2.8; top +7.3 at FF, +13.0 at TT (signoff)
+     - 0
+     - 0 (signoff DRC, both levels)
+     - 140,056
+     - :doc:`top_trim`

@@ -20,10 +20,10 @@ dateline_top,core_area_um2,140056
 dateline_top,die_area_um2,142400
 dateline_top,excepted_endpoints,0
 dateline_top,exceptions,1
-dateline_top,hold_slack_ns,-0.002105
+dateline_top,hold_slack_ns,0.007326
 dateline_top,period_ns,0.9375
-dateline_top,power_mw,425.516
-dateline_top,setup_slack_ns,-0.032455
+dateline_top,power_mw,425.518
+dateline_top,setup_slack_ns,0.015038
 dateline_top,synth_cells,28595
 dateline_top,timed_endpoints,63820
 dateline_top,wire_length_um,860168

@@ -2,7 +2,10 @@ Top trim on the ECO's own wires, runs R3 and R4
 ===============================================
 
 Release run R1 missed setup at the top by 32.5 ps at SS on three ``clk`` to ``axil_clk`` paths, and hold by 2.1 ps at FF on two scan paths between link stages, and put the AXI4-Lite registers 23.1 ps after their ``clk`` partners at SS against the 20 ps target.
-This record finds the cause in R1's databases, describes the stage that answers it, and gives two runs of it: R3 on a copy of R1's build, and R4 from a clean clone.
+This record finds the cause in R1's databases, describes the stage that answers it, and gives two runs of it: R3 on a copy of R1's build, and R4 from a clean clone, whose sign-off runs end in SIGNOFF PASS at both levels.
+
+.. image:: pictures/top_trim_r4.png
+   :alt: Routed top of run R4, six lanes in a row
 
 Cause
 -----
@@ -99,3 +102,35 @@ Check                      Result  Figure
 =========================  ======  ============================================================================
 
 What went unchecked in R3: the trim's shares of delay are a plan, not a reading, and the readings after each round decide; the trim times shift with the func constraints and ``scan_en`` free, as the ECO does, and the sign-off run's shift mode was read only afterwards; the ECO's 2,285 hold cells were not revisited, and no cell was taken out.
+
+Run R4
+------
+
+Run R4 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty ``build/``, started on commit ``313e1f2``.
+Before its sign-off runs began, the clone moved to commit ``7aaab77``, which changes only ``signoff/pending`` (the rows that R3 closed taken out), the design review table and this record, none of them an input of a flow stage; R4 is so a clean build of ``7aaab77``.
+It took 3 hours 24 minutes to the end of both sign-off runs: the lane 29 minutes to GDS and views, the top's detailed route 43 minutes and its ECO 68 minutes, and the top's sign-off run 21 minutes.
+
+Every stage repeated R1 and R3: the route stage's extraction equals R1's but for its date line, and the final DEF and extraction equal R3's, so the trim read and did the same (5 pads; 22 cells in one round; setup +14.5 ps, hold +7.3 ps on its reading).
+
+Both sign-off runs passed::
+
+   SIGNOFF PASS dateline_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS  slack        30 of 30 items passed, 128 s
+   PASS  drc          3 of 3 items passed, 1242 s
+   SIGNOFF PASS dateline_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ``record`` check is not applicable in a ``--record`` run, which writes ``runs/signoff.csv`` instead of comparing with it; R4's figures are the ones committed there (top setup +15.038 ps, hold +7.326 ps, 425.5 mW).
+The worst slack per mode and corner is that of R3's table above.
+
+``signoff run --release`` on each level, with its own output folder, then ended::
+
+   SIGNOFF PASS dateline_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dateline_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Here the ``record`` check compared each level with the figures that R4 had just written, so it holds the run to itself, not to an earlier run.
+
+The own checks of ``make signoff`` on R4 gave the same results and figures as on R3 (table above): every one passes but ``check-lane-abstract``, which reads up to 39.9 ps off flat timing at SS with the stock lane views, so ``make signoff`` ended with exit status 2.
+``make check-lane-abstract`` passed on R3's databases with the corrected lane views (``runs/lane_views.rst``); the flow does not use them by default yet.
+
+What R4 leaves open: the lane abstract, above; the top's mean clock latency of 760.1 ps at SS against 700 ps; and the ECO's 2,285 hold cells, most of them decided on the route stage's wires.

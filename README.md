@@ -7,42 +7,40 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 ![Routed top of release 1.0, six lanes in a row (run R1)](runs/pictures/top_release_r1.png)
 
 **Sign-off status.**
-Both levels pass their sign-off runs on run R3: the lane's `signoff run` ends in SIGNOFF PASS, and every check of the top's run passes, timing included (setup +15.0 ps at SS, hold +7.3 ps at FF).
-R3's top verdict still read SIGNOFF FAIL, on two records of release run R1 that R3 made stale: the pending slack row, now removed, and R1's setup figure in `runs/signoff.csv`.
-R3 is `make signoff` on commit 313e1f2 with the build folder of R1, so only the stages after the ECO ran again; a clean build of the same flow is the next run to record.
-Two targets are not met and stay listed in `signoff/pending`: the lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed), and the top's registers sit at a mean clock latency of 760 ps at SS against the specification's 700 ps.
+The sign-off command passes both levels on run R4, a clean build of commit 7aaab77 (`make signoff` from a clean clone with `build/` empty): SIGNOFF PASS on the lane (28 checks passed) and on the top (29 passed), and `signoff run --release` on each level ends in SIGNOFF PASS too (lane 29 passed, top 30, with the `record` check comparing against R4's own figures). The top meets setup by 15.0 ps at SS and hold by 7.3 ps at FF.
+Two targets of the specification are not met, and each stays listed in `signoff/pending`: the lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed, the one own check that fails), and the top's registers sit at a mean clock latency of 760 ps at SS against 700 ps.
 
 ## Targets and results
 
-Every figure comes from run R3 (commit 313e1f2, `make signoff` with R1's build folder, so the stages up to the top's ECO are those of release run R1, a clean build of commit 3e433aa) unless a row names another run, the runs named in [runs/index.rst](runs/index.rst), and the sign-off command's bench, coverage and mutant runs on the same RTL. Figures that pass through a macro rest on its typical-only view, so they are estimates.
+Every figure comes from run R4 (commit 7aaab77, `make signoff` from a clean clone with `build/` empty, then `signoff run --release` on each level) unless a row names another run, the runs named in [runs/index.rst](runs/index.rst), and the sign-off command's bench, coverage and mutant runs on the same RTL. Figures that pass through a macro rest on its typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 6.4 G symbols/s (goal at least 6.3) | 6.397 G symbols/s | top bench, `+case=workload` |
 | Lane latency, buffer read to FIFO write | at most 12 cycles | 11 cycles | lane bench, all runs |
-| Coverage, lines and branches | at least 90% at each level | lane 100% / 100%, top 100% / 100% | R3 sign-off |
-| Core clock, setup at SS with OCV | 0.9375 ns, WNS at or above 0 | lane +19.8 ps; top +15.0 ps in func, +4.68 ns in shift, and the same in flat timing of both levels | R3 sign-off, `make check-flat-timing` |
-| AXI4-Lite clock | 1.875 ns | met | R3 sign-off |
-| Hold at SS and FF | at least 0 | lane +2.8 ps; top +7.3 ps at FF, +13.0 ps at TT, +16.3 ps at SS, in func and shift | R3 sign-off |
-| Clock latency at the top's registers | derived in the specification, at most 700 ps at SS | 760 ps mean at SS, 600 ps at TT, 506 ps at FF (T15: about 1,030 ps at SS); not met | R3, `reports/final/clock_balance_*.txt` |
-| Lane cells | about 24,000 (16,000 after the first synthesis) | 15,896 after synthesis, 26,246 placed | R1 |
-| Top cells | about 16,000 (28,600 after the first synthesis) | 28,595 after synthesis, 154,078 placed with the lanes' abstracts apart | R1 (R3 changes only threshold voltages) |
-| SRAM macros | 72 | 72 (12 in each lane) | R3 |
-| Withdrawn 256 x 64 macro | in no netlist or database | none found | `scripts/check_withdrawn_macro.py`, R3 views |
-| SLVT share | at most 32% of cells | lane 0.6%, top 2.1% | `make check-targets` on R3 |
+| Coverage, lines and branches | at least 90% at each level | lane 100% / 100%, top 100% / 100% | R4 sign-off |
+| Core clock, setup at SS with OCV | 0.9375 ns, WNS at or above 0 | lane +19.8 ps; top +15.0 ps in func, +4.68 ns in shift, and the same in flat timing of both levels | R4 sign-off, `make check-flat-timing` |
+| AXI4-Lite clock | 1.875 ns | met | R4 sign-off |
+| Hold at SS and FF | at least 0 | lane +2.8 ps; top +7.3 ps at FF, +13.0 ps at TT, +16.3 ps at SS, in func and shift | R4 sign-off |
+| Clock latency at the top's registers | derived in the specification, at most 700 ps at SS | 760 ps mean at SS, 600 ps at TT, 506 ps at FF (T15: about 1,030 ps at SS); not met | R4, `reports/final/clock_balance_*.txt` |
+| Lane cells | about 24,000 (16,000 after the first synthesis) | 15,896 after synthesis, 26,246 placed | R1 (R4 rebuilt the same lane) |
+| Top cells | about 16,000 (28,600 after the first synthesis) | 28,595 after synthesis, 154,078 placed with the lanes' abstracts apart | R4 |
+| SRAM macros | 72 | 72 (12 in each lane) | R4 |
+| Withdrawn 256 x 64 macro | in no netlist or database | none found | `scripts/check_withdrawn_macro.py`, R4 views |
+| SLVT share | at most 32% of cells | lane 0.6%, top 2.1% | `make check-targets` on R4 |
 | Lane utilization | 53%, placed, scan flip-flops in | 53.8% (57.4% after hold repair) | L2, L4 |
-| Outline | about 6:1, at most 17,900 um2 lane and 143,000 um2 top | lane 17,822 um2, top 935.1 x 152.3 um (142,400 um2), 6.1:1 | R3 sign-off |
+| Outline | about 6:1, at most 17,900 um2 lane and 143,000 um2 top | lane 17,822 um2, top 935.1 x 152.3 um (142,400 um2), 6.1:1 | R4 sign-off |
 | Pins | none on the long edges | none | `scripts/check_floorplan.py`, `make check-pin-order` |
 | Channels | at most 12 um | 11.835 um south, 11.925 um north | `scripts/check_floorplan.py` |
-| Routing layers | M6 in the lane, M7 at the top, M8 and M9 power | lane routed on M2 to M6, top on M2 to M7 | R3 sign-off |
-| DRC and router markers | none | lane 0, top 0 in sign-off DRC (the top ECO's router left 4 markers at a lane's abstract edge, which the real layout doesn't have) | R3 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.41%; top 1.40% VDD, 1.44% VSS; both levels added 1.81% VDD, 1.77% VSS | R3 sign-off, `make check-levels` |
-| Clock balance | channel registers within 50 ps of their lane, AXI4-Lite within 20 ps of `clk` | 32.7 ps; AXI4-Lite +4.4 ps at SS, +8.1 ps at TT, +9.2 ps at FF | `make check-targets` on R3 |
-| Scan | every flip-flop on a chain | lane: four chains of 892 or 893; top: eight chains with lock-up latches; shift passes through every chain of both final netlists (33,504 flip-flops at the top) | R3, `make check-scan-shift` |
+| Routing layers | M6 in the lane, M7 at the top, M8 and M9 power | lane routed on M2 to M6, top on M2 to M7 | R4 sign-off |
+| DRC and router markers | none | lane 0, top 0 in sign-off DRC (the top ECO's router left 4 markers at a lane's abstract edge, which the real layout doesn't have) | R4 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.41%; top 1.40% VDD, 1.44% VSS; both levels added 1.81% VDD, 1.77% VSS | R4 sign-off, `make check-levels` |
+| Clock balance | channel registers within 50 ps of their lane, AXI4-Lite within 20 ps of `clk` | 32.7 ps; AXI4-Lite +4.4 ps at SS, +8.1 ps at TT, +9.2 ps at FF | `make check-targets` on R4 |
+| Scan | every flip-flop on a chain | lane: four chains of 892 or 893; top: eight chains with lock-up latches; shift passes through every chain of both final netlists (33,504 flip-flops at the top) | R4, `make check-scan-shift` |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and review table in `doc/`, the reference model, the RTL of both levels, both testbenches (twelve runs each), full line and branch coverage at both levels, mutants at both levels (the top's multiplier-bit survivor is killed by `+case=tables`, and the lane's link-base survivor is proved equivalent by `make formal-link`), the four-state reset check, both levels from RTL to GDS and views with every sign-off check passing on R3, repeatable top stages, the hand-off views (`make views`), and the project's own check scripts, each seen to fail on a planted fault.
+Closed: the specification, interface, integration notes and review table in `doc/`, the reference model, the RTL of both levels, both testbenches (twelve runs each), full line and branch coverage at both levels, mutants at both levels (the top's multiplier-bit survivor is killed by `+case=tables`, and the lane's link-base survivor is proved equivalent by `make formal-link`), the four-state reset check, both levels from RTL to GDS and views with SIGNOFF PASS at each on R4, repeatable top stages, the hand-off views (`make views`), and the project's own check scripts, each seen to fail on a planted fault.
 
 The top's last timing misses of R1 came from its ECO: the ECO decides on the route stage's wires and then routes every net again, the clock tree too, and the register clock's branch net came out with 59 vias in series on the first and 16 on the second, so the ECO read the register clock about 30 ps late and put hold cells that cost setup. Two trim stages now run on the ECO's own wires and change only threshold voltages, so no wire moves: they take the register clock within 6 ps of `clk` and close the last setup and hold misses ([runs/top_trim.rst](runs/top_trim.rst)).
 
@@ -50,7 +48,6 @@ Open, each listed with its figure in `signoff/pending`:
 
 - The lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed). Measured on R1's lane, `write_timing_model` counts the constraints' 10 fF output load into the clock-to-output table, writes a single clock-to-output table of the latest arrival that the top also uses for hold, writes the input checks without the derates, and writes them at 0 ps pin slew. The flow now holds a writer that corrects all four (`LANE_VIEW_WRITER=corrected`); with its views in place of the stock ones on R3's databases, `make check-lane-abstract` passed within 7.0 ps and the sign-off slack check of the top passed unchanged ([runs/lane_views.rst](runs/lane_views.rst)). The default stays the stock writer until a top built on the corrected views has been through a run of its own, since they change what the top's whole flow reads at the lane pins. Flat timing covers these paths and passes, and the top's ECO and trim take the lanes' clock-to-output 15% early for hold meanwhile.
 - The mean register latency at the top is 760 ps at SS, above the specification's target of 700 ps.
-- No clean build of the current flow has been recorded yet: R3 reused R1's stages up to the ECO, whose inputs are unchanged.
 
 Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; two generated top cases (`one_beat_after_full`, `disabled_before_frame`) are not among the bench's twelve runs; the lane's link proof covers func mode from reset only; the lane's Liberty view of the default writer has four known faults, described under the lane abstract above, which flat timing covers; the ECO adds 2,285 hold cells, most of them decided on the route stage's wires, and the trim only swaps thresholds and takes none out.
 
@@ -59,7 +56,7 @@ Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD
 Release 1.0 is commit 3e433aa: the RTL, testbenches, flow, constraints and documents of both levels.
 Run R1 built it from a clean clone with `make signoff`, and its figures are in `runs/release_1_0.rst`.
 `signoff run --release` ended in SIGNOFF PASS on the lane (29 checks passed) and in SIGNOFF FAIL on the top (26 passed; failed: ir, drc, slack, electrical), on setup and hold and on the three pending rows that R1 closed (DRC, slew and IR), which the release commit still listed.
-Later commits add the trim stages after the top's ECO (run R3 in `runs/top_trim.rst`). Run R2 tried taking the register clock's pads out in the ECO on R1's routed database, which met setup and moved the register clock 35.8 ps early, so that change was reverted (`runs/release_1_0.rst`).
+Later commits add the trim stages after the top's ECO: run R3 on R1's build, and run R4, a clean build of commit 7aaab77 that ends in SIGNOFF PASS at both levels (`runs/top_trim.rst`). Run R2 tried taking the register clock's pads out in the ECO on R1's routed database, which met setup and moved the register clock 35.8 ps early, so that change was reverted (`runs/release_1_0.rst`).
 
 ## Using the repository
 
@@ -71,7 +68,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took about 14 minutes on a clean clone of commit 3e433aa, beside the release run.
+It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 12.6 minutes through `.ci/run` on a clean clone of commit 7aaab77, with an empty home folder.
 Other targets are `make cases` (regenerate the test cases from the model), `make lane` (the lane to GDS and its views), `make top`, `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC of each level, into `build/views`), `make formal-link`, `make own-checks` (scan shift, flat timing, drop of both levels from the sign-off reports and with each lane's current spread over its via stacks, Vt and clock balance, the proof of the RTL against the top's synthesized netlist, the lane abstract against flat timing, and the pin order) and `make signoff`, which builds both levels to GDS and their views, runs `signoff` on each and then the own checks.
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
