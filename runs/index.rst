@@ -339,3 +339,14 @@ Area is the core area of the level.
      - 0 (signoff DRC, both levels)
      - 140,056
      - :doc:`top_trim`
+   * - R5
+     - both levels from a clean clone with ``make signoff LANE_VIEW_WRITER=corrected`` (the corrected lane views)
+     - 7f28daa
+     - top ECO: stopped in its incremental global route (GRT-0183 on a slew-repaired net)
+     - +6.6 at global route; -9.5 when the ECO began (flow reports)
+     - not read
+     - +3.6 at global route; -20.9 when the ECO began (flow reports)
+     - 0
+     - not routed after the ECO
+     - 140,056
+     - :doc:`lane_views`

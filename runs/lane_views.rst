@@ -37,3 +37,18 @@ Then, in that copy:
 In the repository, the stock setting writes views byte for byte the same as before (SS compared with R3's), the corrected setting wrote the FF view byte for byte the same as the trial, and any other setting stops the stage.
 
 What the trial leaves open: the top was not built on the corrected views. They change what the top's synthesis, placement, clock tree and repairs read at the lane pins, so the top has to be rebuilt from synthesis on them, and that run is not recorded yet. The ECO and trim still take the lanes' clock-to-output 15% early for hold, which the corrected early arc makes unneeded.
+
+Run R5: a top built on the corrected views
+------------------------------------------
+
+Run R5 is ``make signoff LANE_VIEW_WRITER=corrected SIGNOFF_FLAGS=--record`` on a clean clone of commit ``7f28daa`` with an empty ``build/``, run at low priority beside run R4.
+It did not finish: the top's ECO stopped in its incremental global route::
+
+   [ERROR GRT-0183] Net net17671: heap underflow during 3D maze routing.
+   Error: eco.tcl, 234 GRT-0183
+
+``net17671`` is one of the nets that the ECO's slew repair had just given a buffer and twice the spacing (``eco: slew: net17671 from place17672 (BUFx3_ASAP7_75t_L), 1 loads, BUFx6f at 828.3 148.1 and spacing``); the global router had disabled the rule on six nets to reduce congestion before it stopped (three in R4, which routed).
+
+Up to there the top on the corrected views read: setup +6.6 ps and hold +3.6 ps at global route (R4: +4.7 and +7.6 ps); setup -9.5 ps and hold -20.9 ps on the route stage's wires when the ECO began, setup +0.8 ps after its threshold swaps and sizing, and 2,306 hold cells (R4: 2,285).
+So the corrected views did not change what the top needs in hold repair, and the ECO's 15% early derate on the lanes' clock-to-output, which the corrected early arc makes unneeded, was still in place.
+The stop is not read as a fault of the views; the ECO's global route has no answer to GRT-0183 yet, and R5's build was not used for any figure here.
