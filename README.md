@@ -8,6 +8,7 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 
 **Sign-off status.**
 The sign-off command passes both levels on run R4, a clean build of commit 7aaab77 (`make signoff` from a clean clone with `build/` empty): SIGNOFF PASS on the lane (28 checks passed) and on the top (29 passed), and `signoff run --release` on each level ends in SIGNOFF PASS too (lane 29 passed, top 30, with the `record` check comparing against R4's own figures). The top meets setup by 15.0 ps at SS and hold by 7.3 ps at FF.
+Commits after 7aaab77 add the corrected lane view writer behind a setting whose default writes the same views as before, and records; CI passed on the last of them.
 Two targets of the specification are not met, and each stays listed in `signoff/pending`: the lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed, the one own check that fails), and the top's registers sit at a mean clock latency of 760 ps at SS against 700 ps.
 
 ## Targets and results
@@ -46,7 +47,7 @@ The top's last timing misses of R1 came from its ECO: the ECO decides on the rou
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed). Measured on R1's lane, `write_timing_model` counts the constraints' 10 fF output load into the clock-to-output table, writes a single clock-to-output table of the latest arrival that the top also uses for hold, writes the input checks without the derates, and writes them at 0 ps pin slew. The flow now holds a writer that corrects all four (`LANE_VIEW_WRITER=corrected`); with its views in place of the stock ones on R3's databases, `make check-lane-abstract` passed within 7.0 ps and the sign-off slack check of the top passed unchanged ([runs/lane_views.rst](runs/lane_views.rst)). The default stays the stock writer until a top built on the corrected views has been through a run of its own, since they change what the top's whole flow reads at the lane pins. Flat timing covers these paths and passes, and the top's ECO and trim take the lanes' clock-to-output 15% early for hold meanwhile.
+- The lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed). Measured on R1's lane, `write_timing_model` counts the constraints' 10 fF output load into the clock-to-output table, writes a single clock-to-output table of the latest arrival that the top also uses for hold, writes the input checks without the derates, and writes them at 0 ps pin slew. The flow now holds a writer that corrects all four (`LANE_VIEW_WRITER=corrected`); with its views in place of the stock ones on R3's databases, `make check-lane-abstract` passed within 7.0 ps and the sign-off slack check of the top passed unchanged ([runs/lane_views.rst](runs/lane_views.rst)). The default stays the stock writer until a top built on the corrected views has been through a run of its own, since they change what the top's whole flow reads at the lane pins; the first such build, run R5, stopped in the top's ECO, whose incremental global route failed with GRT-0183 on a slew-repaired net, and has no answer yet. Flat timing covers these paths and passes, and the top's ECO and trim take the lanes' clock-to-output 15% early for hold meanwhile.
 - The mean register latency at the top is 760 ps at SS, above the specification's target of 700 ps.
 
 Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; two generated top cases (`one_beat_after_full`, `disabled_before_frame`) are not among the bench's twelve runs; the lane's link proof covers func mode from reset only; the lane's Liberty view of the default writer has four known faults, described under the lane abstract above, which flat timing covers; the ECO adds 2,285 hold cells, most of them decided on the route stage's wires, and the trim only swaps thresholds and takes none out.
