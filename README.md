@@ -8,7 +8,7 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 
 **Sign-off status.**
 The sign-off command passes both levels on run R4, a clean build of commit 7aaab77 (`make signoff` from a clean clone with `build/` empty): SIGNOFF PASS on the lane (28 checks passed) and on the top (29 passed), and `signoff run --release` on each level ends in SIGNOFF PASS too (lane 29 passed, top 30, with the `record` check comparing against R4's own figures). The top meets setup by 15.0 ps at SS and hold by 7.3 ps at FF.
-Commits after 7aaab77 add the corrected lane view writer behind a setting whose default writes the same views as before, and records; CI passed on the last of them.
+Commits after 7aaab77 add the corrected lane view writer behind a setting whose default writes the same views as before, and records; `.ci/run` passed on commit b4fbd35 in 695 s.
 Two targets of the specification are not met, and each stays listed in `signoff/pending`: the lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed, the one own check that fails), and the top's registers sit at a mean clock latency of 760 ps at SS against 700 ps.
 
 ## Targets and results
