@@ -111,7 +111,17 @@ foreach sta_net $slew_found {
         [expr {$location ne "" ? "BUFx6f at [lmap v $location { format %.1f [expr {$v / $um}] }] and spacing" : \
             ($upsized ne "" ? "driver now $upsized, and spacing" : "spacing only")}]]
 }
+# Nets named in ECO_PLAIN_NETS keep the default spacing: the incremental global route of this OpenROAD build stopped
+# with GRT-0183 (heap underflow in its 3D maze router) on such a net with the rule, and top.mk then runs the stage
+# again with the net named here (run R5: net17671)
+set plain_nets [expr {[info exists ::env(ECO_PLAIN_NETS)] ? $::env(ECO_PLAIN_NETS) : ""}]
+set spaced 0
 foreach net $slew_ndr_nets {
+    if {[$net getName] in $plain_nets} {
+        note "slew: [$net getName] keeps the default spacing (ECO_PLAIN_NETS)"
+        continue
+    }
     $net setNonDefaultRule $slew_rule
+    incr spaced
 }
-note "slew: [llength $slew_found] nets over $slew_find_ps ps at SS, $slew_buffers buffers, [llength $slew_ndr_nets] nets at twice the spacing"
+note "slew: [llength $slew_found] nets over $slew_find_ps ps at SS, $slew_buffers buffers, $spaced nets at twice the spacing"

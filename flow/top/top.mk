@@ -190,12 +190,30 @@ $(TOP)/stamps/eco: $(TOP)/route_named.odb $(TOP)/route.spef $(TOP)/balance.txt F
 		flow/top/block_edges.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
 		-- $(TOP_ROUTE_ITERATIONS) $(TOP_ECO_MARGIN) SCAN_ENABLE_HOLD=1
 
+# The incremental global route of this OpenROAD build can stop with GRT-0183 (heap underflow in its 3D maze router)
+# on a net with the slew nets' spacing rule: run R5 stopped so on net17671. The router gives no way round it, so
+# the stage then runs again from its inputs with that net named in ECO_PLAIN_NETS, which keeps it at the default
+# spacing (flow/top/eco_slew.tcl), up to three times; each stopped try's log stays as logs/eco_tryN.log. Any other
+# failure, or the same net twice, stops the flow.
+ECO_TRIES := 4
 $(TOP)/eco.odb: $(TOP)/stamps/eco
-	$(call openroad_stage,$(TOP),eco,flow/top/eco.tcl,IN_DB=$(TOP)/route_named.odb SPEF=$(TOP)/route.spef \
-		BALANCE=$(TOP)/balance.txt SDC=$(TOP_SDC) \
-		SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) HOLD_MARGIN=$(TOP_ECO_MARGIN) SCAN_ENABLE_HOLD=1 \
-		ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) REPORT_DIR=$(TOP)/reports/eco \
-		OUT_DB=$@ $(TOP_SESSION))
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@echo "flow: $(notdir $(TOP)) eco, log $(TOP)/logs/eco.log"
+	@start=$$(date +%s); plain=""; rm -f $(TOP)/logs/eco_try*.log; \
+	for try in $$(seq $(ECO_TRIES)); do \
+		if env KIT_DIR=$(KIT_DIR) REPORT_DIR=$(TOP)/reports/eco IN_DB=$(TOP)/route_named.odb SPEF=$(TOP)/route.spef \
+			BALANCE=$(TOP)/balance.txt SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) \
+			HOLD_MARGIN=$(TOP_ECO_MARGIN) SCAN_ENABLE_HOLD=1 ROUTE_THREADS=$(ROUTE_THREADS) \
+			ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) OUT_DB=$@ ECO_PLAIN_NETS="$$plain" $(TOP_SESSION) \
+			$(OPENROAD) -no_init -exit flow/top/eco.tcl > $(TOP)/logs/eco.log 2>&1; then break; fi; \
+		net=$$(sed -n 's/^\[ERROR GRT-0183\] Net \([^:]*\): heap underflow.*/\1/p' $(TOP)/logs/eco.log); \
+		if [ -z "$$net" ] || [ $$try = $(ECO_TRIES) ] || [[ " $$plain " == *" $$net "* ]]; then \
+			tail -n 30 $(TOP)/logs/eco.log; echo "flow: $(notdir $(TOP)) eco failed"; exit 1; fi; \
+		cp $(TOP)/logs/eco.log $(TOP)/logs/eco_try$$try.log; plain="$${plain:+$$plain }$$net"; \
+		echo "flow: $(notdir $(TOP)) eco: GRT-0183 on $$net, again with ECO_PLAIN_NETS=\"$$plain\""; \
+	done; \
+	echo "$$(( $$(date +%s) - start ))" > $(TOP)/logs/eco.seconds; \
+	echo "flow: $(notdir $(TOP)) eco done in $$(cat $(TOP)/logs/eco.seconds) s"
 
 # Trim on the ECO's own wires, extracted in a session of their own: the register clock's pads at SS, then the last
 # setup and hold misses at SS, TT and FF, by threshold voltage alone (flow/top/trim_balance.tcl, flow/top/trim.tcl).
