@@ -202,8 +202,16 @@ foreach inst $tap_clocks {
 # read 0.41 ps/um at 100 um and 0.34 ps/um at 140 to 280 um against 0.63 ps/um at 70 um on M4, but the
 # extraction takes a straight run as one resistor and may put its coupling at the far end: in run T18 one of the
 # split's two 211 um arms read 126 ps and the other 75 ps. The split drives both arms and is a BUFx24.
-set trunk_master BUFx16f_ASAP7_75t_L
-set split_master BUFx24_ASAP7_75t_L
+# The upper tree's repeaters take the threshold in TREE_VT: SL (super-low, the default) or L. Every register of
+# both clocks lies behind the same upper tree, or behind its copy for the register clock, so its threshold moves
+# every family alike and leaves the balance between them to the taps and pads below, which stay LVT like the
+# lane's own tree. On run R4's placement the clock tree stage read the mean register latency at 759.0 ps at SS and
+# 534.2 ps at FF with SL repeaters, against 827.0 and 558.9 ps with L (runs/clock_latency.rst).
+set tree_vt [expr {[info exists ::env(TREE_VT)] ? $::env(TREE_VT) : "SL"}]
+if {$tree_vt ni {L SL}} { error "cts: TREE_VT is L or SL, not $tree_vt" }
+set trunk_master BUFx16f_ASAP7_75t_$tree_vt
+set split_master BUFx24_ASAP7_75t_$tree_vt
+puts "cts: upper tree repeaters $trunk_master, split $split_master"
 set trunk_segment_um 110.0
 create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]

@@ -95,15 +95,17 @@ $(TOP)/lane_latency.txt: $(TOP)/stamps/lane_latency
 # Clock trees at SS: the feed, the lanes' clock pins and the register trees, then the balance at FF
 cts-top: $(TOP)/cts.odb
 
+# Threshold of the upper tree's repeaters (flow/top/cts.tcl): SL, or L as up to run R5
+TOP_TREE_VT ?= SL
 $(TOP)/stamps/cts: $(TOP)/place.odb $(TOP)/lane_latency.txt FORCE
 	@$(STAMP) $@ $(TOP)/place.odb $(TOP)/lane_latency.txt flow/top/cts.tcl flow/top/block_edges.tcl $(TOP_CLOCK) \
 		flow/common/report.tcl \
-		flow/common/picture.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION)
+		flow/common/picture.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) -- TREE_VT=$(TOP_TREE_VT)
 
 $(TOP)/cts.odb: $(TOP)/stamps/cts
 	$(call openroad_stage,$(TOP),cts,flow/top/cts.tcl,IN_DB=$(TOP)/place.odb OUT_DB=$@ SDC=$(TOP_SDC) \
 		SDC_EXPECTED=STA-1062 LANE_LATENCY=$(TOP)/lane_latency.txt REPORT_DIR=$(TOP)/reports/cts REPORT_STAGE=cts \
-		PICTURE_BOXES=$(TOP)/cts.boxes $(TOP_SESSION))
+		PICTURE_BOXES=$(TOP)/cts.boxes TREE_VT=$(TOP_TREE_VT) $(TOP_SESSION))
 	$(call openroad_stage,$(TOP),cts_FF,flow/top/clock_corner.tcl,IN_DB=$@ SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 \
 		CORNERS=FF LANE_LATENCY=$(TOP)/lane_latency.txt REPORT_DIR=$(TOP)/reports/cts $(TOP_SESSION))
 
