@@ -68,10 +68,14 @@ proc fail {text} {
 }
 set failed {}
 
-# Plant a fault on request: the register clock 40 ps late at its port
+# Plant a fault on request: the register clock 40 ps late at its port, or the core clock 100 ps late at its port
 if {[info exists ::env(FAULT)] && $::env(FAULT) eq "latency"} {
     set_clock_latency -source 40 [get_clocks axil_clk]
     puts "$label: fault: source latency of 40 ps on axil_clk"
+}
+if {[info exists ::env(FAULT)] && $::env(FAULT) eq "insertion"} {
+    set_clock_latency -source 100 [get_clocks clk]
+    puts "$label: fault: source latency of 100 ps on clk"
 }
 
 # Count the threshold voltages of each level's own cells
@@ -115,6 +119,23 @@ dict for {clock pins} [::clock_arrival::latencies] {
     }
 }
 puts "$label: clock latency of [dict size $latency] registers"
+
+# Mean register latency of the core clock against the specification's target (Top clock tree): at most 700 ps at
+# SS, over every register of clk, the lanes' included, and printed for the top's own registers too
+set latency_limit_ps 700.0
+set every_clk {}
+set top_clk {}
+dict for {register clock} $sinks {
+    if {$clock ne "clk"} continue
+    lappend every_clk [dict get $latency $register]
+    if {[string first / $register] < 0} { lappend top_clk [dict get $latency $register] }
+}
+if {![llength $every_clk] || ![llength $top_clk]} { fail "no clock latency of a clk register" }
+set figure(mean_latency) [expr {[tcl::mathop::+ {*}$every_clk] / double([llength $every_clk])}]
+set top_mean_latency [expr {[tcl::mathop::+ {*}$top_clk] / double([llength $top_clk])}]
+puts [format "%s: mean clk latency %.1f ps over %d registers (the top's own %d: %.1f ps)%s" $label \
+    $figure(mean_latency) [llength $every_clk] [llength $top_clk] $top_mean_latency \
+    [expr {$corner eq "SS" ? [format ", at most %.0f ps at SS" $latency_limit_ps] : ""}]]
 
 proc mean {values} {
     return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : "none"}]
@@ -199,8 +220,11 @@ foreach lane $lanes {
 if {[llength $far]} { lappend failed [format "top registers up to %.1f ps from the mean of %s" $worst_channel [join $far {, }]] }
 
 # Give the verdict of this corner
-set figures [format "SLVT lane %.1f%% top %.1f%%, axil_clk %+.1f ps from clk, channel registers within %.1f ps of their lane" \
-    $figure(slvt,lane) $figure(slvt,top) $difference $worst_channel]
+if {$corner eq "SS" && $figure(mean_latency) > $latency_limit_ps} {
+    lappend failed [format "mean clk latency %.1f ps over %.0f ps" $figure(mean_latency) $latency_limit_ps]
+}
+set figures [format "SLVT lane %.1f%% top %.1f%%, axil_clk %+.1f ps from clk, channel registers within %.1f ps of their lane, mean clk latency %.1f ps" \
+    $figure(slvt,lane) $figure(slvt,top) $difference $worst_channel $figure(mean_latency)]
 if {[llength $failed]} {
     puts "TARGETS FAIL $corner $figures: [join $failed {, }]"
     exit 1

@@ -17,7 +17,7 @@ CHECK_LANE_LIB ?= $(TOP_LANE_VIEWS)/dateline_lane_SS.lib
 CHECK_WORK ?= $(BUILD)/scratch_checks
 
 # Faults to plant, each of which must make its check fail:
-# SCAN_FAULT cut, swap or list; FLAT_FAULT net; LEVELS_FAULT high or missing; TARGETS_FAULT slvt or latency;
+# SCAN_FAULT cut, swap or list; FLAT_FAULT net; LEVELS_FAULT high or missing; TARGETS_FAULT slvt, latency or insertion;
 # RTL_FAULT pair; IR_FAULT lumped or cut
 SCAN_FAULT ?=
 FLAT_FAULT ?=

@@ -269,7 +269,12 @@ proc add_upper_tree {prefix port_net y targets} {
 }
 set last [lindex $lane_indices end]
 set targets [lmap index $lane_indices { list $index [lindex $lane_xs $index] $index }]
-lappend targets [list intake [node_x west] 0] [list east $east_x $last]
+# The east units' node stands midway between lane 5's branch and the east units' tap, not at the tap: in run R4
+# the node drove 187 um of wire from x = 741 to 928 um and took 72 ps at SS against 50 ps for lane 5's node, and the
+# east units, the latest family, set the latency that every other family is padded to. Split in two, the wire
+# costs less (the clock tree stage read 739.1 ps against 758.0 ps on run R4's placement, runs/clock_latency.rst).
+set east_node_x [expr {(([lindex $lane_xs [lindex $middles 1]] + [lindex $lane_xs $last]) / 2 + $east_x) / 2}]
+lappend targets [list intake [node_x west] 0] [list east $east_node_x $last]
 set nodes [add_upper_tree clock $clock_net $trunk_y $targets]
 
 # Hang every lane's clock pin and every family on its node
@@ -289,7 +294,7 @@ dict for {family inst} $families {
 # that its path to the registers has the same stages and wire as the core clock's to the east units, and the
 # two stay balanced at every corner
 set axil_y [expr {$trunk_y - round(2.16 * $dbu)}]
-set axil_nodes [add_upper_tree clock_axil $axil_net $axil_y [list [list east $east_x $last]]]
+set axil_nodes [add_upper_tree clock_axil $axil_net $axil_y [list [list east $east_node_x $last]]]
 [[$block findInst clock_tap_axil] findITerm A] connect [dict get $axil_nodes east]
 foreach net $trunk_nets {
     $net setNonDefaultRule $trunk_rule
