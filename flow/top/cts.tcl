@@ -163,6 +163,31 @@ dict for {group terms} $groups {
 }
 puts "cts: $orphans clock pins put back on their leaves"
 
+# Take out each leaf that drives only the tree builder's root buffer, and let the root buffer take its place: two
+# buffers in series there cost the east units, the latest family, about 16 ps at SS (the clock tree stage read
+# 723.0 ps against 739.1 ps on run R4's placement, runs/clock_latency.rst). The root buffer then takes the leaf's
+# pads too.
+set bypassed 0
+dict for {group kinds} $leaves {
+    dict for {kind leaf} $kinds {
+        set output [[$leaf findITerm Y] getNet]
+        set sinks [lmap term [$output getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        if {[llength $sinks] != 1} continue
+        set root [[lindex $sinks 0] getInst]
+        if {![string match clkbuf_0_* [$root getName]] || ![string match BUF* [[$root getMaster] getName]]} continue
+        set input_net [[$leaf findITerm A] getNet]
+        [$root findITerm A] disconnect
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm Y] disconnect
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $output
+        [$root findITerm A] connect $input_net
+        dict set leaves $group $kind $root
+        incr bypassed
+    }
+}
+puts "cts: $bypassed leaves taken out in front of the tree builder's root buffers"
+
 # Put the register clock's registers behind a tap of their own, to pad it like the others
 set axil_net [[$block findBTerm s_axil_aclk] getNet]
 set axil_tap [add_buffer BUFx12f_ASAP7_75t_L clock_tap_axil [node_x east] [expr {$trunk_y - round(2.16 * $dbu)}]]

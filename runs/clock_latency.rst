@@ -1,0 +1,73 @@
+Top clock latency
+=================
+
+The specification (Top clock tree) sets at most 700 ps of mean register latency at SS.
+Run R4 met every sign-off check with 760.1 ps over the top's own registers and 774.6 ps over every ``clk`` register of the flat design, the lanes' included.
+This record finds where the latency goes in R4, gives the two changes to the tree that the clock tree stage judged on R4's placement, and the run that built them.
+
+Where R4's latency goes
+-----------------------
+
+Read on R4's final database with its SS parasitics (an OpenROAD session of its own, clock arrivals midway between early and late at each buffer's output)::
+
+   stage                         lane 0     lane 5     east units
+   clock_root                      31.1       31.1       31.1
+   clock_trunk_1 .. _4            200.0      200.0      200.0
+   clock_trunk_5 (split, BUFx24)  256.8      256.8      256.8
+   clock_arm_*_1, _2              359.1      355.7      355.7
+   clock_branch_*                 399.8      395.6      395.6
+   clock_node_*                   450.1      449.3      467.6
+   pads, lane tap (lane pin)      528.2      527.8
+   clock_tap_east, _east_east                             502.2
+   wire buffer, leaf                                      555.3
+   three tree levels, one pad                             679.5 (a clock gate's input)
+   registers, mean                 780.1      779.6      754.6
+
+Every family lies behind the same ten stages of the upper tree, 450 ps at SS, and is padded with BUFx4 cells up to the latest family.
+The latest family is the east units (9,033 registers, 139 clock gates): their node drives 187 um of wire from lane 5's branch at x = 741 um to the east units' tap at x = 928 um and takes 72 ps against 50 ps for lane 5's node, and below the node they pass a family tap, a region tap, a buffer that the 70 um wire limit adds, a leaf and the tree builder's three levels before their clock gates.
+So each lane's clock pin carries two BUFx4 pads, 51 ps at SS, to meet them.
+
+``make check-targets`` now measures the mean latency too, over every ``clk`` register of the flat design (the lanes' included) with the same measurement as its other figures, and fails above 700 ps at SS.
+On R4's final netlists and parasitics it read::
+
+   check_targets: SS: mean clk latency 774.6 ps over 33330 registers (the top's own 11832: 760.2 ps), at most 700 ps at SS
+   check_targets: FF: mean clk latency 517.2 ps over 33330 registers (the top's own 11832: 506.2 ps)
+   FAIL check-targets SS ...: mean clk latency 774.6 ps over 700 ps
+
+Changes judged at the clock tree stage
+--------------------------------------
+
+Each change was run as the clock tree stage alone on R4's placed database (``place.odb``), with R4's lane views and lane latency, and judged by the stage's own estimate on placement wires (the report ``clock_balance_SS.txt`` and, in a session of its own, ``clock_balance_FF.txt``).
+The estimate reads later than the routed and extracted tree: R4's stage read 827.0 ps at SS where the final database reads 760.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mean, top's registers, SS (ps)
+     - FF (ps)
+     - Latest family
+     - Lane pin pads
+   * - R4 as built: upper tree in LVT (BUFx16f, split BUFx24), east node at the east units' tap
+     - 827.0
+     - 558.9
+     - east units
+     - 2 or 3
+   * - E1: upper tree in SLVT
+     - 759.0
+     - 534.2
+     - east units
+     - 2 or 3
+   * - E2: E1, and the east node midway between lane 5's branch and the east units' tap
+     - 740.5
+     - 516.8
+     - east units
+     - 1 or 2
+
+E1 swaps the upper tree's repeaters, root, trunk, split, arms, branches and nodes, to their SLVT twins (``TOP_TREE_VT``, default SL), in both the core clock's tree and the register clock's copy.
+Every register of both clocks lies behind that tree, so it moves every family alike: the skew of each region against its reference stayed within the pads' rounding of R4's at SS and FF (the one exception, lane 5's channel registers at -17.1 ps at SS and -25.5 ps at FF against +7.7 and -11.1 ps, is one pad fewer from rounding, and E2 put them back at +7.7 and -11.1 ps).
+The taps and pads below the nodes stay LVT, like the lane's own tree, because they set the balance between families across corners.
+E2 moves the east units' node, in both trees, to the middle of its 187 um wire, so that the node and the tap each drive about half of it.
+
+Both are in commit ``5105617``.
+The east units still set the latency after E2; taking out the stages below their node (the region tap, the wire buffer, the leaf in front of the tree builder's own root buffer) is the next step and was not tried.
