@@ -63,11 +63,18 @@ The estimate reads later than the routed and extracted tree: R4's stage read 827
      - 516.8
      - east units
      - 1 or 2
+   * - E3: E2, and each leaf that drives only the tree builder's root buffer taken out
+     - 724.5
+     - not read
+     - east units
+     - 0 or 1
 
 E1 swaps the upper tree's repeaters, root, trunk, split, arms, branches and nodes, to their SLVT twins (``TOP_TREE_VT``, default SL), in both the core clock's tree and the register clock's copy.
 Every register of both clocks lies behind that tree, so it moves every family alike: the skew of each region against its reference stayed within the pads' rounding of R4's at SS and FF (the one exception, lane 5's channel registers at -17.1 ps at SS and -25.5 ps at FF against +7.7 and -11.1 ps, is one pad fewer from rounding, and E2 put them back at +7.7 and -11.1 ps).
 The taps and pads below the nodes stay LVT, like the lane's own tree, because they set the balance between families across corners.
 E2 moves the east units' node, in both trees, to the middle of its 187 um wire, so that the node and the tap each drive about half of it.
 
-Both are in commit ``5105617``.
-The east units still set the latency after E2; taking out the stages below their node (the region tap, the wire buffer, the leaf in front of the tree builder's own root buffer) is the next step and was not tried.
+E3 takes out the leaf buffer in front of the tree builder's root buffer wherever the leaf drives nothing else (16 leaves), so that the region tap drives the root buffer, which also takes the leaf's pads.
+It saves one stage below the east units' node; the lanes then need at most one pad, and the 26 ps step of a pad shows: lane 4's pin read 492.1 ps against its aim of 480.9 ps and the other lanes 466.7 to 474.1 ps, so the lanes' channel registers read -8.3 to +23.0 ps from their lane's reference at SS (R4's stage: +3.5 to +15.1 ps), and the register clock -10.6 ps from ``clk`` before the routed balance stage.
+
+E1 and E2 are in commit ``5105617`` and E3 in ``3f4d48e``.

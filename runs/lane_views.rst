@@ -52,3 +52,37 @@ It did not finish: the top's ECO stopped in its incremental global route::
 Up to there the top on the corrected views read: setup +6.6 ps and hold +3.6 ps at global route (R4: +4.7 and +7.6 ps); setup -9.5 ps and hold -20.9 ps on the route stage's wires when the ECO began, setup +0.8 ps after its threshold swaps and sizing, and 2,306 hold cells (R4: 2,285).
 So the corrected views did not change what the top needs in hold repair, and the ECO's 15% early derate on the lanes' clock-to-output, which the corrected early arc makes unneeded, was still in place.
 The stop is not read as a fault of the views; the ECO's global route has no answer to GRT-0183 yet, and R5's build was not used for any figure here.
+
+Run R5c: R5 continued from its ECO
+----------------------------------
+
+Run R5c is ``make signoff LANE_VIEW_WRITER=corrected`` on a clone of commit ``afeea1c`` with ``build/`` R5's build folder: every stage before the top's ECO had the same inputs as in R5 and was not redone.
+Commit ``afeea1c`` runs the ECO again when its incremental global route stops with GRT-0183 on a net, with that net named in ``ECO_PLAIN_NETS``, which keeps it at the default spacing (``flow/top/top.mk``, ``flow/top/eco_slew.tcl``); the stopped try's log is kept as ``logs/eco_try1.log``::
+
+   flow: dateline_top eco: GRT-0183 on net17671, again with ECO_PLAIN_NETS="net17671"
+   eco: slew: net17671 keeps the default spacing (ECO_PLAIN_NETS)
+   eco: hold buffers added: 2306, cells resized: 13
+   eco: 2 markers left
+   trim_balance: before: axil_clk minus clk -3.7 ps at SS over 195 and 741 registers, goal 6.0
+   trim: after: 17 cells swapped, setup 6.2 ps, hold -10.5 ps
+
+The second try routed; the two tries took 5,623 s together, beside two other runs.
+The trim's last hold reading, -10.5 ps on ``u_link5_stage0.east_out[6]/D``, is a path from lane 5's pin straight into a link register with no cell to swap, read with the lanes' clock-to-output taken 15% early, which the ECO and the trim keep on top of the corrected view's early arc.
+
+Sign-off: the lane ends in SIGNOFF PASS (29 passed, the same lane as R4).
+The top ends in SIGNOFF FAIL on ``electrical`` alone, 29 checks passed, with setup +8.4 ps and hold +1.2 ps in the slack check::
+
+   fail slew/func/SS: 2 pins over; worst slew_eco30305/A 0.6295 ns (at most 0.32), _32993_/D 0.3805 ns (at most 0.32)
+
+Both pins are on nets of the ECO's slew repair:
+
+* ``net17671`` is the net that the retry left at the default spacing. It runs 88 um from a BUFx3 at x = 740 um along the north channel to its slew buffer, and its final extraction has 91 resistors in series, 8,367 ohm, and 54.4 fF. So the retry's answer to GRT-0183 costs the net the rule that its slew repair counts on, and is not a fix.
+* ``_32993_/D`` hangs on the slew buffer of ``net18900``. The net's midpoint lay inside lane 0, so the repair put the buffer beside the driver in the north channel at x = 310 um, and the buffer drives 306 um west and 52 um south to the intake alone. A net whose midpoint lies over a lane has no buffer along its length.
+
+The own checks (commit ``afeea1c``'s, which have no latency target yet) all passed on R5c's final databases, the lane abstract among them, on a top built on the corrected views:
+
+* ``make check-lane-abstract``: 12 figures within 10 ps of flat timing, the largest 6.4 ps (SS, lane inputs, setup); lane outputs' hold +41.9 ps at SS, +24.4 ps at TT and +9.0 ps at FF flat, the last on ``u_link5_stage0.east_out[6]/D``, the path that the trim read at -10.5 ps with its extra early derate.
+* ``make check-flat-timing``: func setup +8.4 ps at SS, hold +1.2 ps at FF, +9.3 ps at TT, +19.3 ps at SS; shift setup +2,892.5 ps, hold as in func.
+* scan shift, levels (VDD 1.812%, VSS 1.769%), targets (AXI4-Lite -3.7, -8.3 and -5.3 ps from ``clk`` at SS, FF and TT), RTL merges, IR levels (0.977% and 1.019% at the top), pin order: pass.
+
+R5c is not the top of any figure elsewhere; it shows the corrected views through a whole top run, and these two faults of the ECO's slew repair.
