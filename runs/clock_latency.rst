@@ -78,3 +78,31 @@ E3 takes out the leaf buffer in front of the tree builder's root buffer wherever
 It saves one stage below the east units' node; the lanes then need at most one pad, and the 26 ps step of a pad shows: lane 4's pin read 492.1 ps against its aim of 480.9 ps and the other lanes 466.7 to 474.1 ps, so the lanes' channel registers read -8.3 to +23.0 ps from their lane's reference at SS (R4's stage: +3.5 to +15.1 ps), and the register clock -10.6 ps from ``clk`` before the routed balance stage.
 
 E1 and E2 are in commit ``5105617`` and E3 in ``3f4d48e``.
+The flow now holds all three behind one setting, ``TOP_TREE=short``; the default, ``TOP_TREE=lvt``, builds the tree as R4 did (on R4's placement its clock tree stage wrote the same reports and placement, byte for byte, as R4's).
+
+Runs R6 and R7
+--------------
+
+Both are ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty ``build/``, with the corrected lane views, which those commits made the default.
+
+* R6, commit ``5105617`` (E1 and E2): the clock tree stage aimed every register at 738.1 ps at SS; global route read setup +6.5 ps and hold +7.7 ps. The route stage's extraction put the lanes' registers at 689.2 to 724.8 ps at SS. It was stopped in the ECO's detailed route to give its cores to R7, and recorded no other figure.
+* R7, commit ``3f4d48e`` (E1 to E3): the clock tree stage aimed every register at 721.9 ps; global route read setup +10.5 ps and hold +6.9 ps; the route stage's extraction put the lanes' registers at 676.1 to 690.1 ps.
+
+On R7's final netlists and parasitics, ``make check-targets`` read::
+
+   check_targets: SS: mean clk latency 682.3 ps over 33330 registers (the top's own 11832: 680.8 ps), at most 700 ps at SS
+   TARGETS PASS SS SLVT lane 0.6% top 2.3%, axil_clk +4.0 ps from clk, channel registers within 24.6 ps of their lane, mean clk latency 682.3 ps
+   check_targets: FF: mean clk latency 476.1 ps over 33330 registers (the top's own 11832: 470.8 ps)
+
+So the short tree meets the target at SS, 92.3 ps below R4, with the register clock within 4.0 ps of ``clk`` and the channel registers within 24.6 ps of their lane.
+The FF figure, 476.1 ps, is above the 450 ps that the specification derives from an assumed ratio of corners.
+
+R7's top did not close: its ECO left setup at -229.2 ps at SS on the ECO's own wires, and the trim took it to -143.4 ps on ``u_stage5.tbl_addr_out[6]`` and ``u_stage5.tbl_data_out[25]``.
+Each path runs from a table entry register in the registers block through a hold cell that the ECO added (HB4xp67) to the stage register of lane 5's table channel, 21 to 40 um away::
+
+   trim:   setup u_stage5.tbl_addr_out[6]$_DFF_P_/D: -143.4 ps by the plan, through u_control.u_table_entry.q[70]$_DFF_P_ (SDFHx1_ASAP7_75t_L, 444.4 ps), hold30752 (HB4xp67_ASAP7_75t_SL, 357.8 ps)
+
+The delay is in the wires, not the cells: the register's net ``_00750_`` (two loads within 20 um) read 10.7 fF and 2,004 ohm on the route stage's wires and 65.5 fF and 14,030 ohm, 172 resistors in series, on the ECO's.
+The ECO's incremental global route gave it 236 guide boxes, a staircase of M2 and M3 steps one grid cell long along the north channel, where the route stage had given it 10 (one straight run of M2); the hold cell's own 21 um net got 43.
+It is the same kind of wire as ``net17671`` in run R5c (8,367 ohm over 88 um).
+The ECO's global route runs without the global route stage's layer adjustments and without its closing of the gaps between lanes, and routes only the changed nets over the others' guides.

@@ -11,6 +11,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# The tree: "lvt", as built up to run R4, or "short", three changes for less latency (runs/clock_latency.rst): the
+# upper tree's repeaters in SLVT, the east units' node midway along its wire, and no leaf in front of the tree
+# builder's root buffer
+set tree [expr {[info exists ::env(TREE)] ? $::env(TREE) : "lvt"}]
+if {$tree ni {lvt short}} { error "cts: TREE is lvt or short, not $tree" }
+puts "cts: tree $tree"
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -166,9 +173,9 @@ puts "cts: $orphans clock pins put back on their leaves"
 # Take out each leaf that drives only the tree builder's root buffer, and let the root buffer take its place: two
 # buffers in series there cost the east units, the latest family, about 16 ps at SS (the clock tree stage read
 # 723.0 ps against 739.1 ps on run R4's placement, runs/clock_latency.rst). The root buffer then takes the leaf's
-# pads too.
+# pads too. Only in the short tree.
 set bypassed 0
-dict for {group kinds} $leaves {
+dict for {group kinds} [expr {$tree eq "short" ? $leaves : {}}] {
     dict for {kind leaf} $kinds {
         set output [[$leaf findITerm Y] getNet]
         set sinks [lmap term [$output getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
@@ -227,13 +234,12 @@ foreach inst $tap_clocks {
 # read 0.41 ps/um at 100 um and 0.34 ps/um at 140 to 280 um against 0.63 ps/um at 70 um on M4, but the
 # extraction takes a straight run as one resistor and may put its coupling at the far end: in run T18 one of the
 # split's two 211 um arms read 126 ps and the other 75 ps. The split drives both arms and is a BUFx24.
-# The upper tree's repeaters take the threshold in TREE_VT: SL (super-low, the default) or L. Every register of
+# The upper tree's repeaters are SLVT in the short tree, else LVT. Every register of
 # both clocks lies behind the same upper tree, or behind its copy for the register clock, so its threshold moves
 # every family alike and leaves the balance between them to the taps and pads below, which stay LVT like the
 # lane's own tree. On run R4's placement the clock tree stage read the mean register latency at 759.0 ps at SS and
 # 534.2 ps at FF with SL repeaters, against 827.0 and 558.9 ps with L (runs/clock_latency.rst).
-set tree_vt [expr {[info exists ::env(TREE_VT)] ? $::env(TREE_VT) : "SL"}]
-if {$tree_vt ni {L SL}} { error "cts: TREE_VT is L or SL, not $tree_vt" }
+set tree_vt [expr {$tree eq "short" ? "SL" : "L"}]
 set trunk_master BUFx16f_ASAP7_75t_$tree_vt
 set split_master BUFx24_ASAP7_75t_$tree_vt
 puts "cts: upper tree repeaters $trunk_master, split $split_master"
@@ -298,7 +304,8 @@ set targets [lmap index $lane_indices { list $index [lindex $lane_xs $index] $in
 # the node drove 187 um of wire from x = 741 to 928 um and took 72 ps at SS against 50 ps for lane 5's node, and the
 # east units, the latest family, set the latency that every other family is padded to. Split in two, the wire
 # costs less (the clock tree stage read 739.1 ps against 758.0 ps on run R4's placement, runs/clock_latency.rst).
-set east_node_x [expr {(([lindex $lane_xs [lindex $middles 1]] + [lindex $lane_xs $last]) / 2 + $east_x) / 2}]
+set east_node_x [expr {$tree eq "short" ? \
+    (([lindex $lane_xs [lindex $middles 1]] + [lindex $lane_xs $last]) / 2 + $east_x) / 2 : $east_x}]
 lappend targets [list intake [node_x west] 0] [list east $east_node_x $last]
 set nodes [add_upper_tree clock $clock_net $trunk_y $targets]
 

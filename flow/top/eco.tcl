@@ -1,7 +1,8 @@
 # Top ECO: clock balance, setup, slew and hold on the routed, extracted wires
 # Variables: IN_DB, SPEF (its extracted wires), OUT_DB, SDC, REPORT_DIR, ROUTE_THREADS, ROUTE_ITERATIONS, KIT_DIR,
 # CORNERS (SS FF), HOLD_MARGIN (ps, default 5), SCAN_ENABLE_HOLD (default 0),
-# BALANCE (the clock balance stage's pads, none when empty), SLEW_FIND_PS (default 270)
+# BALANCE (the clock balance stage's pads, none when empty), SLEW_FIND_PS (default 270), ECO_GLOBAL_ROUTE
+# (incremental, the default, or full; with full, LAYER_ADJUSTMENT and M2_ADJUSTMENT as at the global route stage)
 
 source flow/common/load.tcl
 source flow/common/rc.tcl
@@ -53,7 +54,15 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-global_route -start_incremental
+# The global route of the changes: incremental routes only the changed nets, over the other nets' guides from the
+# route stage; full routes every net again as the global route stage does, with its layer adjustments and its
+# gaps between the lanes closed below M7. In run R7 the incremental route gave a changed net two loads within
+# 20 um 236 guide boxes, a staircase of one-cell M2 and M3 steps along the north channel (14,030 ohm once routed
+# in detail, against 2,004 ohm on the route stage's wires), and a full route on the same database gave it 16
+# (runs/clock_latency.rst).
+set eco_route [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] ? $::env(ECO_GLOBAL_ROUTE) : "incremental"}]
+if {$eco_route ni {incremental full}} { error "eco: ECO_GLOBAL_ROUTE is incremental or full, not $eco_route" }
+if {$eco_route eq "incremental"} { global_route -start_incremental }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 foreach inst [$block getInsts] {
@@ -209,7 +218,7 @@ foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_pa
     note "  still under 0 ps of hold: [get_full_name [get_property $end endpoint]] [format %.1f [get_property $end slack]] ps"
 }
 if {![llength $added] && ![llength $resized]} {
-    global_route -end_incremental
+    if {$eco_route eq "incremental"} { global_route -end_incremental }
     foreach cell $over_blocks { $cell setType BLOCK }
     source flow/top/block_edges.tcl
     note "routing blockages beside the lanes taken off: [remove_block_edge_blockages]"
@@ -231,9 +240,18 @@ foreach net $slew_ndr_nets { dict set changed [$net getName] $net }
 dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+if {$eco_route eq "full"} {
+    set_global_routing_layer_adjustment M2-M7 $::env(LAYER_ADJUSTMENT)
+    set_global_routing_layer_adjustment M2 $::env(M2_ADJUSTMENT)
+    source flow/common/block_gaps.tcl
+    note "gaps between the lanes closed below M7: [close_block_gaps M7 $over_blocks]"
+    global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt
+    note "every net routed again globally, [dict size $changed] of them changed"
+} else {
+    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+    note "nets routed again globally: [dict size $changed]"
+}
 foreach cell $over_blocks { $cell setType BLOCK }
-note "nets routed again globally: [dict size $changed]"
 
 # Then route every signal net again in detail on its guides. With the other wires kept, the router stopped with
 # DRT-1231 (a pin without access point) on pins whose nets had not changed, in runs T7 and T8, also with the nets

@@ -95,17 +95,18 @@ $(TOP)/lane_latency.txt: $(TOP)/stamps/lane_latency
 # Clock trees at SS: the feed, the lanes' clock pins and the register trees, then the balance at FF
 cts-top: $(TOP)/cts.odb
 
-# Threshold of the upper tree's repeaters (flow/top/cts.tcl): SL, or L as up to run R5
-TOP_TREE_VT ?= SL
+# The top's clock tree (flow/top/cts.tcl): lvt, as signed off in run R4, or short, the three changes for less
+# latency that run R7 built (runs/clock_latency.rst)
+TOP_TREE ?= lvt
 $(TOP)/stamps/cts: $(TOP)/place.odb $(TOP)/lane_latency.txt FORCE
 	@$(STAMP) $@ $(TOP)/place.odb $(TOP)/lane_latency.txt flow/top/cts.tcl flow/top/block_edges.tcl $(TOP_CLOCK) \
 		flow/common/report.tcl \
-		flow/common/picture.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) -- TREE_VT=$(TOP_TREE_VT)
+		flow/common/picture.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) -- TREE=$(TOP_TREE)
 
 $(TOP)/cts.odb: $(TOP)/stamps/cts
 	$(call openroad_stage,$(TOP),cts,flow/top/cts.tcl,IN_DB=$(TOP)/place.odb OUT_DB=$@ SDC=$(TOP_SDC) \
 		SDC_EXPECTED=STA-1062 LANE_LATENCY=$(TOP)/lane_latency.txt REPORT_DIR=$(TOP)/reports/cts REPORT_STAGE=cts \
-		PICTURE_BOXES=$(TOP)/cts.boxes TREE_VT=$(TOP_TREE_VT) $(TOP_SESSION))
+		PICTURE_BOXES=$(TOP)/cts.boxes TREE=$(TOP_TREE) $(TOP_SESSION))
 	$(call openroad_stage,$(TOP),cts_FF,flow/top/clock_corner.tcl,IN_DB=$@ SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 \
 		CORNERS=FF LANE_LATENCY=$(TOP)/lane_latency.txt REPORT_DIR=$(TOP)/reports/cts $(TOP_SESSION))
 
@@ -162,6 +163,8 @@ $(TOP)/route.odb: $(TOP)/stamps/route
 # The repair holds 12 ps of hold: run T19's ECO left every endpoint at +5.0 ps on its wires, and sign-off read
 # four scan paths at -2.4 ps at FF after the changed nets were routed again and extracted (7.4 ps lost).
 TOP_ECO_MARGIN ?= 12
+# The ECO's global route of the changes (flow/top/eco.tcl): incremental, as signed off in run R4, or full
+TOP_ECO_GLOBAL_ROUTE ?= incremental
 eco-top: $(TOP)/eco.odb
 
 # Nets named as an instance get names of their own first, so that the timer reads their extracted wires
@@ -189,8 +192,9 @@ $(TOP)/balance.txt: $(TOP)/stamps/balance
 
 $(TOP)/stamps/eco: $(TOP)/route_named.odb $(TOP)/route.spef $(TOP)/balance.txt FORCE
 	@$(STAMP) $@ $< $(TOP)/route.spef $(TOP)/balance.txt flow/top/eco.tcl flow/top/eco_swap.tcl flow/top/eco_slew.tcl \
-		flow/top/block_edges.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
-		-- $(TOP_ROUTE_ITERATIONS) $(TOP_ECO_MARGIN) SCAN_ENABLE_HOLD=1
+		flow/top/block_edges.tcl flow/common/block_gaps.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
+		-- $(TOP_ROUTE_ITERATIONS) $(TOP_ECO_MARGIN) SCAN_ENABLE_HOLD=1 ECO_GLOBAL_ROUTE=$(TOP_ECO_GLOBAL_ROUTE) \
+		"$(TOP_ADJUSTMENTS)"
 
 # The incremental global route of this OpenROAD build can stop with GRT-0183 (heap underflow in its 3D maze router)
 # on a net with the slew nets' spacing rule: run R5 stopped so on net17671. The router gives no way round it, so
@@ -206,7 +210,8 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco
 		if env KIT_DIR=$(KIT_DIR) REPORT_DIR=$(TOP)/reports/eco IN_DB=$(TOP)/route_named.odb SPEF=$(TOP)/route.spef \
 			BALANCE=$(TOP)/balance.txt SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 $(REPAIR_CORNERS) \
 			HOLD_MARGIN=$(TOP_ECO_MARGIN) SCAN_ENABLE_HOLD=1 ROUTE_THREADS=$(ROUTE_THREADS) \
-			ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) OUT_DB=$@ ECO_PLAIN_NETS="$$plain" $(TOP_SESSION) \
+			ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) OUT_DB=$@ ECO_PLAIN_NETS="$$plain" \
+			ECO_GLOBAL_ROUTE=$(TOP_ECO_GLOBAL_ROUTE) $(TOP_ADJUSTMENTS) $(TOP_SESSION) \
 			$(OPENROAD) -no_init -exit flow/top/eco.tcl > $(TOP)/logs/eco.log 2>&1; then break; fi; \
 		net=$$(sed -n 's/^\[ERROR GRT-0183\] Net \([^:]*\): heap underflow.*/\1/p' $(TOP)/logs/eco.log); \
 		if [ -z "$$net" ] || [ $$try = $(ECO_TRIES) ] || [[ " $$plain " == *" $$net "* ]]; then \
