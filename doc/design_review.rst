@@ -118,8 +118,8 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
    * - R3-1
      - The top's registers sit at about 1 ns of clock latency at SS, so the derates take about 140 ps of setup at SS and 90 ps of hold at FF from every port path, and the write master's inputs and ``scan_in`` keep only 11 to 21 ps of setup and hold together.
      - serious
-     - Port-path window and latency target derived in the specification; upper tree of equal branches on M6 and M7 at three times the width (twice the width in T19 left even multiples of the minimum width, which the deck forbids), repeaters about 100 um apart.
-     - Runs T18, T19 and R1, latency and skew per family at SS, TT and FF (``runs/top_closure.rst``, ``runs/release_1_0.rst``).
+     - Port-path window and latency target derived in the specification; upper tree of equal branches on M6 and M7 at three times the width (twice the width in T19 left even multiples of the minimum width, which the deck forbids), repeaters about 100 um apart. A shorter tree (``TOP_TREE=short``: SLVT upper tree, the east units' node midway along its wire, no leaf in front of the tree builder's root buffers), not yet the default.
+     - Runs T18, T19 and R1, latency and skew per family at SS, TT and FF (``runs/top_closure.rst``, ``runs/release_1_0.rst``). ``make check-targets`` holds the mean ``clk`` register latency to 700 ps at SS and fails with a planted 100 ps of source latency: R4 774.6 ps (not met, pending), R7 with the short tree 682.3 ps (``runs/clock_latency.rst``).
    * - R3-2
      - Port-path hold mended after routing is read too hopefully: a replaced cell loses its extracted wires, new cells have none, and a two-corner session misreads the generated clock.
      - serious

@@ -94,6 +94,11 @@ On R7's final netlists and parasitics, ``make check-targets`` read::
    TARGETS PASS SS SLVT lane 0.6% top 2.3%, axil_clk +4.0 ps from clk, channel registers within 24.6 ps of their lane, mean clk latency 682.3 ps
    check_targets: FF: mean clk latency 476.1 ps over 33330 registers (the top's own 11832: 470.8 ps)
 
+With a planted fault, 100 ps of source latency on ``clk`` (``TARGETS_FAULT=insertion``), the same check on the same files failed::
+
+   check_targets: SS: mean clk latency 782.3 ps over 33330 registers (the top's own 11832: 780.8 ps), at most 700 ps at SS
+   FAIL check-targets SS ...: axil_clk -96.0 ps from clk, mean clk latency 782.3 ps over 700 ps
+
 So the short tree meets the target at SS, 92.3 ps below R4, with the register clock within 4.0 ps of ``clk`` and the channel registers within 24.6 ps of their lane.
 The FF figure, 476.1 ps, is above the 450 ps that the specification derives from an assumed ratio of corners.
 
@@ -106,3 +111,24 @@ The delay is in the wires, not the cells: the register's net ``_00750_`` (two lo
 The ECO's incremental global route gave it 236 guide boxes, a staircase of M2 and M3 steps one grid cell long along the north channel, where the route stage had given it 10 (one straight run of M2); the hold cell's own 21 um net got 43.
 It is the same kind of wire as ``net17671`` in run R5c (8,367 ohm over 88 um).
 The ECO's global route runs without the global route stage's layer adjustments and without its closing of the gaps between lanes, and routes only the changed nets over the others' guides.
+
+R7's sign-off: the lane ends in SIGNOFF PASS (28 passed); the top in SIGNOFF FAIL on ``slack`` and ``electrical``, 27 checks passed, DRC among them::
+
+   fail setup/func/SS: -0.14344 ns (at least 0), u_control.u_table_entry.q[70]$_DFF_P_/QN to u_stage5.tbl_addr_out[6]$_DFF_P_/D; 2 of 25572 endpoints miss, by 0.2709 ns in all
+   fail slew/func/SS: 8 pins over; worst hold30752/A 1.607 ns (at most 0.32), u_stage5.tbl_data_out[25]$_DFF_P_/D 1.605 ns (at most 0.32)
+   fail capacitance/func/SS: 3 pins over; worst hold32202/Y 62.36 fF (at most 23.04), hold30238/Y 57.57 fF (at most 23.04)
+
+Hold was met (+3.4 ps at FF), and every pin over a limit lies on the staircase nets.
+
+The ECO's global route
+----------------------
+
+The ECO's global route of the changes was run three ways on R7's database, each time the ECO alone up to its global route, then counting the guide boxes of the 4,913 changed nets:
+
+* as in R7 (incremental): 49,189 boxes; ``_00750_`` 236, the hold cells' nets ``net30751`` 43 and ``net32201`` 167;
+* incremental, with the global route stage's layer adjustments and lane gaps set just before it: the same 49,189, since the incremental route keeps the grid that it started with;
+* full (``global_route -congestion_iterations 50`` over every net, with the stage's adjustments and lane gaps): 44,603 boxes; ``_00750_`` 16, ``net30751`` 10, ``net32201`` 9.
+
+The full route on R5's database also ran through without GRT-0183, with ``net17671`` at twice the spacing, where R5's incremental route had stopped.
+The flow holds it behind ``TOP_ECO_GLOBAL_ROUTE=full``; the default stays incremental, as in R4.
+Some nets keep staircases in both ways (``net15634``: 514 and 450 boxes), and they had them on the route stage's wires too (10,950 ohm); none of them lies on a path near its limit in R7.

@@ -350,3 +350,36 @@ Area is the core area of the level.
      - not routed after the ECO
      - 140,056
      - :doc:`lane_views`
+   * - R5c
+     - top: R5 continued from its ECO, whose retry after GRT-0183 keeps the stopped net at the default spacing (``make signoff LANE_VIEW_WRITER=corrected`` on R5's build)
+     - afeea1c
+     - ECO (second try), trim, GDS, views, both sign-off runs (lane SIGNOFF PASS, top SIGNOFF FAIL on electrical), own checks (all pass)
+     - +8.4 (signoff)
+     - 0 (signoff)
+     - +1.2 at FF (signoff)
+     - 0
+     - 0 (signoff DRC)
+     - 140,056
+     - :doc:`lane_views`
+   * - R6
+     - both levels from a clean clone with ``make signoff``: SLVT upper tree and the east units' node midway (E1, E2), corrected lane views
+     - 5105617
+     - top ECO: stopped in its detailed route to give its cores to R7
+     - +6.5 at global route (flow report)
+     - not read
+     - +7.7 at global route (flow report)
+     - 0
+     - not routed after the ECO
+     - 140,056
+     - :doc:`clock_latency`
+   * - R7
+     - both levels from a clean clone with ``make signoff``: the short tree (E1 to E3), corrected lane views
+     - 3f4d48e
+     - lane and top to GDS, views, both sign-off runs (lane SIGNOFF PASS, top SIGNOFF FAIL on slack and electrical), own checks
+     - top -143.4 (signoff), on two paths over staircase wires of the ECO's global route
+     - -270.9 (signoff, 2 endpoints)
+     - +3.4 at FF (signoff)
+     - 0
+     - 0 (signoff DRC)
+     - 140,056
+     - :doc:`clock_latency`

@@ -8,8 +8,9 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 
 **Sign-off status.**
 The sign-off command passes both levels on run R4, a clean build of commit 7aaab77 (`make signoff` from a clean clone with `build/` empty): SIGNOFF PASS on the lane (28 checks passed) and on the top (29 passed), and `signoff run --release` on each level ends in SIGNOFF PASS too (lane 29 passed, top 30, with the `record` check comparing against R4's own figures). The top meets setup by 15.0 ps at SS and hold by 7.3 ps at FF.
-Commits after 7aaab77 add the corrected lane view writer behind a setting whose default writes the same views as before, and records; `.ci/run` passed on commit b4fbd35 in 695 s.
-Two targets of the specification are not met, and each stays listed in `signoff/pending`: the lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed, the one own check that fails), and the top's registers sit at a mean clock latency of 760 ps at SS against 700 ps.
+Later commits leave the default flow's decisions as in R4 and hold three changes behind settings, none of them signed off yet: the corrected lane view writer (`LANE_VIEW_WRITER=corrected`), a shorter top clock tree (`TOP_TREE=short`) and a full global route in the top's ECO (`TOP_ECO_GLOBAL_ROUTE=full`). The default flow was not rebuilt end to end after 7aaab77: its clock tree stage, whose script was restructured, was run again on R4's placement and wrote the same reports and placement byte for byte; the stock view writer writes the same views byte for byte; the ECO's default path runs the same commands as before, its new retry acting only after a GRT-0183 stop, which R4 did not meet.
+Two targets of the specification are not met with the default flow, and each stays listed in `signoff/pending`: the lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed), and the mean clock latency of the registers is 774.6 ps at SS against 700 ps (`make check-targets`, which now measures it). Both own checks fail on R4, so `make signoff` ends with exit status 2.
+Run R7, a clean build with the corrected views and the short tree, met both (lane abstract checked in R5c within 6.4 ps; latency 682.3 ps at SS), but its top failed sign-off on setup (-143.4 ps) and slew, on wires that the ECO's incremental global route had routed as staircases ([runs/clock_latency.rst](runs/clock_latency.rst)); run R8 tries the full global route in the ECO on R7's database.
 
 ## Targets and results
 
@@ -23,7 +24,7 @@ Every figure comes from run R4 (commit 7aaab77, `make signoff` from a clean clon
 | Core clock, setup at SS with OCV | 0.9375 ns, WNS at or above 0 | lane +19.8 ps; top +15.0 ps in func, +4.68 ns in shift, and the same in flat timing of both levels | R4 sign-off, `make check-flat-timing` |
 | AXI4-Lite clock | 1.875 ns | met | R4 sign-off |
 | Hold at SS and FF | at least 0 | lane +2.8 ps; top +7.3 ps at FF, +13.0 ps at TT, +16.3 ps at SS, in func and shift | R4 sign-off |
-| Clock latency at the top's registers | derived in the specification, at most 700 ps at SS | 760 ps mean at SS, 600 ps at TT, 506 ps at FF (T15: about 1,030 ps at SS); not met | R4, `reports/final/clock_balance_*.txt` |
+| Clock latency of the registers | derived in the specification, at most 700 ps mean at SS | 774.6 ps at SS over every `clk` register, the top's own 760.2 ps; 517.2 ps at FF (T15: about 1,030 ps at SS); not met. The short tree, not signed off: 682.3 ps at SS, 476.1 ps at FF (R7) | `make check-targets` on R4 and R7 |
 | Lane cells | about 24,000 (16,000 after the first synthesis) | 15,896 after synthesis, 26,246 placed | R1 (R4 rebuilt the same lane) |
 | Top cells | about 16,000 (28,600 after the first synthesis) | 28,595 after synthesis, 154,078 placed with the lanes' abstracts apart | R4 |
 | SRAM macros | 72 | 72 (12 in each lane) | R4 |
@@ -47,10 +48,11 @@ The top's last timing misses of R1 came from its ECO: the ECO decides on the rou
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed). Measured on R1's lane, `write_timing_model` counts the constraints' 10 fF output load into the clock-to-output table, writes a single clock-to-output table of the latest arrival that the top also uses for hold, writes the input checks without the derates, and writes them at 0 ps pin slew. The flow now holds a writer that corrects all four (`LANE_VIEW_WRITER=corrected`); with its views in place of the stock ones on R3's databases, `make check-lane-abstract` passed within 7.0 ps and the sign-off slack check of the top passed unchanged ([runs/lane_views.rst](runs/lane_views.rst)). The default stays the stock writer until a top built on the corrected views has been through a run of its own, since they change what the top's whole flow reads at the lane pins; the first such build, run R5, stopped in the top's ECO, whose incremental global route failed with GRT-0183 on a slew-repaired net, and has no answer yet. Flat timing covers these paths and passes, and the top's ECO and trim take the lanes' clock-to-output 15% early for hold meanwhile.
-- The mean register latency at the top is 760 ps at SS, above the specification's target of 700 ps.
+- The lane's Liberty view from the default writer reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed). Measured on R1's lane, `write_timing_model` counts the constraints' 10 fF output load into the clock-to-output table, writes a single clock-to-output table of the latest arrival that the top also uses for hold, writes the input checks without the derates, and writes them at 0 ps pin slew. The corrected writer (`LANE_VIEW_WRITER=corrected`) fixes all four: on R3's databases `make check-lane-abstract` passed within 7.0 ps ([runs/lane_views.rst](runs/lane_views.rst)), and on a whole top built on its views (run R5c) within 6.4 ps, with every other own check passing. No top on the corrected views has passed the sign-off command yet (R5c failed `electrical`, R7 `slack` and `electrical`, each on wires of the top's ECO), so the default stays the stock writer. Flat timing covers these paths and passes.
+- The mean register latency is 774.6 ps at SS with the default tree, above the specification's 700 ps. The short tree (`TOP_TREE=short`: SLVT repeaters in the upper tree, the east units' node midway along its wire, no leaf buffer in front of the tree builder's root buffers) read 682.3 ps in R7, with the register clock within 4.0 ps of `clk` ([runs/clock_latency.rst](runs/clock_latency.rst)).
+- The top's ECO decides on the route stage's wires, adds about 2,300 hold cells, and routes every net again, globally only the changed ones over the other nets' guides. In R7 that gave a changed net a staircase of one-cell M2 and M3 steps (14,030 ohm for two loads within 20 um) and cost 143.4 ps of setup; a full global route in the ECO (`TOP_ECO_GLOBAL_ROUTE=full`) gave the same net a straight run on R7's database, and ran through on R5's database, where the incremental route had stopped with GRT-0183.
 
-Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; two generated top cases (`one_beat_after_full`, `disabled_before_frame`) are not among the bench's twelve runs; the lane's link proof covers func mode from reset only; the lane's Liberty view of the default writer has four known faults, described under the lane abstract above, which flat timing covers; the ECO adds 2,285 hold cells, most of them decided on the route stage's wires, and the trim only swaps thresholds and takes none out.
+Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; two generated top cases (`one_beat_after_full`, `disabled_before_frame`) are not among the bench's twelve runs; the lane's link proof covers func mode from reset only; the ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so with the corrected views they read hold on lane outputs about 20 ps low (R5c: -10.5 ps in the trim, +9.0 ps flat); the ECO's slew repair puts the buffer of a one-load net beside its driver when the net's midpoint lies over a lane, so that it drives the whole wire (R5c: 358 um, 380 ps of slew at SS); when the ECO's global route stops with GRT-0183 on a net, the flow runs the ECO again with that net at the default spacing, which in R5c left it at 629 ps of slew, so the retry keeps the flow running but is not a fix.
 
 ## Release 1.0
 
