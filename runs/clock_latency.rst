@@ -120,6 +120,8 @@ R7's sign-off: the lane ends in SIGNOFF PASS (28 passed); the top in SIGNOFF FAI
 
 Hold was met (+3.4 ps at FF), and every pin over a limit lies on the staircase nets.
 
+R7's own checks: scan shift, levels (VDD 1.812%, VSS 1.769%), targets (as above), RTL merges, IR levels (0.977% and 1.019% at the top), pin order and the lane abstract (12 figures within 6.4 ps of flat timing, on the corrected views) pass; flat timing fails on the same two setup paths (func SS setup -143.4 ps; hold +3.4 ps at FF, +12.4 ps at TT, +22.5 ps at SS; shift setup +2,914.8 ps).
+
 The ECO's global route
 ----------------------
 

@@ -10,7 +10,7 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 The sign-off command passes both levels on run R4, a clean build of commit 7aaab77 (`make signoff` from a clean clone with `build/` empty): SIGNOFF PASS on the lane (28 checks passed) and on the top (29 passed), and `signoff run --release` on each level ends in SIGNOFF PASS too (lane 29 passed, top 30, with the `record` check comparing against R4's own figures). The top meets setup by 15.0 ps at SS and hold by 7.3 ps at FF.
 Later commits leave the default flow's decisions as in R4 and hold three changes behind settings, none of them signed off yet: the corrected lane view writer (`LANE_VIEW_WRITER=corrected`), a shorter top clock tree (`TOP_TREE=short`) and a full global route in the top's ECO (`TOP_ECO_GLOBAL_ROUTE=full`). The default flow was not rebuilt end to end after 7aaab77: its clock tree stage, whose script was restructured, was run again on R4's placement and wrote the same reports and placement byte for byte; the stock view writer writes the same views byte for byte; the ECO's default path runs the same commands as before, its new retry acting only after a GRT-0183 stop, which R4 did not meet.
 Two targets of the specification are not met with the default flow, and each stays listed in `signoff/pending`: the lane's Liberty view reads the lane-to-channel paths up to 39.9 ps off flat timing (`make check-lane-abstract`, 10 ps allowed), and the mean clock latency of the registers is 774.6 ps at SS against 700 ps (`make check-targets`, which now measures it). Both own checks fail on R4, so `make signoff` ends with exit status 2.
-Run R7, a clean build with the corrected views and the short tree, met both (lane abstract checked in R5c within 6.4 ps; latency 682.3 ps at SS), but its top failed sign-off on setup (-143.4 ps) and slew, on wires that the ECO's incremental global route had routed as staircases ([runs/clock_latency.rst](runs/clock_latency.rst)); run R8 tries the full global route in the ECO on R7's database.
+Run R7, a clean build of commit 3f4d48e with the corrected views and the short tree, met both (lane abstract within 6.4 ps, latency 682.3 ps at SS) and passed every own check but flat timing, but its top failed sign-off and flat timing on setup (-143.4 ps) and slew, on wires that the ECO's incremental global route had routed as staircases ([runs/clock_latency.rst](runs/clock_latency.rst)); run R8 tries the full global route in the ECO on R7's database.
 
 ## Targets and results
 
@@ -71,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 12.6 minutes through `.ci/run` on a clean clone of commit 7aaab77, with an empty home folder.
+It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 10.4 minutes through `.ci/run` on a clean clone of commit 1cb56eb, with an empty home folder.
 Other targets are `make cases` (regenerate the test cases from the model), `make lane` (the lane to GDS and its views), `make top`, `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC of each level, into `build/views`), `make formal-link`, `make own-checks` (scan shift, flat timing, drop of both levels from the sign-off reports and with each lane's current spread over its via stacks, Vt and clock balance, the proof of the RTL against the top's synthesized netlist, the lane abstract against flat timing, and the pin order) and `make signoff`, which builds both levels to GDS and their views, runs `signoff` on each and then the own checks.
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
