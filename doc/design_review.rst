@@ -69,7 +69,7 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - A separate ``axil_clk`` tree arrives about 210 ps before the late east ``clk`` leaves, failing hold on every register path.
      - serious
      - ``axil_clk`` tree balanced to the ``clk`` latency at the exchanging registers.
-     - Own clock-balance check (``make check-targets``, limit 20 ps) and sign-off hold between the clocks. In run T13 the AXI4-Lite clock was 22.0 ps from ``clk`` at SS at the registers that exchange data. Run T15 pads its tap on the extracted tree: the check passes at 17.8 ps (SS), 16.1 ps (FF) and 19.9 ps (TT), and sign-off's func hold, which covers the paths between the clocks, misses only at input-port paths; in shift the AXI4-Lite inputs miss hold by up to 22.4 ps at FF. Release run R1 read +23.1 ps at SS, after the ECO routed the register clock's branch again; the trim after the ECO swaps the register clock's pads to a faster threshold on the ECO's own wires, and run R3 reads +4.4 ps (SS), +9.2 ps (FF) and +8.1 ps (TT), with sign-off hold met in func and shift.
+     - Own clock-balance check (``make check-targets``, limit 20 ps) and sign-off hold between the clocks. In run T13 the AXI4-Lite clock was 22.0 ps from ``clk`` at SS at the registers that exchange data. Run T15 pads its tap on the extracted tree: the check passes at 17.8 ps (SS), 16.1 ps (FF) and 19.9 ps (TT), and sign-off's func hold, which covers the paths between the clocks, misses only at input-port paths; in shift the AXI4-Lite inputs miss hold by up to 22.4 ps at FF. Release run R1 read +23.1 ps at SS, after the ECO routed the register clock's branch again; the trim after the ECO swaps the register clock's pads to a faster threshold on the ECO's own wires, and run R3 reads +4.4 ps (SS), +9.2 ps (FF) and +8.1 ps (TT), with sign-off hold met in func and shift; run R8, on the short tree, reads +4.4 ps (SS), -3.7 ps (FF) and +0.3 ps (TT).
    * - DR-12
      - The kit's 256 x 128 model ORs writes, corrupting a reused buffer half.
      - minor
@@ -118,13 +118,13 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
    * - R3-1
      - The top's registers sit at about 1 ns of clock latency at SS, so the derates take about 140 ps of setup at SS and 90 ps of hold at FF from every port path, and the write master's inputs and ``scan_in`` keep only 11 to 21 ps of setup and hold together.
      - serious
-     - Port-path window and latency target derived in the specification; upper tree of equal branches on M6 and M7 at three times the width (twice the width in T19 left even multiples of the minimum width, which the deck forbids), repeaters about 100 um apart. A shorter tree (``TOP_TREE=short``: SLVT upper tree, the east units' node midway along its wire, no leaf in front of the tree builder's root buffers), not yet the default.
-     - Runs T18, T19 and R1, latency and skew per family at SS, TT and FF (``runs/top_closure.rst``, ``runs/release_1_0.rst``). ``make check-targets`` holds the mean ``clk`` register latency to 700 ps at SS and fails with a planted 100 ps of source latency: R4 774.6 ps (not met, pending), R7 with the short tree 682.3 ps (``runs/clock_latency.rst``).
+     - Port-path window and latency target derived in the specification; upper tree of equal branches on M6 and M7 at three times the width (twice the width in T19 left even multiples of the minimum width, which the deck forbids), repeaters about 100 um apart. The short tree (``TOP_TREE=short``, the default from run R8: SLVT upper tree, the east units' node midway along its wire, no leaf in front of the tree builder's root buffers).
+     - Runs T18, T19 and R1, latency and skew per family at SS, TT and FF (``runs/top_closure.rst``, ``runs/release_1_0.rst``). ``make check-targets`` holds the mean ``clk`` register latency to 700 ps at SS and fails with a planted 100 ps of source latency: R4 774.6 ps with the LVT tree, R7 682.3 ps and R8 686.7 ps with the short tree, R8 signed off at both levels (``runs/clock_latency.rst``).
    * - R3-2
      - Port-path hold mended after routing is read too hopefully: a replaced cell loses its extracted wires, new cells have none, and a two-corner session misreads the generated clock.
      - serious
-     - Input-port hold placed on the built tree before routing, the AXI4-Lite inputs with FF alone; the ECO mends only what is left. The ECO routes every net again, the clock tree too, so a trim after it reads its own wires, extracted in a session of their own, and changes only cells' threshold voltage, which keeps every wire and the extraction valid (``runs/top_trim.rst``).
-     - Port-hold stage report of T19; T19 sign-off slack; trim stage reports and sign-off slack of R3 and R4.
+     - Input-port hold placed on the built tree before routing, the AXI4-Lite inputs with FF alone; the ECO mends only what is left. The ECO routes every net again, the clock tree too, so a trim after it reads its own wires, extracted in a session of their own, and changes only cells' threshold voltage, which keeps every wire and the extraction valid (``runs/top_trim.rst``). The ECO routes every net again globally too, with the global route stage's adjustments: its incremental route of the changed nets alone gave one of them a staircase of one-cell steps in run R7 (``runs/clock_latency.rst``).
+     - Port-hold stage report of T19; T19 sign-off slack; trim stage reports and sign-off slack of R3, R4 and R8.
    * - R3-3
      - In shift, the 20 ps port skew counts on every port path, and the AXI4-Lite inputs count from the core tree's mean.
      - serious

@@ -436,10 +436,10 @@ The tree is built in two parts.
 The upper tree, built by the flow's own script, runs from the clock port on the east edge west along the north channel to a split midway between the middle lanes of the two halves (lanes 1 and 4).
 From the split an arm of two stages runs to each of those middle lanes, and from each arm a branch of two stages runs to a node above every lane of its half; the middle lane's branch runs half a lane pitch out and back.
 Every lane node is thus the same ten stages and nearly the same wire (the trunk, one 211 um arm and one 141 um lane pitch) from the port, so the nodes agree at every corner without pads between them.
-The intake and the east units have nodes of their own beside lanes 0 and 5.
-The upper tree's nets are routed on M6 at three times the width and twice the spacing, with low threshold BUFx16f repeaters about 100 um apart; non-leaf clock nets are kept on M5 to M7.
-
-The flow also builds a shorter tree (``TOP_TREE=short``), not yet signed off, which differs in three points: the upper tree's repeaters are super-low threshold cells; the east units' node stands midway between lane 5's branch and their tap, so that the node and the tap each drive about half of that wire; and a leaf buffer that drives only the tree builder's root buffer is taken out.
+The intake has a node of its own beside lane 0, and the east units one midway between lane 5's branch and their tap, so that the node and the tap each drive about half of that wire.
+The upper tree's nets are routed on M6 at three times the width and twice the spacing, with super-low threshold BUFx16f repeaters about 100 um apart; non-leaf clock nets are kept on M5 to M7.
+Below the taps, a leaf buffer that drives only the tree builder's root buffer is taken out.
+These three points make the short tree (``TOP_TREE=short``, the default); the earlier tree (``TOP_TREE=lvt``, run R4) had low threshold repeaters, the east units' node beside their tap and every leaf buffer.
 Every register of both clocks lies behind the same upper tree, or the register clock's copy of it, so its threshold moves every family alike, while the taps and pads below the nodes, which set the balance between families across corners, stay low threshold like the lane's own tree.
 Longer runs are faster on paper (0.34 ps/um at 140 to 280 um against 0.41 ps/um at 100 um), but the extraction takes a straight run as one resistor and can lump its capacitance at the far end, which skewed the two 211 um arms of run T18 by 51 ps.
 

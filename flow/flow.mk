@@ -205,9 +205,9 @@ LANE_VIEWS := $(LANE)/views
 LANE_VIEW_STAGE ?= final
 LANE_VIEW_DB := $(LANE)/$(LANE_VIEW_STAGE).odb
 LANE_VIEW_SPEF := $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE)/final.spef)
-# The Liberty writer: stock (write_timing_model, as signed off in run R4) or corrected; flow/lane/views.tcl names
-# what the corrected one corrects, and runs/lane_views.rst gives the runs on it (R5c, R7)
-LANE_VIEW_WRITER ?= stock
+# The Liberty writer: corrected (the default, signed off in run R8) or stock (write_timing_model, as in run R4);
+# flow/lane/views.tcl names what the corrected one corrects, and runs/lane_views.rst gives the runs on it
+LANE_VIEW_WRITER ?= corrected
 views-lane: $(LANE_VIEWS)/dateline_lane.lef $(LANE_VIEWS)/dateline_lane_SS.lib \
 	$(LANE_VIEWS)/dateline_lane_FF.lib $(LANE_VIEWS)/dateline_lane_TT.lib
 

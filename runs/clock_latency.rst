@@ -78,7 +78,7 @@ E3 takes out the leaf buffer in front of the tree builder's root buffer wherever
 It saves one stage below the east units' node; the lanes then need at most one pad, and the 26 ps step of a pad shows: lane 4's pin read 492.1 ps against its aim of 480.9 ps and the other lanes 466.7 to 474.1 ps, so the lanes' channel registers read -8.3 to +23.0 ps from their lane's reference at SS (R4's stage: +3.5 to +15.1 ps), and the register clock -10.6 ps from ``clk`` before the routed balance stage.
 
 E1 and E2 are in commit ``5105617`` and E3 in ``3f4d48e``.
-The flow now holds all three behind one setting, ``TOP_TREE=short``; the default, ``TOP_TREE=lvt``, builds the tree as R4 did (on R4's placement its clock tree stage wrote the same reports and placement, byte for byte, as R4's).
+The flow holds all three behind one setting, ``TOP_TREE=short``, the default from the commit after run R8; ``TOP_TREE=lvt`` builds the tree as R4 did (on R4's placement its clock tree stage wrote the same reports and placement, byte for byte, as R4's).
 
 Runs R6 and R7
 --------------
@@ -132,5 +132,58 @@ The ECO's global route of the changes was run three ways on R7's database, each 
 * full (``global_route -congestion_iterations 50`` over every net, with the stage's adjustments and lane gaps): 44,603 boxes; ``_00750_`` 16, ``net30751`` 10, ``net32201`` 9.
 
 The full route on R5's database also ran through without GRT-0183, with ``net17671`` at twice the spacing, where R5's incremental route had stopped.
-The flow holds it behind ``TOP_ECO_GLOBAL_ROUTE=full``; the default stays incremental, as in R4.
+The flow holds it behind ``TOP_ECO_GLOBAL_ROUTE=full``, the default from the commit after run R8; ``incremental`` routes as in R4.
 Some nets keep staircases in both ways (``net15634``: 514 and 450 boxes), and they had them on the route stage's wires too (10,950 ohm); none of them lies on a path near its limit in R7.
+
+Run R8: R7 continued with the full global route in the ECO
+----------------------------------------------------------
+
+.. image:: pictures/top_r8.png
+   :alt: Routed top of run R8, six lanes in a row
+
+Run R8 is ``make signoff TOP_TREE=short LANE_VIEW_WRITER=corrected TOP_ECO_GLOBAL_ROUTE=full -o build/dateline_top/stamps/cts`` on a clone of commit ``881701e`` with ``build/`` a copy of R7's build folder after R7's flow stages.
+The ``-o`` keeps R7's clock tree stage, whose stamp names the setting by its new name; run again with ``TOP_TREE=short`` on R7's placement, the stage wrote the same reports and placement as R7's, byte for byte.
+Every other stage before the ECO had the same inputs as in R7 and was not redone; the ECO and everything after it ran, both sign-off runs and the own checks.
+So R8's stages up to the route are R7's clean build of commit ``3f4d48e``, and from the ECO on R8's own; no clean build of the settings as one run has been made yet.
+The commit after R8 makes these three settings the defaults, and changes no stage script.
+
+The ECO, with the full global route (3,847 s, beside no other run)::
+
+   eco: before: setup -22.7 ps, hold -23.4 ps
+   eco: hold buffers added: 2451, cells resized: 12
+   eco: gaps between the lanes closed below M7: 5
+   eco: every net routed again globally, 4913 of them changed
+   eco: 2 markers left
+   trim_balance: after: 1 pads swapped, axil_clk minus clk +4.4 ps at SS (-4.2 ps)
+   trim: before: setup -5.3 ps, hold -6.2 ps, goals 5 and 5 ps, corners SS TT FF
+   trim: after: 16 cells swapped, setup 5.1 ps, hold -4.5 ps
+
+The trim's last hold readings are on lane 5's outputs into link registers, read with the lanes' clock-to-output 15% early on top of the corrected view's early arc; flat timing reads that path at +14.5 ps at FF.
+
+Sign-off: SIGNOFF PASS on the lane (29 passed) and on the top (30 passed, ``record`` among them, against R4's figures in ``runs/signoff.csv``); top setup +1.8 ps at SS, hold +3.9 ps at FF; DRC 0 on the sampled windows; IR 1.44%.
+``signoff run --release`` was not run on R8.
+
+Own checks, all pass:
+
+* scan shift through every chain of both levels;
+* flat timing: func setup +1.8 ps at SS (+131.0 at TT, +192.0 at FF), hold +3.9 ps at FF, +12.9 at TT, +21.6 at SS; shift setup +2,894.9 ps, hold as in func;
+* levels: VDD 1.812%, VSS 1.769%;
+* targets: mean ``clk`` latency 686.7 ps at SS over every register (the top's own 688.7 ps; 479.7 ps at FF), AXI4-Lite +4.4 ps from ``clk`` at SS and -3.7 ps at FF, channel registers within 28.0 ps of their lane, SLVT 0.6% lane and 2.3% top;
+* RTL merges, IR levels (0.977% and 1.019% at the top, sums 1.390% and 1.347%), pin order;
+* lane abstract: 12 figures within 6.4 ps of flat timing.
+
+Clock balance at SS on R8's final database (``reports/final/clock_balance_SS.txt``), the lanes' own latency 242.1 ps::
+
+   family   region   registers   mean_ps  least_ps   most_ps reference_ps  skew_ps
+   all      clk          11824     688.6     653.1     715.4
+   east     east          9028     688.2     668.7     714.7        688.6     -0.4
+   intake   west           539     661.5     653.1     673.3        688.6    -27.2
+   lane0    north          277     685.8     683.5     687.8        669.4    +16.3
+   lane4    south          211     705.0     702.7     706.8        675.7    +29.3
+   lane5    north          283     712.3     709.7     715.4        685.5    +26.8
+   ...
+   Registers that exchange data between the clocks
+   clk                     243     688.6     672.8     708.4
+   axil_clk                131     685.5     681.7     689.9        688.6     -3.1
+
+The setup margin, +1.8 ps, is thinner than R4's +15.0 ps, and the lanes' channel registers sit -12.2 to +29.3 ps from their lanes, against -6.0 to +16.0 ps in R4's final database.

@@ -383,3 +383,14 @@ Area is the core area of the level.
      - 0 (signoff DRC)
      - 140,056
      - :doc:`clock_latency`
+   * - R8
+     - top: R7 continued from its ECO with ``TOP_ECO_GLOBAL_ROUTE=full`` (with ``TOP_TREE=short``, corrected lane views; stages before the ECO R7's)
+     - 881701e
+     - ECO, trim, GDS, views, both sign-off runs (SIGNOFF PASS at each), own checks (all pass)
+     - lane +19.8; top +1.8 (signoff)
+     - 0 (signoff)
+     - lane +2.8; top +3.9 at FF, +12.9 at TT (signoff, flat)
+     - 0
+     - 0 (signoff DRC)
+     - 140,056
+     - :doc:`clock_latency`

@@ -5,7 +5,7 @@ Corrected lane views on run R3's databases
 With the stock writer (``write_timing_model``) it reads up to 39.9 ps off at SS in runs R1 and R3, against 10 ps allowed.
 ``flow/lane/views.tcl`` now holds a corrected writer beside the stock one (``LANE_VIEW_WRITER=corrected``); its header names the four faults that it corrects.
 This record gives the one trial of it so far.
-The flow's default stays the stock writer until a top built on the corrected views has been through a run of its own.
+The corrected writer is the flow's default from the commit after run R8, whose top, built on its views, signed off (runs/clock_latency.rst).
 
 Trial
 -----

@@ -95,9 +95,9 @@ $(TOP)/lane_latency.txt: $(TOP)/stamps/lane_latency
 # Clock trees at SS: the feed, the lanes' clock pins and the register trees, then the balance at FF
 cts-top: $(TOP)/cts.odb
 
-# The top's clock tree (flow/top/cts.tcl): lvt, as signed off in run R4, or short, the three changes for less
-# latency that run R7 built (runs/clock_latency.rst)
-TOP_TREE ?= lvt
+# The top's clock tree (flow/top/cts.tcl): short (the default, signed off in run R8), three changes for less latency
+# (runs/clock_latency.rst), or lvt, as in run R4
+TOP_TREE ?= short
 $(TOP)/stamps/cts: $(TOP)/place.odb $(TOP)/lane_latency.txt FORCE
 	@$(STAMP) $@ $(TOP)/place.odb $(TOP)/lane_latency.txt flow/top/cts.tcl flow/top/block_edges.tcl $(TOP_CLOCK) \
 		flow/common/report.tcl \
@@ -163,8 +163,9 @@ $(TOP)/route.odb: $(TOP)/stamps/route
 # The repair holds 12 ps of hold: run T19's ECO left every endpoint at +5.0 ps on its wires, and sign-off read
 # four scan paths at -2.4 ps at FF after the changed nets were routed again and extracted (7.4 ps lost).
 TOP_ECO_MARGIN ?= 12
-# The ECO's global route of the changes (flow/top/eco.tcl): incremental, as signed off in run R4, or full
-TOP_ECO_GLOBAL_ROUTE ?= incremental
+# The ECO's global route of the changes (flow/top/eco.tcl): full (the default, signed off in run R8) or incremental,
+# as in run R4
+TOP_ECO_GLOBAL_ROUTE ?= full
 eco-top: $(TOP)/eco.odb
 
 # Nets named as an instance get names of their own first, so that the timer reads their extracted wires
