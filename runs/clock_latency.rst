@@ -161,7 +161,7 @@ The ECO, with the full global route (3,847 s, beside no other run)::
 The trim's last hold readings are on lane 5's outputs into link registers, read with the lanes' clock-to-output 15% early on top of the corrected view's early arc; flat timing reads that path at +14.5 ps at FF.
 
 Sign-off: SIGNOFF PASS on the lane (29 passed) and on the top (30 passed, ``record`` among them, against R4's figures in ``runs/signoff.csv``); top setup +1.8 ps at SS, hold +3.9 ps at FF; DRC 0 on the sampled windows; IR 1.44%.
-``signoff run --release`` was not run on R8.
+``signoff run --release`` on R8's build then ended in SIGNOFF PASS on the lane (29 passed) and on the top (30 passed).
 
 Own checks, all pass:
 

@@ -8,7 +8,7 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 
 **Sign-off status.**
 The default flow of this commit is signed off by run R8: SIGNOFF PASS on the lane (29 checks passed) and on the top (30 passed), and every own check passes, among them flat timing of both levels (setup +1.8 ps at SS, hold +3.9 ps at FF), the lane abstract (within 6.4 ps of flat timing) and the mean clock latency (686.7 ps at SS against 700 ps).
-R8 is not a clean build in one run: it is run R7, a clean build of commit 3f4d48e (`make signoff` from a clean clone with `build/` empty), continued from the top's ECO at commit 881701e with `make signoff TOP_TREE=short LANE_VIEW_WRITER=corrected TOP_ECO_GLOBAL_ROUTE=full`, the settings that are the defaults from the commit after it. Every stage before the ECO kept R7's results; the clock tree stage, which is the one of them whose script changed, was run again with `TOP_TREE=short` on R7's placement and wrote the same reports and placement byte for byte. A clean build of this commit in one run has not been made, and `signoff run --release` was not run on R8.
+R8 is not a clean build in one run: it is run R7, a clean build of commit 3f4d48e (`make signoff` from a clean clone with `build/` empty), continued from the top's ECO at commit 881701e with `make signoff TOP_TREE=short LANE_VIEW_WRITER=corrected TOP_ECO_GLOBAL_ROUTE=full`, the settings that are the defaults from the commit after it. Every stage before the ECO kept R7's results; the clock tree stage, which is the one of them whose script changed, was run again with `TOP_TREE=short` on R7's placement and wrote the same reports and placement byte for byte. `signoff run --release` on R8's build ends in SIGNOFF PASS on the lane (29 passed) and on the top (30 passed). A clean build of this commit in one run has not been made.
 The last clean build that signed off in one run is R4 (commit 7aaab77: SIGNOFF PASS at both levels, also with `--release`), with the stock lane views, the LVT clock tree and the incremental global route in the ECO, which are still available as `LANE_VIEW_WRITER=stock`, `TOP_TREE=lvt` and `TOP_ECO_GLOBAL_ROUTE=incremental`; it misses the lane abstract (39.9 ps) and the latency (774.6 ps) targets.
 `signoff/pending` is empty.
 
@@ -52,7 +52,7 @@ Closed this way in R8, with nothing left in `signoff/pending`:
 - The clock latency: 774.6 ps at SS with R4's LVT tree; the short tree, now the default (SLVT repeaters in the upper tree, the east units' node midway along its wire, no leaf buffer in front of the tree builder's root buffers), 682.3 ps in R7 and 686.7 ps in R8 ([runs/clock_latency.rst](runs/clock_latency.rst)).
 - The ECO's incremental global route routed the changed nets over the other nets' guides; in R7 that gave a changed net a staircase of one-cell M2 and M3 steps (14,030 ohm for two loads within 20 um) and cost 143.4 ps of setup. The ECO now routes every net again globally, with the global route stage's adjustments and lane gaps, which gave that net a straight run and ran through on R5's database, where the incremental route had stopped with GRT-0183.
 
-Open: a clean build of the present defaults in one run (R8's stages before the ECO are R7's clean build), and `signoff run --release` on it. R8's setup margin is +1.8 ps at SS, against +15.0 ps in R4.
+Open: a clean build of the present defaults in one run (R8's stages before the ECO are R7's clean build). R8's setup margin is +1.8 ps at SS, against +15.0 ps in R4.
 
 Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; two generated top cases (`one_beat_after_full`, `disabled_before_frame`) are not among the bench's twelve runs; the lane's link proof covers func mode from reset only; the ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (R5c: -10.5 ps in the trim, +9.0 ps flat; R8: -4.5 ps, +14.5 ps flat); the ECO still adds about 2,450 hold cells decided on the route stage's wires and routes every net again; the ECO's slew repair puts the buffer of a one-load net beside its driver when the net's midpoint lies over a lane, so that it drives the whole wire (R5c: 358 um, 380 ps of slew at SS); when the ECO's global route stops with GRT-0183 on a net, the flow runs the ECO again with that net at the default spacing, which in R5c left it at 629 ps of slew, so the retry keeps the flow running but is not a fix.
 
