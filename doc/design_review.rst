@@ -119,12 +119,12 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - The top's registers sit at about 1 ns of clock latency at SS, so the derates take about 140 ps of setup at SS and 90 ps of hold at FF from every port path, and the write master's inputs and ``scan_in`` keep only 11 to 21 ps of setup and hold together.
      - serious
      - Port-path window and latency target derived in the specification; upper tree of equal branches on M6 and M7 at three times the width (twice the width in T19 left even multiples of the minimum width, which the deck forbids), repeaters about 100 um apart. The short tree (``TOP_TREE=short``, the default from run R8: SLVT upper tree, the east units' node midway along its wire, no leaf in front of the tree builder's root buffers).
-     - Runs T18, T19 and R1, latency and skew per family at SS, TT and FF (``runs/top_closure.rst``, ``runs/release_1_0.rst``). ``make check-targets`` holds the mean ``clk`` register latency to 700 ps at SS and fails with a planted 100 ps of source latency: R4 774.6 ps with the LVT tree, R7 682.3 ps and R8 686.7 ps with the short tree, R8 signed off at both levels (``runs/clock_latency.rst``).
+     - Runs T18, T19 and R1, latency and skew per family at SS, TT and FF (``runs/top_closure.rst``, ``runs/release_1_0.rst``). ``make check-targets`` holds the mean ``clk`` register latency to 700 ps at SS and fails with a planted 100 ps of source latency: R4 774.6 ps with the LVT tree, R7 682.3 ps and R8 686.7 ps with the short tree, R8 signed off at both levels (``runs/clock_latency.rst``); R9, a clean build of the defaults in one run, 686.7 ps and SIGNOFF PASS at both levels (``runs/clean_build_r9.rst``).
    * - R3-2
      - Port-path hold mended after routing is read too hopefully: a replaced cell loses its extracted wires, new cells have none, and a two-corner session misreads the generated clock.
      - serious
      - Input-port hold placed on the built tree before routing, the AXI4-Lite inputs with FF alone; the ECO mends only what is left. The ECO routes every net again, the clock tree too, so a trim after it reads its own wires, extracted in a session of their own, and changes only cells' threshold voltage, which keeps every wire and the extraction valid (``runs/top_trim.rst``). The ECO routes every net again globally too, with the global route stage's adjustments: its incremental route of the changed nets alone gave one of them a staircase of one-cell steps in run R7 (``runs/clock_latency.rst``).
-     - Port-hold stage report of T19; T19 sign-off slack; trim stage reports and sign-off slack of R3, R4 and R8.
+     - Port-hold stage report of T19; T19 sign-off slack; trim stage reports and sign-off slack of R3, R4, R8 and R9.
    * - R3-3
      - In shift, the 20 ps port skew counts on every port path, and the AXI4-Lite inputs count from the core tree's mean.
      - serious
@@ -144,7 +144,7 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - Global placement at the top does not repeat, and the record check holds a rebuild to 2%.
      - serious
      - Hand-placed registers sorted by name, not by handle.
-     - Two runs of each stage from the same inputs compared (``runs/top_repeatability.rst``).
+     - Two runs of each stage from the same inputs compared (``runs/top_repeatability.rst``). Run R9, a clean build of R8's flow in one run, gave every ECO, trim, sign-off and own-check figure that R8's record gives and the same final picture byte for byte (``runs/clean_build_r9.rst``).
    * - R3-7
      - A stuck multiplier bit in lane 3 and a link base that wraps at 210 survive the mutant check.
      - minor
@@ -154,4 +154,4 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - Flat timing and the sum of both levels' drop were last run on an older database than the sign-off run judged.
      - minor
      - Every own check runs on the database that the sign-off run judges.
-     - ``make own-checks`` on T19's final database.
+     - ``make own-checks`` on T19's final database; in R9, ``make signoff`` runs the own checks on the database that its sign-off runs judged (``runs/clean_build_r9.rst``).

@@ -394,3 +394,14 @@ Area is the core area of the level.
      - 0 (signoff DRC)
      - 140,056
      - :doc:`clock_latency`
+   * - R9
+     - both levels from a clean clone with ``make signoff SIGNOFF_FLAGS=--record``: the defaults of R8 (short tree, corrected lane views, full global route in the ECO) in one run
+     - 590f837
+     - lane and top to GDS, views, both sign-off runs (SIGNOFF PASS at each), own checks (all pass), ``--release`` on each level (SIGNOFF PASS at each)
+     - lane +19.8; top +1.8 (signoff)
+     - 0 (signoff)
+     - lane +2.8; top +3.9 at FF, +12.9 at TT (signoff, flat)
+     - 0
+     - 0 (signoff DRC)
+     - 140,056
+     - :doc:`clean_build_r9`

@@ -15,15 +15,15 @@ dateline_lane,wire_length_um,202511
 dateline_top,bench_gsymbols_per_s,6.3966
 dateline_top,bench_window_end_ns,21043.1
 dateline_top,bench_window_start_ns,14544.6
-dateline_top,cell_area_um2,8371.54
+dateline_top,cell_area_um2,8353.32
 dateline_top,core_area_um2,140056
 dateline_top,die_area_um2,142400
 dateline_top,excepted_endpoints,0
 dateline_top,exceptions,1
-dateline_top,hold_slack_ns,0.007326
+dateline_top,hold_slack_ns,0.003928
 dateline_top,period_ns,0.9375
-dateline_top,power_mw,425.518
-dateline_top,setup_slack_ns,0.015038
+dateline_top,power_mw,425.443
+dateline_top,setup_slack_ns,0.001835
 dateline_top,synth_cells,28595
 dateline_top,timed_endpoints,63820
-dateline_top,wire_length_um,860168
+dateline_top,wire_length_um,858898

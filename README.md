@@ -4,57 +4,58 @@ Dateline-EC is the six-lane rANS latent encoder of the camera SoC's learned imag
 Quantized latents arrive as 2,048-symbol tiles on a 128-bit AXI4-Stream, six identical lane partitions each encode one symbol a cycle with 48 interleaved 32-bit states, and a merge crossbar writes each tile back to front into its slot of the frame bitstream through a 128-bit AXI4 write master.
 The design has two hardened levels, `dateline_lane` (placed six times) and `dateline_top`, and 72 SRAM macros, none of them the withdrawn 256 x 64 shape.
 
-![Routed top of run R8, six lanes in a row](runs/pictures/top_r8.png)
+![Routed top of run R9, six lanes in a row](runs/pictures/top_r9.png)
 
 **Sign-off status.**
-The default flow of this commit is signed off by run R8: SIGNOFF PASS on the lane (29 checks passed) and on the top (30 passed), and every own check passes, among them flat timing of both levels (setup +1.8 ps at SS, hold +3.9 ps at FF), the lane abstract (within 6.4 ps of flat timing) and the mean clock latency (686.7 ps at SS against 700 ps).
-R8 is not a clean build in one run: it is run R7, a clean build of commit 3f4d48e (`make signoff` from a clean clone with `build/` empty), continued from the top's ECO at commit 881701e with `make signoff TOP_TREE=short LANE_VIEW_WRITER=corrected TOP_ECO_GLOBAL_ROUTE=full`, the settings that are the defaults from the commit after it. Every stage before the ECO kept R7's results; the clock tree stage, which is the one of them whose script changed, was run again with `TOP_TREE=short` on R7's placement and wrote the same reports and placement byte for byte. `signoff run --release` on R8's build ends in SIGNOFF PASS on the lane (29 passed) and on the top (30 passed). A clean build of this commit in one run has not been made.
-The last clean build that signed off in one run is R4 (commit 7aaab77: SIGNOFF PASS at both levels, also with `--release`), with the stock lane views, the LVT clock tree and the incremental global route in the ECO, which are still available as `LANE_VIEW_WRITER=stock`, `TOP_TREE=lvt` and `TOP_ECO_GLOBAL_ROUTE=incremental`; it misses the lane abstract (39.9 ps) and the latency (774.6 ps) targets.
+The default flow of commit 590f837 is signed off by run R9, a clean build in one run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone with `build/` empty ends in SIGNOFF PASS on the lane (28 checks passed, `record` writing the figures) and on the top (29 passed), and every own check passes, among them flat timing of both levels (setup +1.8 ps at SS, hold +3.9 ps at FF), the lane abstract (within 6.4 ps of flat timing) and the mean clock latency (686.7 ps at SS against 700 ps).
+`signoff run --release` on R9's build ends in SIGNOFF PASS on the lane (29 passed) and on the top (30 passed, `record` among them).
+Later commits change only the records and this file, so the figures hold for them too ([runs/clean_build_r9.rst](runs/clean_build_r9.rst)).
+R9 gave every figure of run R8 again, R7's build of an earlier commit continued from its ECO with these settings ([runs/clock_latency.rst](runs/clock_latency.rst)), and the same final picture byte for byte.
 `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from run R8 (R7's clean build of commit 3f4d48e continued from the top's ECO at commit 881701e, described above) unless a row names another run, the runs named in [runs/index.rst](runs/index.rst), and the sign-off command's bench, coverage and mutant runs on the same RTL. Figures that pass through a macro rest on its typical-only view, so they are estimates.
+Every figure comes from run R9 (the clean build of commit 590f837 described above) unless a row names another run, the runs named in [runs/index.rst](runs/index.rst), and the sign-off command's bench, coverage and mutant runs on the same RTL. Figures that pass through a macro rest on its typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 6.4 G symbols/s (goal at least 6.3) | 6.397 G symbols/s | top bench, `+case=workload` |
 | Lane latency, buffer read to FIFO write | at most 12 cycles | 11 cycles | lane bench, all runs |
-| Coverage, lines and branches | at least 90% at each level | lane 100% / 100%, top 100% / 100% | R8 sign-off |
-| Core clock, setup at SS with OCV | 0.9375 ns, WNS at or above 0 | lane +19.8 ps; top +1.8 ps in func, +4.67 ns in shift; flat timing of both levels +1.8 ps in func, +2.89 ns in shift | R8 sign-off, `make check-flat-timing` |
-| AXI4-Lite clock | 1.875 ns | met | R8 sign-off |
-| Hold at SS and FF | at least 0 | lane +2.8 ps; top +3.9 ps at FF, +12.9 ps at TT, +21.6 ps at SS, in func and shift | R8 sign-off |
-| Clock latency of the registers | derived in the specification, at most 700 ps mean at SS | 686.7 ps at SS over every `clk` register (the top's own 688.7 ps), 552.9 ps at TT, 479.7 ps at FF; R4's LVT tree: 774.6 ps at SS; T15: about 1,030 ps | `make check-targets` on R8 and R4 |
+| Coverage, lines and branches | at least 90% at each level | lane 100% / 100%, top 100% / 100% | R9 sign-off |
+| Core clock, setup at SS with OCV | 0.9375 ns, WNS at or above 0 | lane +19.8 ps; top +1.8 ps in func, +4.67 ns in shift; flat timing of both levels +1.8 ps in func, +2.89 ns in shift | R9 sign-off, `make check-flat-timing` |
+| AXI4-Lite clock | 1.875 ns | met | R9 sign-off |
+| Hold at SS and FF | at least 0 | lane +2.8 ps; top +3.9 ps at FF, +12.9 ps at TT, +21.6 ps at SS, in func and shift | R9 sign-off |
+| Clock latency of the registers | derived in the specification, at most 700 ps mean at SS | 686.7 ps at SS over every `clk` register (the top's own 688.7 ps), 552.9 ps at TT, 479.7 ps at FF; R4's LVT tree: 774.6 ps at SS; T15: about 1,030 ps | `make check-targets` on R9 and R4 |
 | Lane cells | about 24,000 (16,000 after the first synthesis) | 15,896 after synthesis, 26,246 placed | R1 (R4 rebuilt the same lane) |
 | Top cells | about 16,000 (28,600 after the first synthesis) | 28,595 after synthesis, 154,078 placed with the lanes' abstracts apart | R4 |
-| SRAM macros | 72 | 72 (12 in each lane) | R8 |
+| SRAM macros | 72 | 72 (12 in each lane) | R9 |
 | Withdrawn 256 x 64 macro | in no netlist or database | none found | `scripts/check_withdrawn_macro.py`, R4 views |
-| SLVT share | at most 32% of cells | lane 0.6%, top 2.3% | `make check-targets` on R8 |
+| SLVT share | at most 32% of cells | lane 0.6%, top 2.3% | `make check-targets` on R9 |
 | Lane utilization | 53%, placed, scan flip-flops in | 53.8% (57.4% after hold repair) | L2, L4 |
-| Outline | about 6:1, at most 17,900 um2 lane and 143,000 um2 top | lane 17,822 um2, top 935.1 x 152.3 um (142,400 um2), 6.1:1 | R8 sign-off |
+| Outline | about 6:1, at most 17,900 um2 lane and 143,000 um2 top | lane 17,822 um2, top 935.1 x 152.3 um (142,400 um2), 6.1:1 | R9 sign-off |
 | Pins | none on the long edges | none | `scripts/check_floorplan.py`, `make check-pin-order` |
 | Channels | at most 12 um | 11.835 um south, 11.925 um north | `scripts/check_floorplan.py` |
-| Routing layers | M6 in the lane, M7 at the top, M8 and M9 power | lane routed on M2 to M6, top on M2 to M7 | R8 sign-off |
-| DRC and router markers | none | lane 0, top 0 in sign-off DRC (the top ECO's router left 2 markers, not read one by one, which sign-off DRC does not find) | R8 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.41%; top 1.44% on the worse rail; both levels added 1.81% VDD, 1.77% VSS | R8 sign-off, `make check-levels` |
-| Clock balance | channel registers within 50 ps of their lane, AXI4-Lite within 20 ps of `clk` | 28.0 ps; AXI4-Lite +4.4 ps at SS, +0.3 ps at TT, -3.7 ps at FF | `make check-targets` on R8 |
-| Scan | every flip-flop on a chain | lane: four chains of 892 or 893; top: eight chains with lock-up latches; shift passes through every chain of both final netlists (33,504 flip-flops at the top) | R8, `make check-scan-shift` |
+| Routing layers | M6 in the lane, M7 at the top, M8 and M9 power | lane routed on M2 to M6, top on M2 to M7 | R9 sign-off |
+| DRC and router markers | none | lane 0, top 0 in sign-off DRC (the top ECO's router left 2 markers, not read one by one, which sign-off DRC does not find) | R9 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.41%; top 1.44% on the worse rail; both levels added 1.81% VDD, 1.77% VSS | R9 sign-off, `make check-levels` |
+| Clock balance | channel registers within 50 ps of their lane, AXI4-Lite within 20 ps of `clk` | 28.0 ps; AXI4-Lite +4.4 ps at SS, +0.3 ps at TT, -3.7 ps at FF | `make check-targets` on R9 |
+| Scan | every flip-flop on a chain | lane: four chains of 892 or 893; top: eight chains with lock-up latches; shift passes through every chain of both final netlists (33,504 flip-flops at the top) | R9, `make check-scan-shift` |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and review table in `doc/`, the reference model, the RTL of both levels, both testbenches (twelve runs each), full line and branch coverage at both levels, mutants at both levels (the top's multiplier-bit survivor is killed by `+case=tables`, and the lane's link-base survivor is proved equivalent by `make formal-link`), the four-state reset check, both levels from RTL to GDS and views with SIGNOFF PASS at each (R4 with the earlier settings, R8 with the present defaults), repeatable top stages, the hand-off views (`make views`), and the project's own check scripts, each seen to fail on a planted fault.
+Closed: the specification, interface, integration notes and review table in `doc/`, the reference model, the RTL of both levels, both testbenches (twelve runs each), full line and branch coverage at both levels, mutants at both levels (the top's multiplier-bit survivor is killed by `+case=tables`, and the lane's link-base survivor is proved equivalent by `make formal-link`), the four-state reset check, both levels from RTL to GDS and views with SIGNOFF PASS at each (R4 with the earlier settings, R8 and the clean build R9 with the present defaults), repeatable top stages, the hand-off views (`make views`), and the project's own check scripts, each seen to fail on a planted fault.
 
 The top's last timing misses of R1 came from its ECO: the ECO decides on the route stage's wires and then routes every net again, the clock tree too, and the register clock's branch net came out with 59 vias in series on the first and 16 on the second, so the ECO read the register clock about 30 ps late and put hold cells that cost setup. Two trim stages now run on the ECO's own wires and change only threshold voltages, so no wire moves: they take the register clock within 6 ps of `clk` and close the last setup and hold misses ([runs/top_trim.rst](runs/top_trim.rst)).
 
-Closed this way in R8, with nothing left in `signoff/pending`:
+Closed this way in R8 and built again in one run by R9, with nothing left in `signoff/pending`:
 
-- The lane abstract: the stock `write_timing_model` view read the lane-to-channel paths up to 39.9 ps off flat timing (R1 to R4), because it counts the constraints' 10 fF output load into the clock-to-output table, writes a single clock-to-output table of the latest arrival that the top also uses for hold, writes the input checks without the derates, and writes them at 0 ps pin slew. The corrected writer, now the default, fixes all four: within 7.0 ps on R3's databases, 6.4 ps in R5c, R7 and R8 ([runs/lane_views.rst](runs/lane_views.rst)).
-- The clock latency: 774.6 ps at SS with R4's LVT tree; the short tree, now the default (SLVT repeaters in the upper tree, the east units' node midway along its wire, no leaf buffer in front of the tree builder's root buffers), 682.3 ps in R7 and 686.7 ps in R8 ([runs/clock_latency.rst](runs/clock_latency.rst)).
+- The lane abstract: the stock `write_timing_model` view read the lane-to-channel paths up to 39.9 ps off flat timing (R1 to R4), because it counts the constraints' 10 fF output load into the clock-to-output table, writes a single clock-to-output table of the latest arrival that the top also uses for hold, writes the input checks without the derates, and writes them at 0 ps pin slew. The corrected writer, now the default, fixes all four: within 7.0 ps on R3's databases, 6.4 ps in R5c, R7, R8 and R9 ([runs/lane_views.rst](runs/lane_views.rst)).
+- The clock latency: 774.6 ps at SS with R4's LVT tree; the short tree, now the default (SLVT repeaters in the upper tree, the east units' node midway along its wire, no leaf buffer in front of the tree builder's root buffers), 682.3 ps in R7 and 686.7 ps in R8 and R9 ([runs/clock_latency.rst](runs/clock_latency.rst)).
 - The ECO's incremental global route routed the changed nets over the other nets' guides; in R7 that gave a changed net a staircase of one-cell M2 and M3 steps (14,030 ohm for two loads within 20 um) and cost 143.4 ps of setup. The ECO now routes every net again globally, with the global route stage's adjustments and lane gaps, which gave that net a straight run and ran through on R5's database, where the incremental route had stopped with GRT-0183.
 
-Open: a clean build of the present defaults in one run (R8's stages before the ECO are R7's clean build). R8's setup margin is +1.8 ps at SS, against +15.0 ps in R4.
+Open: nothing in `signoff/pending`. R9's setup margin is +1.8 ps at SS (as in R8), against +15.0 ps in R4, on the input-port path from `s_axis_tdata[39]` to the latent stream's skid buffer.
 
-Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; two generated top cases (`one_beat_after_full`, `disabled_before_frame`) are not among the bench's twelve runs; the lane's link proof covers func mode from reset only; the ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (R5c: -10.5 ps in the trim, +9.0 ps flat; R8: -4.5 ps, +14.5 ps flat); the ECO still adds about 2,450 hold cells decided on the route stage's wires and routes every net again; the ECO's slew repair puts the buffer of a one-load net beside its driver when the net's midpoint lies over a lane, so that it drives the whole wire (R5c: 358 um, 380 ps of slew at SS); when the ECO's global route stops with GRT-0183 on a net, the flow runs the ECO again with that net at the default spacing, which in R5c left it at 629 ps of slew, so the retry keeps the flow running but is not a fix.
+Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; two generated top cases (`one_beat_after_full`, `disabled_before_frame`) are not among the bench's twelve runs; the lane's link proof covers func mode from reset only; the ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (R5c: -10.5 ps in the trim, +9.0 ps flat; R8 and R9: -4.5 ps, +14.5 ps flat); the ECO still adds about 2,450 hold cells decided on the route stage's wires and routes every net again; the ECO's slew repair puts the buffer of a one-load net beside its driver when the net's midpoint lies over a lane, so that it drives the whole wire (R5c: 358 um, 380 ps of slew at SS); when the ECO's global route stops with GRT-0183 on a net, the flow runs the ECO again with that net at the default spacing, which in R5c left it at 629 ps of slew, so the retry keeps the flow running but is not a fix.
 
 ## Release 1.0
 
@@ -73,7 +74,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 9.9 minutes through `.ci/run` on a clean clone of commit d60b997, with an empty home folder.
+It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 12.3 minutes through `.ci/run` on a clean clone of commit 590f837, with an empty home folder, beside run R9 on the same machine (9.9 minutes on commit d60b997 beside no other run).
 Other targets are `make cases` (regenerate the test cases from the model), `make lane` (the lane to GDS and its views), `make top`, `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC of each level, into `build/views`), `make formal-link`, `make own-checks` (scan shift, flat timing, drop of both levels from the sign-off reports and with each lane's current spread over its via stacks, Vt and clock balance, the proof of the RTL against the top's synthesized netlist, the lane abstract against flat timing, and the pin order) and `make signoff`, which builds both levels to GDS and their views, runs `signoff` on each and then the own checks.
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
