@@ -44,8 +44,9 @@ test: model-test reset-xcheck bench-lane bench-top coverage-lane coverage-top mu
 
 ci: test
 
-# Every level to GDS and its hand-off views, the whole sign-off of each, then the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Every level to GDS and its hand-off views, the whole sign-off of each, the project's own checks, then the cell and power
+# figures of the block. Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: lane top views
 	@status=0; \
@@ -54,6 +55,7 @@ signoff: lane top views
 		tail -n 3 build/signoff_$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory block-figures || status=1; \
 	exit $$status
 
 include flow/flow.mk

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Dateline-EC is delivered as one hardened block, ``dateline_top``, which contains six placements of the hardened lane ``dateline_lane``.
-The block is about 935 um by 152 um in run T17, with its pins on the two short edges only.
+The block is 935.1 um by 152.3 um in run R9, with its pins on the two short edges only.
 The ports and registers are specified in :doc:`interface`, and the behaviour behind them in :doc:`spec`.
 
 Clocks
@@ -23,8 +23,9 @@ The two clock ports may arrive at most 20 ps apart.
 The functional constraints count that skew by adding 20 ps to the uncertainty of every path between the clocks, which gives 76 ps for setup and 30 ps for hold in both directions, against 28 ps and 10 ps within ``clk`` and 56 ps and 10 ps within ``axil_clk``.
 
 The block's clock trees start at its ports.
-In run T17 the ``clk`` registers have a mean clock latency of 1,027 ps at SS and 679 ps at FF, and the ``axil_clk`` registers are balanced to the ``clk`` registers that exchange data with them.
-The block's timing models (see "Hand-off views") count this latency in every arc from a clock pin, so the clock-to-output of ``s_axis_tready`` is 1,188 ps at SS at the smallest load, and the SoC can time the block from its model with the clock at its ports.
+In run R9 the ``clk`` registers have a mean clock latency of 686.7 ps at SS and 479.7 ps at FF (``make check-targets``).
+The ``axil_clk`` registers are balanced to the ``clk`` registers that exchange data with them, within 4.4 ps at every corner in run R9.
+The block's timing models (see "Hand-off views") count this latency in every arc from a clock pin, so the clock-to-output of ``s_axis_tready`` is 839 ps at SS at the smallest load (1.44 fF) in run R9's model, and the SoC can time the block from its model with the clock at its ports.
 
 Resets
 ------
@@ -63,7 +64,8 @@ Scan                      ``scan_en``, ``scan_in``,            ``clk``       470
 The external delay is the maximum.
 The minimum is 0 on every port, so each port register is checked for hold against an arrival at the clock edge itself.
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints.
-Each budget is the part of the cycle that belongs to the SoC, counted from the mean clock arrival at the block's registers (``at_mean_arrival`` in the constraints) and not from the clock port, so your side must be timed against the block's clock latency given above.
+Each budget is the part of the cycle that belongs to the SoC, counted from the mean clock arrival at the block's registers and not from the clock port, so your side must be timed against the block's clock latency given above.
+The hand-off constraints name the register clock pin that stands for that arrival (see "Hand-off constraints").
 
 Pins
 ----
@@ -72,7 +74,7 @@ The north and south edges face the NPU cluster and the ISP and hold no pins.
 The latent stream is on the west edge.
 On the east edge you find, from north to south, the clocks, resets and scan ports in the top 16 um, then the AXI4-Lite slave and ``irq`` in the next 36 um, then the write master below them.
 The pins are on M4 and M6, signals are routed up to M7, and M8 and M9 carry the block's power straps only.
-The table below gives each port's span along its edge in run T17 (see "Bank arrangement and pin order" for how it is generated).
+The table below gives each port's span along its edge in run R9 (see "Bank arrangement and pin order" for how it is generated).
 
 .. list-table:: Top ports on the short edges, north to south, heights above the south edge (build/dateline_top/final.odb, die 935.1 x 152.3 um)
    :header-rows: 1
@@ -332,38 +334,94 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
    :header-rows: 1
 
    * - Level
-     - Power at TT, workload run
+     - Power in the drop checks
      - Drop limit
      - Drop measured, VDD / VSS
    * - Lane
-     - 67.8 mW each, about 97 mA at 0.7 V (L8)
+     - 67.75 mW each (R9)
      - 1%
-     - 0.41% / 0.33% (L8, the same lane in R1)
+     - 0.41% / 0.33% (R9)
    * - Top
-     - 19.0 mW of its own logic (R1)
+     - 18.94 mW of its own cells (R9)
      - 2%
-     - 1.40% / 1.44% (R1)
+     - 1.40% / 1.44% (R9)
    * - Block
-     - 425.5 mW with the six lanes, about 610 mA (R1)
+     - 425.44 mW with the six lanes (R9)
      - 3%
-     - 1.81% / 1.77%, the two levels added (R1)
+     - 1.81% / 1.77%, the two levels added (R9)
 
-The power figures come from the sign-off command's power check on each level's workload run, in release run R1.
-The drop analysis takes each 256 x 128 macro at 4 mW and each 128 x 64 macro at 1.5 mW, the specification's figures.
-The sign-off command feeds each lane's whole current into the top's grid at one node, where the layout has 1,090 via stacks on each net of each lane (T19), so the top's figure at that node overstates the drop that a lane sees; ``make check-ir-levels`` spreads each lane's current over its via stacks instead.
+The power figures come from the sign-off command's power check in run R9, at TT (0.7 V) on each level's workload run.
+The lane's figures come from its own testbench's workload run, and the top counts each of its six lanes at the lane's figure.
+Glitch power is left out, because the activity comes from a simulation without cell delays.
+``make block-figures`` sums the check's power of each instance by group and writes the tables below into ``build/block_figures.rst``.
+Power is in mW, and the top's columns hold its own cells.
+
+===========================  ==========  =====  =========  =====  ========================
+Group                        Lane cells  Lane   Top cells  Top    Block, top and six lanes
+===========================  ==========  =====  =========  =====  ========================
+SRAM macros, Liberty models  12          35.98  none       none   215.88
+Clock tree                   1,178       3.36   3,224      11.22  31.37
+Registers                    3,571       2.49   12,086     6.58   21.50
+Logic                        13,463      2.67   22,405     1.05   17.04
+Hold cells                   8,034       0.26   12,654     0.09   1.65
+Total                        26,258      44.75  50,369     18.94  287.44
+===========================  ==========  =====  =========  =====  ========================
+
+The clock tree holds every cell that drives a clock, clock gates included, as the power check groups it.
+The registers are the flip-flops and, at the top, eight lock-up latches.
+The hold cells are the buffers and delay cells that hold repair inserts, named ``hold<N>``, and logic is every other standard cell.
+Every figure that includes the SRAMs rests on their typical-only models and is an estimate.
+
+To size your supply, take the specification's SRAM power in place of the models', which gives 209.6 mW for the block, about 299 mA at 0.7 V.
+
+==================================================  ========  =========  ==============
+Power of                                            Lane      Block      Block at 0.7 V
+==================================================  ========  =========  ==============
+Standard cells and SRAM models                      44.75 mW  287.44 mW  410.6 mA
+Drop checks                                         67.75 mW  425.44 mW  607.8 mA
+Standard cells and the specification's SRAM power   31.77 mW  209.56 mW  299.4 mA
+==================================================  ========  =========  ==============
+
+The drop checks take each lane at 67.75 mW, which counts every SRAM twice.
+The SRAMs' Liberty models give 3.00 mW for each macro of either shape (35.98 mW a lane), 2.87 mW of it on the clock pin whether the macro is read or not.
+The lane's limits give the specification's SRAM power for the drop analysis (4 mW for each 256 x 128 and 1.5 mW for each 128 x 64 macro, 23.0 mW a lane), and the sign-off command adds it to each macro on top of its model's power rather than in its place.
+The top's drop check and ``make check-ir-levels`` take each lane at that figure of the lane's sign-off run.
+Every cell and macro draws at least as much current in the drop checks as in the other two rows, so their drop figures are conservative.
+The sign-off command feeds each lane's whole current into the top's grid at one node, where the layout has 1,090 via stacks on each net of each lane (R9), so the top's figure at that node overstates the drop that a lane sees.
+``make check-ir-levels`` spreads each lane's current over its via stacks instead, which gives 0.98% on VDD and 1.02% on VSS at the top level in run R9.
 The block's figure adds the lane's drop to the top's on each rail (``make check-levels``).
+
+Cell counts
+-----------
+
+In run R9 the block holds 207,845 standard cells with its six lanes, against the specification's estimate of about 160,000 placed cells, and 72 SRAM macros.
+The table gives each level's standard cells after synthesis and in the final database, and counts the fill, tap and decap cells apart.
+``make block-figures`` counts them from each level's synthesis statistics and final DEF.
+The tap cells include those at the row ends, and the ECO's databases hold the same counts of standard and tap cells as the final ones.
+
+========================  =========  =======  =======  ======  =======  ====
+Level                     Synthesis  Final    Fill     Tap     Decap    SRAM
+========================  =========  =======  =======  ======  =======  ====
+Lane, each                15,896     26,246   14,434   2,895   22,594   12
+Top, own cells            28,595     50,369   25,842   4,016   77,756   none
+Block, top and six lanes  123,971    207,845  112,446  21,386  213,320  72
+========================  =========  =======  =======  ======  =======  ====
+
+Hold cells are 60,858 of the block's final standard cells, 8,034 in each lane and 12,654 at the top.
+By the count in each stage's database, the lane's hold cells all come from its global route stage, and the top's from the port hold stages (607), the global route stage (9,676) and the ECO (2,371).
+The flow's final report counts the fill and decap cells with the standard cells (153,967 at the top in run R9), so its figure is not a count of standard cells.
 
 Scan
 ----
 
-The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, of 4,187 to 4,191 flip-flops each in the chain list of the present top database.
-Each chain takes every eighth top register along the channels and the east and intake regions, and three of the 24 lane chains, which have 892 or 893 flip-flops each (run L8).
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, of 4,185 to 4,189 flip-flops each in run R9.
+Each chain takes every eighth top register along the channels and the east and intake regions, and three of the 24 lane chains, which have 892 or 893 flip-flops each (run R9).
 Every flip-flop is a scan flip-flop.
 ``scan_en`` drives a buffer tree from its port and is not registered, because a registered scan enable would itself shift chain data.
 In functional mode it must be held at 0.
 
 In shift mode the tester drives both clock ports with one 100 MHz clock.
-The shift constraints (``flow/sdc/dateline_top.shift.sdc`` in its present form) declare two shift clocks.
+The shift constraints declare two shift clocks.
 
 =================  ================  ==========  ====================================================
 SDC clock          Port              Period      Note
@@ -376,10 +434,9 @@ SDC clock          Port              Period      Note
 Each shift clock has 28 ps of setup and 10 ps of hold uncertainty.
 The two ports may again arrive 20 ps apart, so paths between the two shift clocks take 48 ps for setup and 30 ps for hold.
 Every port is 4 ns from the tester, with a ``BUFx4_ASAP7_75t_L`` on every input and 10 fF on every output.
-Runs up to T17 were timed in shift with a single ``scan_clk`` on both ports and 20 ps of late source latency for the skew between them.
 
 A chain that passes from ``clk`` flip-flops to ``s_axil_aclk`` flip-flops does so through a lock-up latch, so shift keeps its hold margin across the two trees.
-Each chain ends with its 31 or 32 ``s_axil_aclk`` flip-flops behind one latch, eight latches in all (``scan_lock_up_latch_*`` in the T17 netlist).
+Each chain ends with its 31 or 32 ``s_axil_aclk`` flip-flops behind one latch, eight latches in all (``scan_lock_up_latch_0`` to ``scan_lock_up_latch_7`` in run R9's netlist).
 
 SRAM set
 --------
@@ -394,23 +451,25 @@ Macro                  Words  Bits  Total  Use in each lane
 The SRAM release in use withdrew the 256 x 64 single-port macro, which the first architecture used for the scale table and the fragment FIFO.
 Each table is therefore eight 128 x 64 banks and each FIFO two, at the specified latency.
 The set-up script (``flow/common/kit.py``) builds the flow's macro set from the installed kit without that shape.
-``scripts/check_withdrawn_macro.py`` shows that it is absent: it reads every netlist, DEF, LEF, Liberty file and macro list under the folders it is given, lists the masters of every database through OpenROAD, and fails if ``fakeram_256x64`` appears.
-On the present databases (runs L8 and T17), the hand-off views and the macro set it searched 94 files and databases and found none.
-It does not read GDS or SPEF, so ``make views`` also searches every hand-off view, the GDS included, for the name.
+``scripts/check_withdrawn_macro.py`` shows that it is absent.
+It reads every netlist, DEF, LEF, Liberty file and macro list under the folders it is given, lists the masters of every database through OpenROAD, and fails if ``fakeram_256x64`` appears.
+``make check-withdrawn-macro`` runs it on the build folder, which in run R9 holds the databases of every stage of both levels, the sign-off command's copies of the final ones, the hand-off views and the macro set.
+On run R9's build folder it searched 214 files and databases and found none.
+It does not read GDS or SPEF, so ``make views`` also searches every hand-off view, the GDS included, for the name, and found it in none of the 30 views written from run R9's databases.
 
 The macros have typical views only.
 Timing derates them by 10%, and the following figures rest on those views and are estimates:
 
 - every setup and hold figure on a path through a macro pin, at every corner, in particular the table read below;
 - the lane's timing models at SS and FF, whose internal paths include the macros;
-- the power of each lane (the macros' share is 59.0 of the 67.8 mW in run L8) and the static IR drop of both levels.
+- the power of each lane (the SRAM models give 35.98 of the lane's 44.75 mW in run R9, see "Supply") and the static IR drop of both levels.
 
 
 Bank arrangement and pin order
 ------------------------------
 
 Inside a lane the data flows from north to south: the intake beats arrive at the north edge, the symbols are read from the symbol buffers, looked up in the table and encoded, and the fragments leave the FIFO at the south edge.
-The macros are placed for that flow, as the table below gives them in run L8 (lane outline 138.7 um by 128.5 um).
+The macros are placed for that flow, as the table below gives them in run R9 (lane outline 138.7 um by 128.5 um).
 
 - The two symbol buffer halves stand upright against the west and east edges, flush with the north edge of the core.
   Half 0 is mirrored (MY) and half 1 is not turned (R0), so both have their pins facing inward.
@@ -425,18 +484,18 @@ This keeps the table read within one cycle, from the symbol register to the regi
 The banks take the table address on the edge that loads the symbol register.
 In the next cycle each bank output runs along its column to the mux, at most about 45 um by the floorplan's design, and the mux output loads the entry register.
 
-The table paths of the signed-off lane, run L8, from its sign-off run's timing report:
+The table below gives the worst slack at the table's endpoints in the lane's sign-off timing of run R9, whatever register each path starts from.
 
 ==============================================  ==============  ==============  ==============  ==============
-Path                                            Setup at SS     Setup at FF     Hold at SS      Hold at FF
+Endpoints                                       Setup at SS     Setup at FF     Hold at SS      Hold at FF
 ==============================================  ==============  ==============  ==============  ==============
-Word register to bank address (symbol stage)    +40.2 ps        +413.0 ps       +86.4 ps        +15.1 ps
-Banks and mux to entry register (entry stage)   +389.9 ps       +530.8 ps       +49.7 ps        +18.9 ps
-Whole lane, worst endpoint                      +19.8 ps                        +2.8 ps         +3.2 ps
+Bank address pins (symbol stage)                +40.2 ps        +413.0 ps       +86.4 ps        +15.1 ps
+Entry registers (entry stage)                   +389.9 ps       +530.8 ps       +49.7 ps        +18.9 ps
+Whole lane                                      +19.8 ps        +262.0 ps       +2.8 ps         +3.2 ps
 ==============================================  ==============  ==============  ==============  ==============
 
 The lane's worst setup path is in the state update (``u_update.sum_rows`` into the state file), not in the table.
-The run is recorded in ``runs/lane_route.rst`` and ``runs/signoff.csv``.
+Run R9 is recorded in ``runs/clean_build_r9.rst``, and its sign-off figures are in ``runs/signoff.csv``.
 Every figure through a bank rests on the macros' typical view with 10% derate and is an estimate.
 
 .. list-table:: Lane macros, north to south, corners from the lane origin (build/dateline_lane/final.odb)
@@ -529,9 +588,9 @@ Each bus is placed in bit order, lowest bit to the west.
      - 89
      - 44.0 to 94.7
 
-The tables in this section and under "Pins" are written by ``scripts/pin_order.py`` from the final databases of runs L8 and T17.
+The tables in this section and under "Pins" are written by ``scripts/pin_order.py`` from the final databases of run R9.
 ``make check-pin-order`` writes them into ``build/pin_order.rst`` and holds the databases to the plan: the lane's order on each edge to the port lists of ``flow/lane/floorplan.tcl``, the top's ports to the edge regions of ``flow/top/floorplan.tcl``, and both levels' pin sides to ``flow/floorplan_targets.json``.
-It passes on both runs.
+It passes on run R9.
 The order within each of the top's regions is the pin placer's.
 
 Hand-off views
@@ -546,20 +605,20 @@ The writer lists every view with its size and corner, and fails if a view is mis
    :header-rows: 1
 
    * - View
-     - Lane (L8)
-     - Top (T17)
+     - Lane (R9)
+     - Top (R9)
      - Written from
    * - GDS
      - 35.5 MB
-     - 123.4 MB
+     - 125.2 MB
      - ``final.gds``, the top's with the lane's layout merged
    * - LEF abstract
      - 50.9 kB
-     - 102.3 kB
+     - 136.7 kB
      - the final database, every used layer blocked over the outline
    * - Liberty at SS, TT and FF
-     - 227 kB each
-     - 377 to 381 kB
+     - 697 to 698 kB
+     - 377 to 378 kB
      - the final database and its parasitics, one corner a session
    * - Verilog netlist
      - 3.1 MB
@@ -567,54 +626,96 @@ The writer lists every view with its size and corner, and fails if a view is mis
      - ``final.v``, without taps, fillers and decaps
    * - SPEF at SS, TT and FF
      - 38.8 MB each
-     - 101.2 MB each
+     - 101.6 MB each
      - the finish stage's extraction
-   * - SDC, ``func`` and ``shift``
-     - 2.9 and 2.2 kB
-     - 3.4 and 2.7 kB
-     - ``flow/sdc/dateline_lane.*.sdc`` and ``flow/sdc/dateline_top.*.sdc``
+   * - SDC, ``func`` and ``shift`` at SS, TT and FF
+     - 136 to 144 kB
+     - 204 to 216 kB
+     - the flow's constraints as read on the final database at each corner (see "Hand-off constraints")
 
 Each Liberty view is written in a session with only its corner loaded, because with several corners loaded every view gets the slow clock-to-output.
 It is written from constraints without driving cells, because ``write_timing_model`` adds the driver's delay to every arc (about 25 ps on ASAP7).
 The lane's constraints leave their drivers out for views, and ``flow/top/views.tcl`` reads the top's constraints with ``set_driving_cell`` turned off.
 The top's timing model is written on the lane's Liberty view of the same corner.
+The lane's Liberty views come from the corrected writer described under "Lane abstract", and in run R9 they are byte for byte the views on which the top was built and signed off.
 
 The platform's extraction rules hold one process corner, so the parasitics of all three corners are one extraction.
-Apart from its date line, it is the same as the sign-off command's extraction of each corner in run L8 and in the slack run on T17.
+Apart from its date line, it is the same as the sign-off command's extraction of each corner at both levels in run R9.
 
-The constraints source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which takes each port budget from the mean clock arrival at the registers.
-Outside this flow you need that file, or you replace each ``at_mean_arrival`` reference with the clock that it names and the latency given under "Clocks".
-The SDC views are copies of the present constraints, and the shift constraints are newer than run T17 (see "Scan").
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC (``LEVEL.MODE.CORNER.sdc``, such as ``dateline_top.func.SS.sdc``) hold standard SDC commands only, and your timer reads them without any file of this flow.
+Read the file of the mode and corner that you time, with the views' netlist, parasitics and Liberty of the same corner.
+The clocks are propagated, times are in ps and loads in fF, and every port is listed by name.
+
+The flow's constraints (``flow/sdc``) count each port budget from the mean clock arrival at the block's registers.
+They take it from the register clock pin nearest that mean, which the sign-off command's ``at_mean_arrival`` picks when they are read, so they need that command's ``sdc.tcl`` and a built clock tree.
+``scripts/handoff_sdc.tcl`` reads them as the sign-off command does, on the final database with one corner loaded and the clocks propagated, and writes them back with ``write_sdc``.
+``scripts/handoff_sdc.py`` then puts the version, units and the chosen pins ahead of them.
+Each port budget therefore names its reference point as ``-reference_pin`` on a register clock pin, and the file's header gives that pin for each clock.
+
+The reference pin is written per corner because the pin nearest the mean differs from corner to corner, and the timer takes the pin's early or late arrival as each check needs, which differ from pin to pin.
+One pin for all three corners does not match the flow's constraints within 0.5 ps.
+On run R9's lane in functional mode, the pin whose early and late arrivals came nearest those of the chosen pins at all three corners was still 0.9 ps away, and it moved the worst hold slack at SS by 0.9 ps.
+A latency written as a number would need a file per corner as well, and it would not follow the clock tree when you time the netlist.
+
+``make views`` checks the hand-off SDC with ``make check-handoff-sdc``.
+It times each level's views in OpenSTA with the hand-off SDC alone, for each mode and corner, and compares the worst setup and hold slack with those of the flow's constraints on the final database.
+It fails when any of them differ by more than 0.5 ps, or when a session reports a warning while it reads the SDC.
+``HANDOFF_SDC_FAULT=budget`` moves the latent stream's input budget in the top's functional constraints from 420 ps to 421 ps, and the check must then fail.
+
+On run R9's final databases all 24 worst slacks, both levels in both modes at SS, TT and FF, are the same on both sides to 0.01 ps, and they are the sign-off command's figures of run R9.
+The functional mode gives:
+
+=============  ======  ===========  ==========
+Level          Corner  Setup        Hold
+=============  ======  ===========  ==========
+Lane           SS      +19.79 ps    +2.79 ps
+Lane           TT      +207.40 ps   +4.41 ps
+Lane           FF      +261.98 ps   +3.21 ps
+Top            SS      +1.83 ps     +21.62 ps
+Top            TT      +131.00 ps   +12.94 ps
+Top            FF      +191.98 ps   +3.93 ps
+=============  ======  ===========  ==========
+
+With ``HANDOFF_SDC_FAULT=budget`` the check failed on the top's setup at SS, which moved from +1.83 ps to +0.83 ps.
 
 Lane abstract
 ~~~~~~~~~~~~~
 
 The top's sign-off timing reads each lane from its Liberty view, and ``make check-lane-abstract`` compares that with the flat timing of both levels on the lane-to-channel paths: from the lanes' outputs into the top's channel registers, and from the channel registers into the lanes' inputs.
 It times both in functional mode at each corner, reports the worst slack of each kind and the difference, and fails when they differ by more than 10 ps.
-On the present databases (L8 and T17) it fails:
+In run R9 it passes, with every difference within 6.4 ps:
 
 ======  ================  ======  =========  ===========  ==========
 Corner  Paths             Check   Flat       Abstract     Difference
 ======  ================  ======  =========  ===========  ==========
-SS      lane to channel   setup   +405.9 ps  +377.2 ps    -28.7 ps
-SS      lane to channel   hold    -21.1 ps   +17.3 ps     +38.4 ps
-SS      channel to lane   setup   +244.9 ps  +281.3 ps    +36.4 ps
-SS      channel to lane   hold    +74.7 ps   +86.2 ps     +11.5 ps
-TT      lane to channel   setup   +538.5 ps  +519.0 ps    -19.5 ps
-TT      lane to channel   hold    -17.2 ps   +10.7 ps     +27.9 ps
-TT      channel to lane   setup   +406.8 ps  +434.0 ps    +27.2 ps
-TT      channel to lane   hold    +34.3 ps   +42.2 ps     +7.9 ps
-FF      lane to channel   setup   +607.0 ps  +594.8 ps    -12.2 ps
-FF      lane to channel   hold    -17.1 ps   +4.4 ps      +21.5 ps
-FF      channel to lane   setup   +497.3 ps  +518.2 ps    +20.9 ps
-FF      channel to lane   hold    +4.7 ps    +11.9 ps     +7.2 ps
+SS      lane to channel   setup   +451.3 ps  +448.0 ps    -3.3 ps
+SS      lane to channel   hold    +44.7 ps   +49.0 ps     +4.3 ps
+SS      channel to lane   setup   +275.2 ps  +281.6 ps    +6.4 ps
+SS      channel to lane   hold    +145.9 ps  +140.5 ps    -5.4 ps
+TT      lane to channel   setup   +575.7 ps  +575.6 ps    -0.1 ps
+TT      lane to channel   hold    +28.6 ps   +31.1 ps     +2.5 ps
+TT      channel to lane   setup   +452.0 ps  +456.5 ps    +4.5 ps
+TT      channel to lane   hold    +85.2 ps   +81.7 ps     -3.5 ps
+FF      lane to channel   setup   +629.0 ps  +627.8 ps    -1.2 ps
+FF      lane to channel   hold    +14.5 ps   +16.0 ps     +1.5 ps
+FF      channel to lane   setup   +547.3 ps  +551.4 ps    +4.1 ps
+FF      channel to lane   hold    +47.7 ps   +44.8 ps     -2.9 ps
 ======  ================  ======  =========  ===========  ==========
 
-The worst hold path at every corner runs from lane 0's ``stat_frag_state`` register into its channel stage (``u_stage0.stat_out[2]``), and it fails flat while the abstract passes it.
-The path reports of the check show that the lane's timing model, which has one delay for each arc, is slower on these paths than the lane's own netlist timed flat.
-At SS, lane 0's clock-to-output on ``stat_frag_state`` is 351.6 ps on the model and 318 ps flat, both with the early derate, and lane 4's on ``frag_ready_words[11]`` is 432.1 ps on the model and 405 ps flat, both with the late derate, each counted from the lane's ``clk`` pin.
-A late output is safe for setup and unsafe for hold.
-On the inputs the model's setup arcs are 36.4 ps optimistic at SS.
-Why the model's arcs differ from the flat figures by more than the derates has not been traced.
-The abstract is optimistic on every kind of path but setup on the lane outputs, so the flat check (``make check-flat-timing``) is the one to trust on these paths.
+The largest difference is on the setup of lane 4's ``frag_grant`` input at SS, where the abstract reads 6.4 ps more slack than flat timing.
+The lane-to-channel hold path with the least slack runs from lane 5's ``u_link.frag_data[31]`` register into its channel stage (``u_link5_stage0.east_out[32]``) at every corner, at +14.5 ps flat at FF.
 
+The lane's Liberty views are written by the corrected writer of ``flow/lane/views.tcl`` (``LANE_VIEW_WRITER=corrected``, the flow's setting).
+It starts from the model of ``write_timing_model`` and corrects four faults of that model:
+
+- The constraints' 10 fF output load is cleared before the parasitics are read, so the clock-to-output tables count only the load that the top adds.
+- Every output gets an early clock-to-output arc beside the late one, so that hold is not timed on the latest arrival.
+- The setup and hold requirements of the data inputs are timed with the lane's own derates.
+- These requirements are given at clock slews of 0, 40 and 80 ps and data slews of 0 to 320 ps, not at 0 ps slew alone.
+
+The two clock-to-output arcs of an output belong to the cell mode ``arrival`` (values ``late`` and ``early``).
+Set no mode, so that the timer keeps both arcs and takes the later for setup and the earlier for hold.
+Neither the check nor the top's sign-off timing sets one, and in run R9 the check's hold path at FF takes 194.8 ps from lane 5's ``clk`` pin to ``frag_data[31]`` on the early arc (the falling tables of the FF view start at 194.9 ps on the early arc and 206.2 ps on the late arc).

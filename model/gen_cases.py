@@ -610,6 +610,11 @@ def all_bypass():
 def core_reset():
     rng = case_rng("core_reset")
     case = start_case("core_reset")
+
+    # Open with the reproductions of two fixed intake defects
+    disabled_before_frame_steps(case, case_rng("disabled_before_frame"))
+    one_beat_after_full_steps(case, case_rng("one_beat_after_full"))
+
     case.frame_settings(base=0x3000_0000, stride=2048, tiles=4)
     case.enable()
     send_frame(case, [latents.realistic_tile(rng) for _ in range(4)])
@@ -829,9 +834,7 @@ def tables():
     write_top_case(case)
 
 
-def one_beat_after_full():
-    rng = case_rng("one_beat_after_full")
-    case = start_case("one_beat_after_full")
+def one_beat_after_full_steps(case, rng):
     case.frame_settings(base=0x6000_0000, stride=1024, tiles=4)
     case.enable()
 
@@ -840,12 +843,9 @@ def one_beat_after_full():
         case.send_tile(latents.realistic_tile(rng, 0, 8), user=n == 0, length=length)
     case.finish_frames()
     case.check_counters()
-    write_top_case(case)
 
 
-def disabled_before_frame():
-    rng = case_rng("disabled_before_frame")
-    case = start_case("disabled_before_frame")
+def disabled_before_frame_steps(case, rng):
     case.frame_settings(base=0x6100_0000, stride=1024, tiles=1)
 
     # Beats before the first tuser while CTRL.ENABLE is still 0 from reset
@@ -854,6 +854,17 @@ def disabled_before_frame():
     send_frame(case, [latents.realistic_tile(rng, 0, 8)])
     case.finish_frames()
     case.check_counters()
+
+
+def one_beat_after_full():
+    case = start_case("one_beat_after_full")
+    one_beat_after_full_steps(case, case_rng("one_beat_after_full"))
+    write_top_case(case)
+
+
+def disabled_before_frame():
+    case = start_case("disabled_before_frame")
+    disabled_before_frame_steps(case, case_rng("disabled_before_frame"))
     write_top_case(case)
 
 

@@ -30,7 +30,8 @@ IR_FAULT ?=
 CHECK_FLAT_INPUTS = KIT_DIR=$(BUILD)/kit TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	TOP_SPEF=$(CHECK_TOP_SPEF) LANE_SPEF=$(CHECK_LANE_SPEF)
 
-.PHONY: own-checks check-scan-shift check-flat-timing check-levels check-targets check-rtl-merges check-ir-levels
+.PHONY: own-checks check-scan-shift check-flat-timing check-levels check-targets check-rtl-merges check-ir-levels \
+	block-figures
 
 # Run every check, and fail at the end if any of them failed
 own-checks:
@@ -75,3 +76,8 @@ check-targets:
 check-rtl-merges:
 	$(PYTHON) scripts/check_rtl_merges.py --netlist $(CHECK_TOP_SYNTH) --lane-lib $(CHECK_LANE_LIB) \
 		--work $(CHECK_WORK)/rtl_merges $(if $(RTL_FAULT),--fault $(RTL_FAULT))
+
+# Count the cells and sum the power by group of each level and of the whole block, into block_figures.rst
+block-figures:
+	$(PYTHON) scripts/block_figures.py --lane $(CHECK_LANE) --top $(CHECK_TOP) --lane-signoff $(CHECK_LANE_SIGNOFF) \
+		--top-signoff $(CHECK_TOP_SIGNOFF) --out $(BUILD)/block_figures.rst $(if $(FIGURES_RUN),--run $(FIGURES_RUN))

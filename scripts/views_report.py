@@ -108,7 +108,8 @@ def main():
         expected = [(f"{level}.gds", "layout", ""), (f"{level}.lef", "abstract", ""), (f"{level}.v", "netlist", "")]
         expected += [(f"{level}_{corner}.lib", "liberty", corner) for corner in corners]
         expected += [(f"{level}_{corner}.spef", "parasitics", corner) for corner in corners]
-        expected += [(f"{level}.{mode}.sdc", "constraints", mode) for mode in modes]
+        expected += [(f"{level}.{mode}.{corner}.sdc", "constraints", f"{mode} {corner}")
+                     for mode in modes for corner in corners]
         delays = {}
         digests = {}
 
@@ -159,6 +160,8 @@ def main():
                 text = path.read_text(errors="replace")
                 if "create_clock" not in text:
                     fail(level, f"{name} creates no clock")
+                if re.search(r"^\s*(source|set \w+ \[)|at_mean_arrival|\{\*\}", text, re.M):
+                    fail(level, f"{name} holds Tcl beyond SDC, such as source or at_mean_arrival")
                 note = ", ".join(sorted(set(re.findall(r"create_(?:generated_)?clock -name (\w+)", text))))
             label = f"{kind} {tag}".strip()
             say(f"{level}: {label:16} {name:28} {size:>13,} bytes  {note}".rstrip())

@@ -7,9 +7,8 @@
 # load into the clock-to-output table, writes one clock-to-output table of the latest arrival that the top also
 # uses for hold, and writes the input checks without the derates and at 0 ps slew. The corrected writer clears the
 # load, writes the checks from the lane's own derated timing over clock and data slew, and adds an early
-# clock-to-output arc in a cell mode of its own. On run R3's lane and top it passed make check-lane-abstract and
-# the sign-off command's slack check of the top; the top built on it has not yet been through a run of its own,
-# so the flow keeps the stock writer until one has.
+# clock-to-output arc in a cell mode of its own. The flow sets the corrected writer (LANE_VIEW_WRITER in
+# flow/flow.mk), and runs/lane_views.rst gives the runs on each.
 
 source flow/common/load.tcl
 file mkdir $::env(VIEW_DIR)

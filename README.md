@@ -9,7 +9,7 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 **Sign-off status.**
 The default flow of commit 590f837 is signed off by run R9, a clean build in one run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone with `build/` empty ends in SIGNOFF PASS on the lane (28 checks passed, `record` writing the figures) and on the top (29 passed), and every own check passes, among them flat timing of both levels (setup +1.8 ps at SS, hold +3.9 ps at FF), the lane abstract (within 6.4 ps of flat timing) and the mean clock latency (686.7 ps at SS against 700 ps).
 `signoff run --release` on R9's build ends in SIGNOFF PASS on the lane (29 passed) and on the top (30 passed, `record` among them).
-Later commits change only the records and this file, so the figures hold for them too ([runs/clean_build_r9.rst](runs/clean_build_r9.rst)).
+Later commits leave the RTL, the constraints and the flow up to the final databases as they are: they add the hand-off SDC and their check to `make views`, the block's cell and power figures to `make signoff`, and the reproductions of two fixed intake defects to the bench's `core_reset` case ([runs/clean_build_r9.rst](runs/clean_build_r9.rst)).
 R9 gave every figure of run R8 again, R7's build of an earlier commit continued from its ECO with these settings ([runs/clock_latency.rst](runs/clock_latency.rst)), and the same final picture byte for byte.
 `signoff/pending` is empty.
 
@@ -26,10 +26,11 @@ Every figure comes from run R9 (the clean build of commit 590f837 described abov
 | AXI4-Lite clock | 1.875 ns | met | R9 sign-off |
 | Hold at SS and FF | at least 0 | lane +2.8 ps; top +3.9 ps at FF, +12.9 ps at TT, +21.6 ps at SS, in func and shift | R9 sign-off |
 | Clock latency of the registers | derived in the specification, at most 700 ps mean at SS | 686.7 ps at SS over every `clk` register (the top's own 688.7 ps), 552.9 ps at TT, 479.7 ps at FF; R4's LVT tree: 774.6 ps at SS; T15: about 1,030 ps | `make check-targets` on R9 and R4 |
-| Lane cells | about 24,000 (16,000 after the first synthesis) | 15,896 after synthesis, 26,246 placed | R1 (R4 rebuilt the same lane) |
-| Top cells | about 16,000 (28,600 after the first synthesis) | 28,595 after synthesis, 154,078 placed with the lanes' abstracts apart | R4 |
+| Lane cells | about 24,000 (16,000 after the first synthesis) | 15,896 after synthesis, 26,246 standard cells in the final database without fill, tap and decap cells (8,034 of them hold cells) | R9, `make block-figures` |
+| Top cells | about 16,000 (28,600 after the first synthesis) | 28,595 after synthesis, 50,369 in the final database without fill, tap and decap cells and with the lanes apart (12,654 of them hold cells) | R9, `make block-figures` |
+| Block cells | about 160,000 placed | 123,971 after synthesis and 207,845 in the final database with the six lanes, 60,858 of them hold cells; fill, tap and decap cells apart (112,446, 21,386 and 213,320) | R9, `make block-figures` |
 | SRAM macros | 72 | 72 (12 in each lane) | R9 |
-| Withdrawn 256 x 64 macro | in no netlist or database | none found | `scripts/check_withdrawn_macro.py`, R4 views |
+| Withdrawn 256 x 64 macro | in no netlist or database | none found in R9's build folder and views | `scripts/check_withdrawn_macro.py`, `make views` |
 | SLVT share | at most 32% of cells | lane 0.6%, top 2.3% | `make check-targets` on R9 |
 | Lane utilization | 53%, placed, scan flip-flops in | 53.8% (57.4% after hold repair) | L2, L4 |
 | Outline | about 6:1, at most 17,900 um2 lane and 143,000 um2 top | lane 17,822 um2, top 935.1 x 152.3 um (142,400 um2), 6.1:1 | R9 sign-off |
@@ -55,7 +56,7 @@ Closed this way in R8 and built again in one run by R9, with nothing left in `si
 
 Open: nothing in `signoff/pending`. R9's setup margin is +1.8 ps at SS (as in R8), against +15.0 ps in R4, on the input-port path from `s_axis_tdata[39]` to the latent stream's skid buffer.
 
-Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; two generated top cases (`one_beat_after_full`, `disabled_before_frame`) are not among the bench's twelve runs; the lane's link proof covers func mode from reset only; the ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (R5c: -10.5 ps in the trim, +9.0 ps flat; R8 and R9: -4.5 ps, +14.5 ps flat); the ECO still adds about 2,450 hold cells decided on the route stage's wires and routes every net again; the ECO's slew repair puts the buffer of a one-load net beside its driver when the net's midpoint lies over a lane, so that it drives the whole wire (R5c: 358 um, 380 ps of slew at SS); when the ECO's global route stops with GRT-0183 on a net, the flow runs the ECO again with that net at the default spacing, which in R5c left it at 629 ps of slew, so the retry keeps the flow running but is not a fix.
+Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; the bench may have twelve runs at most, so the reproductions of two fixed intake defects (`one_beat_after_full`, `disabled_before_frame`) run at the start of `core_reset` in two of them rather than as runs of their own; the block has 207,845 standard cells against the specification's estimate of about 160,000, 60,858 of them hold cells; the lane's link proof covers func mode from reset only; the ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (R5c: -10.5 ps in the trim, +9.0 ps flat; R8 and R9: -4.5 ps, +14.5 ps flat); the ECO still adds about 2,450 hold cells decided on the route stage's wires and routes every net again; the ECO's slew repair puts the buffer of a one-load net beside its driver when the net's midpoint lies over a lane, so that it drives the whole wire (R5c: 358 um, 380 ps of slew at SS); when the ECO's global route stops with GRT-0183 on a net, the flow runs the ECO again with that net at the default spacing, which in R5c left it at 629 ps of slew, so the retry keeps the flow running but is not a fix.
 
 ## Release 1.0
 
@@ -75,7 +76,7 @@ make test
 ```
 
 It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 12.3 minutes through `.ci/run` on a clean clone of commit 590f837, with an empty home folder, beside run R9 on the same machine (9.9 minutes on commit d60b997 beside no other run).
-Other targets are `make cases` (regenerate the test cases from the model), `make lane` (the lane to GDS and its views), `make top`, `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC of each level, into `build/views`), `make formal-link`, `make own-checks` (scan shift, flat timing, drop of both levels from the sign-off reports and with each lane's current spread over its via stacks, Vt and clock balance, the proof of the RTL against the top's synthesized netlist, the lane abstract against flat timing, and the pin order) and `make signoff`, which builds both levels to GDS and their views, runs `signoff` on each and then the own checks.
+Other targets are `make cases` (regenerate the test cases from the model), `make lane` (the lane to GDS and its views), `make top`, `make views` (GDS, LEF, Liberty, netlist, SPEF and hand-off SDC of each level at SS, TT and FF, into `build/views`, with `make check-handoff-sdc`, which times the views on the hand-off SDC alone against the flow's constraints), `make formal-link`, `make own-checks` (scan shift, flat timing, drop of both levels from the sign-off reports and with each lane's current spread over its via stacks, Vt and clock balance, the proof of the RTL against the top's synthesized netlist, the lane abstract against flat timing, and the pin order) `make block-figures` (cell counts and power by group, into `build/block_figures.rst`) and `make signoff`, which builds both levels to GDS and their views, runs `signoff` on each, then the own checks and the block figures.
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
 

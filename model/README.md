@@ -118,11 +118,11 @@ A frame counts as complete in memory once every one of its header lines has been
 | `framing` | beats before the first `tuser`, early `tlast`, two missing `tlast`, a `tuser` during a discard and in mid-tile, then a frame of 264 short reciprocal-sweep tiles and one tile beyond its count; a one-beat discard run, a `tuser` beat right after a beat 255 without `tlast`, a disable in mid-tile whose discard run completes while disabled, a `tuser` beat that ends a discard run while disabled and waits for RESUME, a disable between tiles; tiles beyond the count that are full without `tlast`, ended by `tuser`, one beat long, or cut by a disable; then both resets together and two frames with a tile count of 0 before the next commit |
 | `errors` | every read-write register with four patterns, byte strobes, address bits 1:0 of a write, writes to read-only and unmapped addresses, reads of unmapped addresses, a table write at address 1023; a `COMMIT` write with bit 0 clear; frames in flight in `STATUS`; SLVERR on a word group, on the state and header block, and on a second word group; the interrupt under each `IRQ_ENABLE` bit and the clearing of `IRQ_STATUS` |
 | `all_bypass` | twelve tiles of escapes, five frames of six tiles of the most words, each drained before the next, then one tile cut at stride 512 |
-| `core_reset` | a checked frame, a core reset in mid-frame, and a frame from the first cycle after reset |
+| `core_reset` | the steps of `disabled_before_frame` and `one_beat_after_full`, then a checked frame, a core reset in mid-frame, and a frame from the first cycle after reset |
 | `axil_reset` | a register reset in mid-tile, the frame completed with its own settings, then one more frame |
 | `tables` | beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset, with one scale table rewritten among them and used by the first frame; table writes refused while encoding and after a disable, then a new table used by the next frame, then 24 tiles of latents back to back with `awready` low in 60% of cycles and `wready` always high; then one entry rewritten with a reciprocal of 4096 and a frame of six tiles that use it near a carry |
-| `one_beat_after_full` | a one-beat tile in the cycle after beat 255 of a full tile, twice (not in the bench's runs) |
-| `disabled_before_frame` | three beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset (not in the bench's runs) |
+| `one_beat_after_full` | a one-beat tile in the cycle after beat 255 of a full tile, twice (also at the start of `core_reset`) |
+| `disabled_before_frame` | three beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset (also at the start of `core_reset`) |
 
 The reciprocal-sweep tile mixes rare values (5 to 7 in magnitude) with common ones (0 and 1) at random scales. The rare values raise a state, so the common values that follow divide large states, and the entries used hold every reciprocal bit both set and clear. The short cut tiles of `short_tiles` carry escapes at scale 0 in their first 40 beats, which gives about 560 words, more than the 128 that a 512-byte slot holds.
 
@@ -138,4 +138,6 @@ The last frame of `tables` checks the reciprocal multiply where a single partial
 
 `disabled_before_frame` holds the same beats alone, as a short reproduction of a fixed intake defect that took no beat at all while the enable was 0 before the first frame. The current RTL passes it. Run it with `+case=disabled_before_frame +watchdog_cycles=20000`.
 
-`one_beat_after_full` holds the one-beat tiles after full tiles that `framing` also sends, as a short reproduction of a fixed intake defect. The current RTL passes it, and it is not in the bench's runs because `framing` covers it.
+`one_beat_after_full` holds the one-beat tiles after full tiles that `framing` also sends, as a short reproduction of a fixed intake defect. The current RTL passes it.
+
+The bench has twelve runs at most, so neither reproduction is a run of its own. `core_reset` opens with both of them, built by the same steps of the generator, before its own frames, and two of the bench's runs (`+case=core_reset`, and `+case=core_reset +reset_phase=1 +probe=core`) take that case.
