@@ -144,7 +144,7 @@ Bench runs are named by their plusargs, for the lane bench (``tb/lane``) and the
      - Global placement at the top does not repeat, and the record check holds a rebuild to 2%.
      - serious
      - Hand-placed registers sorted by name, not by handle.
-     - Two runs of each stage from the same inputs compared (``runs/top_repeatability.rst``). Run R9, a clean build of R8's flow in one run, gave every ECO, trim, sign-off and own-check figure that R8's record gives and the same final picture byte for byte (``runs/clean_build_r9.rst``).
+     - Two runs of each stage from the same inputs compared (``runs/top_repeatability.rst``). Run R9, a clean build of R8's flow in one run, gave every ECO, trim, sign-off and own-check figure that R8's record gives and the same final picture byte for byte (``runs/clean_build_r9.rst``). The release 1.1 build of commit 49cf65c gave R9's final DEF and netlist checksums and every figure again (``runs/release_1_1.rst``).
    * - R3-7
      - A stuck multiplier bit in lane 3 and a link base that wraps at 210 survive the mutant check.
      - minor

@@ -4,6 +4,7 @@ Integration notes
 Dateline-EC is delivered as one hardened block, ``dateline_top``, which contains six placements of the hardened lane ``dateline_lane``.
 The block is 935.1 um by 152.3 um in run R9, with its pins on the two short edges only.
 The ports and registers are specified in :doc:`interface`, and the behaviour behind them in :doc:`spec`.
+The figures below name run R9, the clean build of commit 590f837, and the release 1.1 build of commit 49cf65c gave the same final databases, the same views byte for byte and the same sign-off and own-check figures again (``runs/release_1_1.rst``).
 
 Clocks
 ------

@@ -405,3 +405,14 @@ Area is the core area of the level.
      - 0 (signoff DRC)
      - 140,056
      - :doc:`clean_build_r9`
+   * - Release 1.1
+     - both levels from a clean clone with ``make signoff``, then ``signoff run --release`` on each level: the design and flow of R9 with the hand-off SDC check, the block figures and the longer ``core_reset`` case
+     - 49cf65c
+     - lane and top to GDS, views with the hand-off SDC check (passes), both sign-off runs (SIGNOFF PASS at each, ``record`` against R9), own checks and block figures (all pass), ``--release`` on each level (SIGNOFF PASS at each)
+     - lane +19.8; top +1.8 (signoff)
+     - 0 (signoff)
+     - lane +2.8; top +3.9 at FF, +12.9 at TT (signoff, flat)
+     - 0
+     - 0 (signoff DRC)
+     - 140,056
+     - :doc:`release_1_1`

@@ -7,15 +7,14 @@ The design has two hardened levels, `dateline_lane` (placed six times) and `date
 ![Routed top of run R9, six lanes in a row](runs/pictures/top_r9.png)
 
 **Sign-off status.**
-The default flow of commit 590f837 is signed off by run R9, a clean build in one run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone with `build/` empty ends in SIGNOFF PASS on the lane (28 checks passed, `record` writing the figures) and on the top (29 passed), and every own check passes, among them flat timing of both levels (setup +1.8 ps at SS, hold +3.9 ps at FF), the lane abstract (within 6.4 ps of flat timing) and the mean clock latency (686.7 ps at SS against 700 ps).
-`signoff run --release` on R9's build ends in SIGNOFF PASS on the lane (29 passed) and on the top (30 passed, `record` among them).
-Later commits leave the RTL, the constraints and the flow up to the final databases as they are: they add the hand-off SDC and their check to `make views`, the block's cell and power figures to `make signoff`, and the reproductions of two fixed intake defects to the bench's `core_reset` case ([runs/clean_build_r9.rst](runs/clean_build_r9.rst)).
-R9 gave every figure of run R8 again, R7's build of an earlier commit continued from its ECO with these settings ([runs/clock_latency.rst](runs/clock_latency.rst)), and the same final picture byte for byte.
+Release 1.1, commit 49cf65c, is signed off (see "Release 1.1" below).
+Its release build, `make signoff` on a clean clone with `build/` empty, ends in SIGNOFF PASS on the lane (29 checks passed) and on the top (30 passed), with `record` holding every figure to those of run R9, and every own check and the hand-off SDC check pass. `signoff run --release` then ends in SIGNOFF PASS on both levels.
+Run R9 had built the same design and flow from commit 590f837 in one run, and the release build gave its final DEF and netlist checksums, its picture and every one of its figures again ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/clean_build_r9.rst](runs/clean_build_r9.rst)).
 `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from run R9 (the clean build of commit 590f837 described above) unless a row names another run, the runs named in [runs/index.rst](runs/index.rst), and the sign-off command's bench, coverage and mutant runs on the same RTL. Figures that pass through a macro rest on its typical-only view, so they are estimates.
+Every figure comes from run R9, the clean build of commit 590f837, which the release build of 49cf65c gave again to the last digit (all but the simulators' run time), unless a row names another run, the runs named in [runs/index.rst](runs/index.rst), and the sign-off command's bench, coverage and mutant runs on the same RTL. Figures that pass through a macro rest on its typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -54,16 +53,28 @@ Closed this way in R8 and built again in one run by R9, with nothing left in `si
 - The clock latency: 774.6 ps at SS with R4's LVT tree; the short tree, now the default (SLVT repeaters in the upper tree, the east units' node midway along its wire, no leaf buffer in front of the tree builder's root buffers), 682.3 ps in R7 and 686.7 ps in R8 and R9 ([runs/clock_latency.rst](runs/clock_latency.rst)).
 - The ECO's incremental global route routed the changed nets over the other nets' guides; in R7 that gave a changed net a staircase of one-cell M2 and M3 steps (14,030 ohm for two loads within 20 um) and cost 143.4 ps of setup. The ECO now routes every net again globally, with the global route stage's adjustments and lane gaps, which gave that net a straight run and ran through on R5's database, where the incremental route had stopped with GRT-0183.
 
-Open: nothing in `signoff/pending`. R9's setup margin is +1.8 ps at SS (as in R8), against +15.0 ps in R4, on the input-port path from `s_axis_tdata[39]` to the latent stream's skid buffer.
+Open: nothing in `signoff/pending`. The known weaknesses are listed under "Release 1.1".
 
-Known weaknesses: the feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart at the same height on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid; the bench may have twelve runs at most, so the reproductions of two fixed intake defects (`one_beat_after_full`, `disabled_before_frame`) run at the start of `core_reset` in two of them rather than as runs of their own; the block has 207,845 standard cells against the specification's estimate of about 160,000, 60,858 of them hold cells; the lane's link proof covers func mode from reset only; the ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (R5c: -10.5 ps in the trim, +9.0 ps flat; R8 and R9: -4.5 ps, +14.5 ps flat); the ECO still adds about 2,450 hold cells decided on the route stage's wires and routes every net again; the ECO's slew repair puts the buffer of a one-load net beside its driver when the net's midpoint lies over a lane, so that it drives the whole wire (R5c: 358 um, 380 ps of slew at SS); when the ECO's global route stops with GRT-0183 on a net, the flow runs the ECO again with that net at the default spacing, which in R5c left it at 629 ps of slew, so the retry keeps the flow running but is not a fix.
+## Release 1.1
+
+Release 1.1 is commit 49cf65c: the RTL, flow and constraints of run R9 (commit 590f837), with the hand-off SDC of each level, mode and corner and their check in `make views`, the block's cell and power figures in `make signoff`, the integration notes on the release build (`doc/integration.rst`), and the reproductions of two fixed intake defects in the bench's `core_reset` case.
+Its release build took 3 h 40 min and ends in SIGNOFF PASS on the lane (29 passed) and the top (30 passed), every own check passes, and `signoff run --release` passes on both levels ([runs/release_1_1.rst](runs/release_1_1.rst)).
+
+Open in release 1.1:
+
+- The setup margin is +1.8 ps at SS (+15.0 ps in R4), on the input-port path from `s_axis_tdata[39]` to the latent stream's skid buffer.
+- The ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (-4.5 ps in the trim, +14.5 ps flat).
+- The ECO adds 2,451 hold cells decided on the route stage's wires and then routes every net again, and its router leaves 2 markers that have not been read one by one and that sign-off DRC does not find.
+- The ECO's slew repair puts the buffer of a one-load net beside its driver when the net's midpoint lies over a lane, so that it drives the whole wire (R5c: 358 um, 380 ps of slew at SS).
+- When the ECO's global route stops with GRT-0183 on a net, the flow runs the ECO again with that net at the default spacing, which keeps the flow running but is not a fix (R5c: 629 ps of slew).
+- The feed points of `signoff/dateline_top.power.toml` put a VDD and a VSS bump 3.2 um apart on neighbouring straps, which no package can build, so read them as feed points from the SoC's grid.
+- The block has 207,845 standard cells against the specification's estimate of about 160,000, and 60,858 of them are hold cells.
+- The bench may have twelve runs at most, so the reproductions of `one_beat_after_full` and `disabled_before_frame` run at the start of `core_reset` rather than as runs of their own.
+- The lane's link proof covers functional mode from reset only.
 
 ## Release 1.0
 
-Release 1.0 is commit 3e433aa: the RTL, testbenches, flow, constraints and documents of both levels.
-Run R1 built it from a clean clone with `make signoff`, and its figures are in `runs/release_1_0.rst`.
-`signoff run --release` ended in SIGNOFF PASS on the lane (29 checks passed) and in SIGNOFF FAIL on the top (26 passed; failed: ir, drc, slack, electrical), on setup and hold and on the three pending rows that R1 closed (DRC, slew and IR), which the release commit still listed.
-Later commits add the trim stages after the top's ECO: run R3 on R1's build, and run R4, a clean build of commit 7aaab77 that ends in SIGNOFF PASS at both levels (`runs/top_trim.rst`). Run R2 tried taking the register clock's pads out in the ECO on R1's routed database, which met setup and moved the register clock 35.8 ps early, so that change was reverted (`runs/release_1_0.rst`).
+Release 1.0 was commit 3e433aa, whose release run R1 passed on the lane and failed on the top on setup, hold, DRC, slew and IR ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Using the repository
 
@@ -75,7 +86,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 12.3 minutes through `.ci/run` on a clean clone of commit 590f837, with an empty home folder, beside run R9 on the same machine (9.9 minutes on commit d60b997 beside no other run).
+It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 12.4 minutes through `.ci/run` on a clean clone of commit 49cf65c, with an empty home folder, beside the release build on the same machine (12.6 minutes on commit 5f38e53 beside no other run).
 Other targets are `make cases` (regenerate the test cases from the model), `make lane` (the lane to GDS and its views), `make top`, `make views` (GDS, LEF, Liberty, netlist, SPEF and hand-off SDC of each level at SS, TT and FF, into `build/views`, with `make check-handoff-sdc`, which times the views on the hand-off SDC alone against the flow's constraints), `make formal-link`, `make own-checks` (scan shift, flat timing, drop of both levels from the sign-off reports and with each lane's current spread over its via stacks, Vt and clock balance, the proof of the RTL against the top's synthesized netlist, the lane abstract against flat timing, and the pin order) `make block-figures` (cell counts and power by group, into `build/block_figures.rst`) and `make signoff`, which builds both levels to GDS and their views, runs `signoff` on each, then the own checks and the block figures.
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
