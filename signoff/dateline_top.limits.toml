@@ -88,7 +88,7 @@ load_ff = 10.0
 # Sustained throughput, from the top testbench's workload run
 [[goal]]
 figure = "bench_gsymbols_per_s"
-min = 6.3
+min = 6.39                          # six lanes at one symbol a cycle, 6.4 G symbols/s
 
 # Outline from the lanes at 53% utilization, the 12 um channels and the end regions (RTL freeze)
 [[goal]]

@@ -18,7 +18,7 @@ Every figure comes from run R9, the clean build of commit 590f837, which the rel
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 6.4 G symbols/s (goal at least 6.3) | 6.397 G symbols/s | top bench, `+case=workload` |
+| Throughput | 6.4 G symbols/s (goal at least 6.39) | 6.397 G symbols/s | top bench, `+case=workload` |
 | Lane latency, buffer read to FIFO write | at most 12 cycles | 11 cycles | lane bench, all runs |
 | Coverage, lines and branches | at least 90% at each level | lane 100% / 100%, top 100% / 100% | R9 sign-off |
 | Core clock, setup at SS with OCV | 0.9375 ns, WNS at or above 0 | lane +19.8 ps; top +1.8 ps in func, +4.67 ns in shift; flat timing of both levels +1.8 ps in func, +2.89 ns in shift | R9 sign-off, `make check-flat-timing` |
