@@ -88,9 +88,9 @@ module dateline_top (
   logic [9:0]  east_tbl_addr_n;
   logic [63:0] east_tbl_data_n;
   logic [16:0] east_commit;
-  logic        east_enable;
+  logic [1:0]  east_enable;
   logic [9:0]  east_pulse;
-  logic [29:0] east_record;
+  logic [30:0] east_record;
   logic [17:0] east_stat;
 
   // Frame contexts and tile records
@@ -227,14 +227,14 @@ module dateline_top (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [6:0]        beat_last;
   logic [6:0][127:0] beat_data;
-  logic [6:0][29:0]  record;
+  logic [6:0][30:0]  record;
   logic [6:0][17:0]  stat;
   logic [6:0]        west_reset_n;
   logic [6:0]        west_tbl_valid;
   logic [6:0][9:0]   west_tbl_addr;
   logic [6:0][63:0]  west_tbl_data;
   logic [6:0][16:0]  west_commit;
-  logic [6:0]        west_enable;
+  logic [6:0][1:0]   west_enable;
   logic [6:0][9:0]   west_pulse;
   logic [6:0][5:0]   west_release;
 
@@ -301,7 +301,8 @@ module dateline_top (
     .head_user       (head[129]),
     .head_pop        (head_pop),
     .accept          (intake_accept),
-    .enable          (west_enable[0]),
+    .enable          (west_enable[0][0]),
+    .enable_gen      (west_enable[0][1]),
     .committed_gen   (west_commit[0][16]),
     .committed_tiles (west_commit[0][15:0]),
     .context_freed   (west_pulse[0][3:0]),
@@ -922,6 +923,7 @@ module dateline_top (
     .pulse_level    (east_pulse),
     .echo_in        (east_record[27]),
     .disable_ack_in (east_record[29]),
+    .disable_ack_gen (east_record[30]),
     .disable_ack    (disable_ack),
     .open_gen       (open_gen),
     .open_settings  (open_settings),

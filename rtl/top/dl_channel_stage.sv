@@ -23,8 +23,8 @@ module dl_channel_stage #(
   output logic         lane_valid,
 
   // Tile records, eastward
-  input  logic [29:0]  record_in,
-  output logic [29:0]  record_out,
+  input  logic [30:0]  record_in,
+  output logic [30:0]  record_out,
 
   // Lane events, eastward. Slots east of the stage arrive as zero.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -44,8 +44,8 @@ module dl_channel_stage #(
   // Settings levels and credit pulses, westward
   input  logic [16:0]  commit_in,
   output logic [16:0]  commit_out,
-  input  logic         enable_in,
-  output logic         enable_out,
+  input  logic [1:0]   enable_in,
+  output logic [1:0]   enable_out,
   input  logic [9:0]   pulse_in,
   output logic [9:0]   pulse_out,
   // Release flags, westward. Slots west of the stage arrive as zero.

@@ -26,13 +26,14 @@ module dl_control (
   output logic [9:0]  tbl_addr_n,
   output logic [63:0] tbl_data_n,
   output logic [16:0] commit_level,
-  output logic        enable_level,
+  output logic [1:0]  enable_level,
   input  logic [9:0]  pulse_in,
   output logic [9:0]  pulse_level,
 
   // Levels from the record chain
   input  logic        echo_in,
   input  logic        disable_ack_in,
+  input  logic        disable_ack_gen,
   output logic        disable_ack,
 
   // Settings of a frame that opens
@@ -47,15 +48,19 @@ module dl_control (
   logic [5:0]  ready_delay;
   logic        both_reset;
   logic        commit_event;
-  logic        table_event;
+  logic        table_take;
+  logic        table_send;
+  logic        table_held;
   logic        table_seen;
+  logic        enable_gen;
   logic [63:0] set_even;
   logic [63:0] set_odd;
 
   // Core-reset status. The delay matches the eight registers from the port
   // to the last lane flip-flop. It starts at the first channel stage's reset
   // register, which sits at the east end and holds the same value as a first
-  // delay register would.
+  // delay register would. The port register clears the status at once, so
+  // the register file refuses table writes from the second edge of a reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_delay <= 6'd0;
@@ -64,7 +69,7 @@ module dl_control (
     end
   end
 
-  assign core_ready = ready_delay[5];
+  assign core_ready = ready_delay[5] && rst_n;
 
   // Commit toggle. The copy follows the registers at all times, and a
   // difference is a commit only while the registers are out of reset. The
@@ -104,12 +109,23 @@ module dl_control (
 
   assign open_settings = open_gen ? set_odd[63:16] : set_even[63:16];
 
+  // Enable generation. It steps at each rise of the enable and travels with
+  // it, and the intake returns it with its acknowledge, so an acknowledge
+  // that left the intake before the last enable is not counted.
+  always_ff @(posedge clk) begin
+    if (both_reset) begin
+      enable_gen <= 1'b0;
+    end else if (enable && !enable_level[0]) begin
+      enable_gen <= !enable_gen;
+    end
+  end
+
   // Levels westward
   always_ff @(posedge clk) begin
     commit_level <= {commit_gen, commit_gen ? set_odd[15:0] : set_even[15:0]};
-    enable_level <= enable;
+    enable_level <= {enable_gen, enable};
     commit_echo <= echo_in;
-    disable_ack <= disable_ack_in;
+    disable_ack <= disable_ack_in && disable_ack_gen == enable_gen;
     idle <= disable_ack && east_empty;
   end
 
@@ -121,15 +137,24 @@ module dl_control (
     end
   end
 
-  // Table write toggle, taken only while the core is out of reset
-  assign table_event = (table_seen != table_toggle) && axil_reset_n && core_ready;
+  // Table write toggle. The copy follows the registers at all times, and a
+  // difference is a write only while the registers are out of reset. A write
+  // taken at the first edge of a core reset is held and sent when the core
+  // is ready again. Both resets together drop it.
+  assign table_take = (table_seen != table_toggle) && axil_reset_n;
+  assign table_send = (table_take || table_held) && core_ready;
 
   always_ff @(posedge clk) begin
     table_seen <= table_toggle;
+    if (both_reset) begin
+      table_held <= 1'b0;
+    end else begin
+      table_held <= (table_take || table_held) && !core_ready;
+    end
     if (!rst_n) begin
       tbl_valid <= 1'b0;
     end else begin
-      tbl_valid <= table_event;
+      tbl_valid <= table_send;
     end
   end
 
@@ -139,7 +164,7 @@ module dl_control (
   ) u_table_entry (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (table_event),
+    .enable  (table_take),
     .d       (~{table_addr, table_data}),
     .q       ({tbl_addr_n, tbl_data_n})
   );

@@ -15,6 +15,7 @@ module dl_intake (
 
   // Levels and pulses from the east end
   input  logic         enable,
+  input  logic         enable_gen,
   input  logic         committed_gen,
   input  logic [15:0]  committed_tiles,
   input  logic [3:0]   context_freed,
@@ -28,7 +29,7 @@ module dl_intake (
   output logic [127:0] beat_data_n,
 
   // Record to the east end
-  output logic [29:0]  record
+  output logic [30:0]  record
 );
 
   typedef enum logic [2:0] {
@@ -112,6 +113,7 @@ module dl_intake (
   logic        record_gen;
   logic        record_dropped;
   logic        record_idle;
+  logic        record_idle_gen;
 
   // Lane credits: two buffer halves and three tile-queue entries each
   dl_credit_counter #(
@@ -445,9 +447,11 @@ module dl_intake (
     record_new_context <= new_context;
     record_gen <= settings_gen;
     record_idle <= !enable && (tile_state == TILE_BOUNDARY || tile_state == TILE_SKIP);
+    record_idle_gen <= enable_gen;
   end
 
   assign record = {
+    record_idle_gen,
     record_idle,
     record_dropped,
     record_gen,

@@ -253,7 +253,7 @@ module dl_registers (
     case (read_address)
       ADDR_ID:           read_value = 32'h4454_4543;
       ADDR_CTRL:         read_value = {31'd0, enable};
-      ADDR_STATUS:       read_value = {25'd0, in_flight, 1'b0, disable_ack, status_idle, !core_ready};
+      ADDR_STATUS:       read_value = {25'd0, in_flight, 1'b0, disable_ack && !enable, status_idle, !core_ready};
       ADDR_IRQ_STATUS:   read_value = {29'd0, irq_status};
       ADDR_IRQ_ENABLE:   read_value = {29'd0, irq_enable};
       ADDR_NEXT_BASE_LO: read_value = {base[23:0], 8'd0};
