@@ -35,7 +35,15 @@ Port                Dir    Bits   Description
 ``s_axis_tuser``    in     1      first beat of a frame
 ==================  =====  =====  ==============================================
 
-``s_axis_tready`` is low while the core is in reset, while ``CTRL.ENABLE`` is 0 (after the current tile, and except for the beats before the first frame, which are always taken and discarded), while no lane can take the next tile, and while a ``tuser`` beat waits for a frame context.
+``s_axis_tready`` is low in these cases:
+
+- while the core is in reset
+- while ``CTRL.ENABLE`` is 0, after the current tile and except for the beats before the first frame, which are always taken and discarded
+- while no lane can take the next tile
+- while the intake fills a short tile with zero beats (256 - n cycles for a tile of n beats)
+- for up to two cycles at a ``tuser`` beat, while the intake closes the frame or discard run before it
+- while a ``tuser`` beat waits for a frame context
+
 Beats are otherwise taken at one a cycle.
 
 Bitstream (AXI4 write master, ``clk``, east edge)
@@ -79,7 +87,7 @@ Port                   Dir    Bits   Description
 ``s_axil_wvalid``      in     1
 ``s_axil_wready``      out    1
 ``s_axil_wdata``       in     32
-``s_axil_wstrb``       in     4      byte enables of read-write registers
+``s_axil_wstrb``       in     4      byte enables of the RW and RW1C registers; a ``COMMIT`` write ignores them
 ``s_axil_bvalid``      out    1
 ``s_axil_bready``      in     1
 ``s_axil_bresp``       out    2      OKAY (0) or SLVERR (2)
@@ -121,14 +129,19 @@ Offset   Name                Access   Fields
 0x000    ``ID``              RO       0x4454_4543
 0x004    ``CTRL``            RW       bit 0 ``ENABLE``
 0x008    ``STATUS``          RO       bit 0 ``CORE_RESET``, bit 1 ``IDLE``, bit 2 ``DISABLE_ACK``,
-                                      bits 6:4 frames in flight
+                                      bits 6:4 frames in flight.
+                                      ``DISABLE_ACK`` is 1 once the intake has stopped after the last
+                                      clear of ``CTRL.ENABLE`` (by a write of 0 or by ``s_axil_aresetn``),
+                                      and 0 from a write of ``ENABLE`` = 1 until then.
+                                      An acknowledge that left the intake before it saw the last write
+                                      of ``ENABLE`` does not count.
 0x00C    ``IRQ_STATUS``      RW1C     bit 0 ``FRAME_DONE``, bit 1 ``WRITE_ERROR``, bit 2 ``FRAMING``
 0x010    ``IRQ_ENABLE``      RW       bits 2:0, as ``IRQ_STATUS``
 0x020    ``NEXT_BASE_LO``    RW       bits 31:8 base bits 31:8; bits 7:0 read 0
 0x024    ``NEXT_BASE_HI``    RW       bits 7:0 base bits 39:32
 0x028    ``NEXT_STRIDE``     RW       bits 23:8 stride in bytes, bits 23:8; other bits read 0
 0x02C    ``NEXT_TILES``      RW       bits 15:0 tiles per frame
-0x030    ``COMMIT``          WO       write with bit 0 set: commit the next-frame set
+0x030    ``COMMIT``          WO       write with bit 0 set: commit the next-frame set; reads 0
 0x034    ``TBL_ADDR``        RW       bits 9:0 table address; adds one after each accepted table write
 0x038    ``TBL_DATA_LO``     RW       entry bits 31:0
 0x03C    ``TBL_DATA_HI``     RW       entry bits 63:32; a write also writes the table entry
@@ -145,28 +158,29 @@ Counters are 32 bits, wrap at 2^32, live in the ``clk`` domain and reset with ``
 You read them as levels.
 The counters share one adder that serves each of them every 16 cycles, so a count can be up to 18 ``clk`` cycles behind its events.
 The interrupt is not delayed.
-A ``COMMIT`` write is answered once the intake holds the new set, about 16 ``clk`` cycles after the write.
+A ``COMMIT`` write is answered once the intake holds the new set, about 22 ``clk`` cycles after the write is taken.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-=============================================  =================================================================
-Case                                           Outcome
-=============================================  =================================================================
-``COMMIT`` and a ``tuser`` beat in one cycle    The beat latches the set committed before; the new set waits for the next ``tuser`` beat.
-Next-frame register write, no commit            No effect on any frame until ``COMMIT``.
-Commit with stride below 512 or tile count 0    SLVERR; the committed set is unchanged.
-Table write while ``STATUS.IDLE`` is 0          SLVERR; no lane is written and ``TBL_ADDR`` does not change.
-Table write while the core is in reset          SLVERR, as above.
-Table write while idle                         OKAY; the entry reaches all six lanes before any later tile.
-``CTRL.ENABLE`` cleared while a tile arrives    The tile completes and is encoded; ``DISABLE_ACK`` follows it.
-``IRQ_STATUS`` write and a new event at once    The event wins and its bit stays set.
-Frame-done event while ``s_axil_aresetn`` low   Lost to the interrupt; ``FRAMES_DONE`` still counts it.
-``rst_n`` during a burst                        The burst is abandoned; the NoC port resets with ``rst_n``.
-``s_axil_aresetn`` during a frame               Tiles in flight complete with their own settings.
-Access in the first cycle after either reset    Served normally.
-Packer or state writer meets a FIFO group read  The write waits one cycle in a register; the read yields.
-=============================================  =================================================================
+=====================================================================  =================================================================
+Case                                                                   Outcome
+=====================================================================  =================================================================
+``COMMIT`` and a ``tuser`` beat in one cycle                           The beat latches the set committed before; the new set waits for the next ``tuser`` beat.
+Next-frame register write, no commit                                   No effect on any frame until ``COMMIT``.
+Commit with stride below 512 or tile count 0                           SLVERR; the committed set is unchanged.
+Table write while idle                                                 OKAY; the entry reaches all six lanes before any later tile.
+Table write while ``STATUS.IDLE`` is 0                                 SLVERR; no lane is written and ``TBL_ADDR`` does not change.
+Table write while the core is in reset                                 SLVERR, as above, from the second ``clk`` edge that samples ``rst_n`` low.
+Idle table write at the first ``clk`` edge that samples ``rst_n`` low  OKAY; the entry is held and reaches all six lanes when the core leaves reset, before any tile. It is dropped if ``s_axil_aresetn`` is low before then.
+``CTRL.ENABLE`` cleared while a tile arrives                           The tile completes and is encoded; ``DISABLE_ACK`` follows it.
+``IRQ_STATUS`` write and a new event at once                           The event wins and its bit stays set.
+Frame-done event while ``s_axil_aresetn`` low                          Lost to the interrupt; ``FRAMES_DONE`` still counts it.
+``rst_n`` during a burst                                               The burst is abandoned; the NoC port resets with ``rst_n``.
+``s_axil_aresetn`` during a frame                                      Tiles in flight complete with their own settings.
+Access in the first cycle after either reset                           Served normally.
+Packer or state writer meets a FIFO group read                         The write waits one cycle in a register; the read yields.
+=====================================================================  =================================================================
 
 Lane ports
 ----------

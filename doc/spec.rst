@@ -227,10 +227,10 @@ The intake takes one beat a cycle when ``s_axis_tready`` is high.
   A short tile also sets ``IRQ_STATUS.FRAMING``.
   The beats before the first ``tuser`` beat form one run.
   A run after a beat 255 without ``tlast`` is counted at its first discarded beat, and a ``tuser`` beat that ends it before any beat was discarded leaves it uncounted.
-  A tile beyond the tile count is counted once, whatever its length.
+  A tile beyond the tile count counts once, and a discard run after its beat 255 once more.
 - A beat with both ``tuser`` and ``tlast`` is a one-beat short tile.
 
-Tiles are assigned to lanes in turn, each to the next lane that has a free symbol-buffer half and room for one more tile in flight.
+Tiles are assigned to lanes in turn, starting with lane 0 after ``rst_n``, each to the next lane that has a free symbol-buffer half and room for one more tile in flight.
 A lane has at most three tiles in flight, from the intake's record to the header response.
 The lane that encodes a tile has no effect on the bitstream.
 
@@ -245,7 +245,7 @@ A ``tuser`` beat latches the last committed set, so a frame always uses one comp
 A commit with a stride below 512 bytes or a tile count of 0 is refused with SLVERR and the committed set stays as it was.
 Each tile carries its frame's settings to the write master, so a later commit, a register write and a reset of ``s_axil_aresetn`` alone never move a tile in flight.
 
-The ``COMMIT`` response is held until the intake has taken the new set, about 16 ``clk`` cycles, so every ``tuser`` beat after the response uses it.
+The ``COMMIT`` response is held until the intake has taken the new set, so every ``tuser`` beat after the response uses it.
 The settings live in a frame context from the frame's ``tuser`` beat until the frame is done.
 Up to four frames can be in flight.
 A ``tuser`` beat that finds no free context waits, with ``s_axis_tready`` low.
@@ -253,7 +253,7 @@ A ``tuser`` beat that finds no free context waits, with ``s_axis_tready`` low.
 Frame completion
 ~~~~~~~~~~~~~~~~
 
-A frame is closed when its tile index reaches its tile count or when the next ``tuser`` beat arrives.
+A frame is closed when its tile index reaches its tile count or when the next ``tuser`` beat reaches the intake, also while the intake is disabled.
 Its tile total is then the number of tiles that it accepted.
 A frame is done when it is closed and the write responses of the headers of all its accepted tiles have returned.
 Each frame counts its own headers, so tiles of consecutive frames may finish in any order.
@@ -491,10 +491,14 @@ From the second ``clk`` edge that samples ``rst_n`` low, and until the whole cor
 - Table writes are answered with SLVERR.
 - ``STATUS.CORE_RESET`` is 1, and counters read 0.
 
+The scale tables keep their contents through either reset.
+A table write that executes while idle at the first ``clk`` edge that samples ``rst_n`` low is answered OKAY and held through the core reset.
+It reaches all six lanes when the core leaves reset, before any tile.
+
 The register file takes ``s_axil_aresetn`` itself as its synchronous reset.
 From the first ``axil_clk`` edge that samples it low, the AXI4-Lite ready and valid outputs are low and ``irq`` is low.
 
-A reset of one domain alone:
+A reset of one domain alone or of both:
 
 - ``rst_n`` alone clears every tile, frame and count in the core.
   The registers keep their values, including the committed settings, which the next frame after reset uses.
@@ -502,20 +506,23 @@ A reset of one domain alone:
 - ``s_axil_aresetn`` alone clears the registers and the interrupt state.
   Tiles and frames in flight finish with the settings they started with.
   The committed set in the core is not changed by the reset, but the next commit hands over the reset values of the next-frame registers unless software writes them first.
-- Both together clear the committed set as well.
+- Both resets low at the same time, in either order, also clear the committed set.
   A ``tuser`` beat before the next commit finds a tile count of 0, so the whole frame is discarded.
+  Such a frame is numbered and done at once and counts in ``FRAMES_DONE``, and each of its tiles counts in ``DROPPED``.
   ``CTRL.ENABLE`` returns to 0, so the intake stops after its current tile.
+  A table write held through the core reset is dropped if ``s_axil_aresetn`` is low at any time before the core leaves reset.
 
 Disable and table writes
 ------------------------
 
 Clearing ``CTRL.ENABLE`` stops the intake at the end of its current tile.
+The intake acts on a write of ``CTRL.ENABLE`` within 8 ``clk`` cycles of its response, so a tile whose first beat reaches it before then is still started and finished.
 While the enable is 0 the intake takes no first beat of a tile, but it finishes a tile in progress and a discard run, and it still takes the beats before the first frame.
 A discard run before the first frame counts as acknowledged while it waits for its ``tuser`` beat, so ``STATUS.IDLE`` does not fall while such beats arrive and tables can be written meanwhile.
 ``s_axis_tready`` then stays high until the skid buffer is full, so up to two more beats can be taken.
 The intake then acknowledges the disable.
 The acknowledge travels to the registers behind the last tile's record, through at least as many register stages as any lane status.
-``STATUS.IDLE`` is 1 when ``CTRL.ENABLE`` is 0, the disable is acknowledged, no tile is in any lane, the crossbar is empty and the write master has no write outstanding.
+``STATUS.IDLE`` is 1 when ``CTRL.ENABLE`` is 0, ``STATUS.DISABLE_ACK`` is 1 (the intake has stopped after the last clear of the enable), no tile is in any lane, the crossbar is empty and the write master has no write outstanding.
 A table write is accepted only while ``STATUS.IDLE`` is 1 and the core is out of reset.
 Otherwise it is answered with SLVERR and nothing is written.
 
