@@ -134,7 +134,7 @@ Offset   Name                Access   Fields
                                       clear of ``CTRL.ENABLE`` (by a write of 0 or by ``s_axil_aresetn``),
                                       and 0 from a write of ``ENABLE`` = 1 until then.
                                       An acknowledge that left the intake before it saw the last write
-                                      of ``ENABLE`` does not count.
+                                      of ``ENABLE`` = 1 does not count.
 0x00C    ``IRQ_STATUS``      RW1C     bit 0 ``FRAME_DONE``, bit 1 ``WRITE_ERROR``, bit 2 ``FRAMING``
 0x010    ``IRQ_ENABLE``      RW       bits 2:0, as ``IRQ_STATUS``
 0x020    ``NEXT_BASE_LO``    RW       bits 31:8 base bits 31:8; bits 7:0 read 0
@@ -172,7 +172,7 @@ Commit with stride below 512 or tile count 0                           SLVERR; t
 Table write while idle                                                 OKAY; the entry reaches all six lanes before any later tile.
 Table write while ``STATUS.IDLE`` is 0                                 SLVERR; no lane is written and ``TBL_ADDR`` does not change.
 Table write while the core is in reset                                 SLVERR, as above, from the second ``clk`` edge that samples ``rst_n`` low.
-Idle table write at the first ``clk`` edge that samples ``rst_n`` low  OKAY; the entry is held and reaches all six lanes when the core leaves reset, before any tile. It is dropped if ``s_axil_aresetn`` is low before then.
+Idle table write at the first ``clk`` edge that samples ``rst_n`` low  OKAY; the entry is held and reaches all six lanes when the core leaves reset, before any tile. It is dropped if both resets are low at the same time before then.
 ``CTRL.ENABLE`` cleared while a tile arrives                           The tile completes and is encoded; ``DISABLE_ACK`` follows it.
 ``IRQ_STATUS`` write and a new event at once                           The event wins and its bit stays set.
 Frame-done event while ``s_axil_aresetn`` low                          Lost to the interrupt; ``FRAMES_DONE`` still counts it.

@@ -506,11 +506,10 @@ A reset of one domain alone or of both:
 - ``s_axil_aresetn`` alone clears the registers and the interrupt state.
   Tiles and frames in flight finish with the settings they started with.
   The committed set in the core is not changed by the reset, but the next commit hands over the reset values of the next-frame registers unless software writes them first.
-- Both resets low at the same time, in either order, also clear the committed set.
+- Both resets low at the same time, in either order, also clear the committed set and drop a table write held through the core reset.
   A ``tuser`` beat before the next commit finds a tile count of 0, so the whole frame is discarded.
   Such a frame is numbered and done at once and counts in ``FRAMES_DONE``, and each of its tiles counts in ``DROPPED``.
   ``CTRL.ENABLE`` returns to 0, so the intake stops after its current tile.
-  A table write held through the core reset is dropped if ``s_axil_aresetn`` is low at any time before the core leaves reset.
 
 Disable and table writes
 ------------------------
