@@ -621,6 +621,11 @@ def core_reset():
     case.finish_frames()
     case.check_counters()
     case.check_memory()
+
+    # Table writes at the first and second edge of a core reset
+    reset_rng = case_rng("table_write_in_reset")
+    table_write_kept_steps(case, reset_rng)
+    table_write_refused_steps(case, reset_rng)
     case.clear_irq(tc.IRQ_FRAME_DONE | tc.IRQ_WRITE_ERROR | tc.IRQ_FRAMING)
 
     # Frame in flight, with the set for the frame after reset committed meanwhile
@@ -646,6 +651,79 @@ def core_reset():
     case.finish_frames()
     case.check_counters()
     write_top_case(case)
+
+
+RESET_SCALE = 1
+RESET_STATUS_MASK = tc.STATUS_CORE_RESET | tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK
+
+
+def busiest_index(words):
+    return max(range(TABLE_ENTRIES), key=lambda n: unpack_entry(words[n]).freq)
+
+
+def check_entry_matters(name, tiles, table, address, other):
+    # Each tile must code differently with the other value at the address
+    changed = list(table)
+    changed[address] = other
+    for symbols in tiles:
+        coded = encode_tile(symbols, table, NUM_STATES)
+        wrong = encode_tile(symbols, changed, NUM_STATES)
+        if (coded.words, coded.states) == (wrong.words, wrong.states):
+            raise ValueError("%s: entry %d does not change the coding" % (name, address))
+
+
+def six_lane_frame(case, tiles, base):
+    # Six tiles after a core reset go one to each lane
+    case.frame_settings(base=base, stride=2048, tiles=len(tiles))
+    case.enable()
+    send_frame(case, tiles)
+    case.finish_frames()
+    case.check_counters()
+    for lane in range(6):
+        case.read(tc.LANE_SYMBOLS + tc.LANE_STEP * lane, 2048)
+
+
+def table_write_kept_steps(case, rng):
+    # A new table for scale 1, with the write of its busiest entry executed at the first
+    # edge that samples rst_n low; it is answered OKAY and must reach every lane
+    first = RESET_SCALE * TABLE_ENTRIES
+    replacement = [entry.pack() for entry in table_from_frequencies(laplace_frequencies(table_width(RESET_SCALE + 12)))]
+    busiest = busiest_index(replacement)
+    old_entry = case.table[first + busiest]
+    case.enable(False)
+    case.wait_idle()
+    case.read(tc.STATUS, tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK, RESET_STATUS_MASK)
+    for n in range(busiest):
+        case.table_write(first + n, replacement[n])
+    case.table_window(first + busiest, replacement[busiest])
+    case.table_entry_in_reset(replacement[busiest], lead=2, accepted=True)
+
+    # Finish the table once the core is out of reset
+    case.wait_idle()
+    case.read(tc.TBL_ADDR, first + busiest + 1)
+    for n in range(busiest + 1, TABLE_ENTRIES):
+        case.table_write(first + n, replacement[n])
+    case.read(tc.TBL_ADDR, first + TABLE_ENTRIES)
+
+    tiles = [latents.realistic_tile(rng, RESET_SCALE, RESET_SCALE) for _ in range(6)]
+    check_entry_matters("core_reset", tiles, case.table, first + busiest, old_entry)
+    six_lane_frame(case, tiles, 0x3300_0000)
+
+
+def table_write_refused_steps(case, rng):
+    # The old value of that entry, written at the second edge that samples rst_n low, is refused
+    address = RESET_SCALE * TABLE_ENTRIES + busiest_index(case.table[RESET_SCALE * TABLE_ENTRIES:][:TABLE_ENTRIES])
+    refused = TABLES[address]
+    case.enable(False)
+    case.wait_idle()
+    case.table_window(address, refused)
+    case.table_entry_in_reset(refused, lead=1, accepted=False)
+    case.wait_idle()
+    case.read(tc.TBL_ADDR, address)
+
+    tiles = [latents.realistic_tile(rng, RESET_SCALE, RESET_SCALE) for _ in range(6)]
+    check_entry_matters("core_reset", tiles, case.table, address, refused)
+    six_lane_frame(case, tiles, 0x3400_0000)
 
 
 def axil_reset():
@@ -831,7 +909,44 @@ def tables():
     send_frame(case, carry_tiles)
     case.finish_frames()
     case.check_counters()
+    enable_pulse(case, rng)
     write_top_case(case)
+
+
+def enable_pulse(case, rng):
+    # Set and clear CTRL.ENABLE back to back while a frame waits at the port, with two
+    # beats in the skid buffer. The intake starts the tile and finishes it, so STATUS.IDLE
+    # must stay 0 and table writes be refused until it acknowledges the clear behind the tile.
+    scale = 4
+    other = [entry.pack() for entry in table_from_frequencies(laplace_frequencies(table_width(scale + 12)))]
+    case.enable(False)
+    case.wait_idle()
+    for n, read_status in enumerate((False, True)):
+        symbols = latents.realistic_tile(rng, scale, scale)
+        index = busiest_index(case.table[scale * TABLE_ENTRIES:][:TABLE_ENTRIES])
+        address = scale * TABLE_ENTRIES + index
+        check_entry_matters("tables", [symbols], case.table, address, other[index])
+        case.frame_settings(base=0x5400_0000 + n * 0x10_0000, stride=2048, tiles=1)
+        case.table_window(address, other[index])
+
+        # The beats are sent while the register commands run beside them. The idle cycles place
+        # the clear 8 cycles and the STATUS read 16 cycles after the enable is taken.
+        with case.background():
+            case.idle(32)
+            case.read(tc.STATUS, tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK, RESET_STATUS_MASK)
+            case.enable()
+            case.idle(2)
+            case.enable(False)
+            if read_status:
+                case.idle(2)
+                case.read(tc.STATUS, 0, RESET_STATUS_MASK)
+            case.table_entry(other[index], accepted=False)
+        case.send_tile(symbols, user=True)
+        case.wait_idle(timeout=4000)
+        case.read(tc.STATUS, tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK, RESET_STATUS_MASK)
+        case.read(tc.TBL_ADDR, address)
+        case.finish_frames()
+    case.check_counters()
 
 
 def one_beat_after_full_steps(case, rng):

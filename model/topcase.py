@@ -1,6 +1,7 @@
 # Top testbench case builder
 
 import os
+from contextlib import contextmanager
 from dataclasses import dataclass
 
 from . import frame as fr
@@ -22,6 +23,8 @@ OP_BOTH_RESET = 0x0B
 OP_CHECK_MEMORY = 0x0C
 OP_STALL = 0x0D
 OP_RESUME = 0x0E
+OP_TABLE_RESET = 0x0F
+OP_BACKGROUND = 0x10
 
 # Register offsets
 ID = 0x000
@@ -136,6 +139,17 @@ class TopCase:
     def end(self):
         self.command(OP_END)
 
+    @contextmanager
+    def background(self):
+        # The testbench runs the register commands written here beside the script, which goes on at once
+        start = len(self.commands)
+        self.command(OP_BACKGROUND)
+        yield
+        lines = self.commands[start + 1:]
+        if not lines or any(line >> 152 not in (OP_IDLE, OP_WRITE, OP_READ) for line in lines):
+            raise ValueError("%s: only IDLE, WRITE and READ run in the background" % self.name)
+        self.commands[start] |= len(lines) << 128
+
     # Reset sequences
 
     def both_reset(self, cycles=16):
@@ -223,6 +237,15 @@ class TopCase:
 
     def table_entry(self, word, accepted=True):
         self.write(TBL_DATA_HI, word >> 32, OKAY if accepted else SLVERR)
+        if accepted:
+            self.table[self.table_address] = word
+            self.table_address = (self.table_address + 1) % TABLE_SIZE
+
+    def table_entry_in_reset(self, word, lead, accepted, cycles=16):
+        # rst_n is first sampled low lead edges after the edge that takes the write of the high half
+        resp = OKAY if accepted else SLVERR
+        self.command(OP_TABLE_RESET, (lead << 8) | cycles, (word >> 32) | (resp << 40))
+        self._core_reset_model()
         if accepted:
             self.table[self.table_address] = word
             self.table_address = (self.table_address + 1) % TABLE_SIZE

@@ -55,6 +55,8 @@ module dateline_top_tb;
   localparam logic [7:0] OP_CHECK_MEMORY = 8'h0C;
   localparam logic [7:0] OP_STALL        = 8'h0D;
   localparam logic [7:0] OP_RESUME       = 8'h0E;
+  localparam logic [7:0] OP_TABLE_RESET  = 8'h0F;
+  localparam logic [7:0] OP_BACKGROUND   = 8'h10;
 
   typedef enum int {RESET_CORE, RESET_AXIL, RESET_BOTH} reset_kind_t;
   typedef enum int {ACCESS_WRITE, ACCESS_COMMIT, ACCESS_TABLE} access_kind_t;
@@ -170,12 +172,14 @@ module dateline_top_tb;
   bit      irq_must_be_low = 1'b0;
   logic [1:0] last_resp;
 
-  // Background enable after a disable
+  // Background enable after a disable, and background register commands
   bit      resume_busy = 1'b0;
+  bit      background_busy = 1'b0;
 
   // Frame-done watch
   int      script_epoch = 0;
   bit      watch_on = 1'b0;
+  bit      watch_hold = 1'b0;
   bit      read_busy = 1'b0;
   longint  frames_done_reads = 0;
   logic [31:0] frames_done_seen = '0;
@@ -518,7 +522,7 @@ module dateline_top_tb;
     forever begin
       wait (watch_on);
       wait_cycles(WATCH_INTERVAL);
-      if (watch_on && !read_busy) begin
+      if (watch_on && !watch_hold && !read_busy) begin
         reg_read(REG_FRAMES_DONE, data);
       end
     end
@@ -610,6 +614,101 @@ module dateline_top_tb;
     reg_write(REG_CTRL, 32'h1, 4'hF, 0);
     $display("%s idle with the intake stopped, enabled again", now());
     resume_busy = 1'b0;
+  endtask
+
+  // Write TBL_DATA_HI and pull rst_n low so that its first low edge comes lead edges after the
+  // edge that takes the write. The write executes one register cycle after it is taken, so a
+  // lead of 2 puts it on the first edge that samples rst_n low and a lead of 1 on the second.
+  task automatic table_write_in_reset(input logic [31:0] value, input int lead, input int cycles, input int expected);
+    longint writes_before;
+    longint low_edge;
+    if (lead != 1 && lead != 2) begin
+      fail($sformatf("table write %0d edges before the reset", lead));
+    end
+    script_epoch++;
+    frames_done_seen = '0;
+    writes_before = u_master.writes_taken;
+    fork
+      begin
+        reg_write(REG_TBL_DATA_HI, value, 4'hF, -1);
+      end
+      begin
+        wait (u_master.writes_taken != writes_before);
+        if (lead == 2) begin
+          @(negedge clk);
+        end
+        set_core_reset(1'b1);
+        low_edge = clk_cycles + 1;
+        wait_cycles(cycles - 1);
+        set_core_reset(1'b0);
+      end
+    join
+    resets_applied++;
+
+    // Check that the reset met the write where it was meant to, then the response
+    if (low_edge - u_master.write_taken_edge != longint'(lead)) begin
+      fail($sformatf("table write taken at edge %0d, rst_n first sampled low at edge %0d", u_master.write_taken_edge, low_edge));
+    end
+    $display("%s table write taken at edge T, rst_n low from T+%0d for %0d cycles, answered %0d at T+%0d",
+             now(), lead, cycles, last_resp, u_master.write_response_edge - u_master.write_taken_edge);
+    if (last_resp != expected[1:0]) begin
+      fail($sformatf("table write taken at edge T with rst_n first sampled low at T+%0d: answered %0d, expected %0d",
+                     lead, last_resp, expected));
+    end
+  endtask
+
+  // Run register commands beside the script and report their edges from the first write (E)
+  // The frame-done watch is held off, so every read is taken as soon as it is issued.
+  task automatic run_background(input int first, input int count);
+    logic [159:0] line;
+    logic [31:0] data;
+    longint start_edge;
+    watch_hold = 1'b1;
+    while (read_busy) begin
+      @(negedge clk);
+    end
+    start_edge = -1;
+    for (int n = first; n < first + count; n++) begin
+      line = script[n];
+      case (line[159:152])
+        OP_IDLE: begin
+          wait_cycles(int'(line[151:128]));
+        end
+
+        OP_WRITE: begin
+          reg_write(line[139:128], line[31:0], line[35:32] == 0 ? 4'hF : line[35:32], -1);
+          if (start_edge < 0) begin
+            start_edge = u_master.write_taken_edge;
+          end
+          $display("%s background write of %h to %h taken at E+%0d, answered %0d at E+%0d", now(), line[31:0], line[139:128],
+                   u_master.write_taken_edge - start_edge, last_resp, u_master.write_response_edge - start_edge);
+          if (last_resp != line[41:40]) begin
+            fail($sformatf("script line %0d: write of %h to %h taken at E+%0d answered %0d, expected %0d",
+                           n, line[31:0], line[139:128], u_master.write_taken_edge - start_edge, last_resp, line[41:40]));
+          end
+        end
+
+        OP_READ: begin
+          reg_read(line[139:128], data);
+          reads_checked++;
+          if (start_edge < 0) begin
+            $display("%s background read of %h: %h", now(), line[139:128], data);
+          end else begin
+            $display("%s background read of %h taken at E+%0d: %h", now(), line[139:128], u_master.read_taken_edge - start_edge, data);
+          end
+          if ((data & line[63:32]) != (line[31:0] & line[63:32])) begin
+            fail($sformatf("script line %0d: read %h from %h, expected %h under mask %h", n, data, line[139:128], line[31:0], line[63:32]));
+          end
+        end
+
+        default: begin
+          fail($sformatf("script line %0d: opcode %h cannot run in the background", n, line[159:152]));
+        end
+      endcase
+      commands_done++;
+    end
+    watch_hold = 1'b0;
+    background_busy = 1'b0;
   endtask
 
   // Read the six symbol counters for the throughput window
@@ -1032,9 +1131,9 @@ module dateline_top_tb;
         watch_on = 1'b1;
       end
       if (opcode != OP_BEAT && opcode != OP_IDLE) begin
-        wait (!resume_busy);
+        wait (!resume_busy && !background_busy);
       end
-      if (opcode == OP_CORE_RESET || opcode == OP_AXIL_RESET || opcode == OP_BOTH_RESET) begin
+      if (opcode == OP_CORE_RESET || opcode == OP_AXIL_RESET || opcode == OP_BOTH_RESET || opcode == OP_TABLE_RESET) begin
         pause_watch();
       end
 
@@ -1129,6 +1228,23 @@ module dateline_top_tb;
             automatic string resume_what = $sformatf("script line %0d", n);
             resume(resume_timeout, resume_what);
           join_none
+        end
+
+        OP_TABLE_RESET: begin
+          table_write_in_reset(data[31:0], int'(argument[15:8]), int'(argument[7:0]), int'(data[41:40]));
+        end
+
+        OP_BACKGROUND: begin
+          if (argument == 0 || n + int'(argument) >= script_total) begin
+            fail($sformatf("script line %0d: background of %0d lines", n, argument));
+          end
+          background_busy = 1'b1;
+          fork
+            automatic int background_first = n + 1;
+            automatic int background_count = int'(argument);
+            run_background(background_first, background_count);
+          join_none
+          n += int'(argument);
         end
 
         default: begin

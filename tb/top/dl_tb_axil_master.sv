@@ -35,6 +35,13 @@ module dl_tb_axil_master (
   longint writes_done = 0;
   longint reads_done = 0;
 
+  // Edges of the last accesses, counted in clk cycles
+  longint clk_edges = 0;
+  longint write_taken_edge = 0;
+  longint write_response_edge = 0;
+  longint read_taken_edge = 0;
+  longint writes_taken = 0;
+
   initial begin
     awvalid = 1'b0;
     awaddr = '0;
@@ -103,6 +110,12 @@ module dl_tb_axil_master (
       wvalid = !data_done && !(order == 1 && !address_done);
       address_fire = awvalid && awready;
       data_fire = wvalid && wready;
+
+      // Note the edge that takes the last of address and data
+      if ((address_done || address_fire) && (data_done || data_fire)) begin
+        write_taken_edge = clk_edges + 1;
+        writes_taken++;
+      end
       tick();
       address_done |= address_fire;
       data_done |= data_fire;
@@ -125,6 +138,7 @@ module dl_tb_axil_master (
       bready = !random_hold();
       response_fire = bready && bvalid;
       resp = bresp;
+      write_response_edge = clk_edges + 1;
       tick();
       if (response_fire) begin
         break;
@@ -160,6 +174,7 @@ module dl_tb_axil_master (
       end
       arvalid = 1'b1;
       address_fire = arready;
+      read_taken_edge = clk_edges + 1;
       tick();
       if (address_fire) begin
         break;
@@ -195,6 +210,11 @@ module dl_tb_axil_master (
       reads_done++;
     end
   endtask
+
+  // Count clk edges
+  always @(posedge clk) begin
+    clk_edges <= clk_edges + 1;
+  end
 
   // Count the reset edges that the registers have seen
   always @(posedge aclk) begin

@@ -85,6 +85,8 @@ Each folder under `tests/cases/top/` holds `tables.hex` (the tables that the scr
 | 0x0C | CHECK_MEMORY | every line flagged "before" must have been written |
 | 0x0D | STALL | data bit 16 set: `awready` low in data bits 7:0 percent of cycles and `wready` low in bits 15:8 percent; bit 16 clear: both back to `+stall` |
 | 0x0E | RESUME | in the background, poll `STATUS` until `IDLE` and `DISABLE_ACK` are set (time-out as WAIT_FRAMES), then write 1 to `CTRL`; the script goes on at once, and every later command other than BEAT and IDLE waits for it |
+| 0x0F | TABLE_RESET | write `TBL_DATA_HI` as WRITE does and pull `rst_n` low for arg bits 7:0 `clk` cycles, first sampled low arg bits 15:8 (1 or 2) edges after the edge that takes the write |
+| 0x10 | BACKGROUND | run the next arg lines (IDLE, WRITE and READ only) beside the script, which goes on at once; the frame-done watch pauses meanwhile, and every later command other than BEAT and IDLE waits for them |
 
 A line is 160 bits: opcode in bits 159:152, arg in bits 151:128 and data in bits 127:0.
 
@@ -118,9 +120,9 @@ A frame counts as complete in memory once every one of its header lines has been
 | `framing` | beats before the first `tuser`, early `tlast`, two missing `tlast`, a `tuser` during a discard and in mid-tile, then a frame of 264 short reciprocal-sweep tiles and one tile beyond its count; a one-beat discard run, a `tuser` beat right after a beat 255 without `tlast`, a disable in mid-tile whose discard run completes while disabled, a `tuser` beat that ends a discard run while disabled and waits for RESUME, a disable between tiles; tiles beyond the count that are full without `tlast`, ended by `tuser`, one beat long, or cut by a disable; then both resets together and two frames with a tile count of 0 before the next commit |
 | `errors` | every read-write register with four patterns, byte strobes, address bits 1:0 of a write, writes to read-only and unmapped addresses, reads of unmapped addresses, a table write at address 1023; a `COMMIT` write with bit 0 clear; frames in flight in `STATUS`; SLVERR on a word group, on the state and header block, and on a second word group; the interrupt under each `IRQ_ENABLE` bit and the clearing of `IRQ_STATUS` |
 | `all_bypass` | twelve tiles of escapes, five frames of six tiles of the most words, each drained before the next, then one tile cut at stride 512 |
-| `core_reset` | the steps of `disabled_before_frame` and `one_beat_after_full`, then a checked frame, a core reset in mid-frame, and a frame from the first cycle after reset |
+| `core_reset` | the steps of `disabled_before_frame` and `one_beat_after_full`, then a checked frame, a table write executed at the first edge of a core reset and another at the second edge, each followed by a frame of six tiles, a core reset in mid-frame, and a frame from the first cycle after reset |
 | `axil_reset` | a register reset in mid-tile, the frame completed with its own settings, then one more frame |
-| `tables` | beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset, with one scale table rewritten among them and used by the first frame; table writes refused while encoding and after a disable, then a new table used by the next frame, then 24 tiles of latents back to back with `awready` low in 60% of cycles and `wready` always high; then one entry rewritten with a reciprocal of 4096 and a frame of six tiles that use it near a carry |
+| `tables` | beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset, with one scale table rewritten among them and used by the first frame; table writes refused while encoding and after a disable, then a new table used by the next frame, then 24 tiles of latents back to back with `awready` low in 60% of cycles and `wready` always high; then one entry rewritten with a reciprocal of 4096 and a frame of six tiles that use it near a carry; then `CTRL.ENABLE` set and cleared at once, twice, while a frame of one tile waits at the port, with a refused table write and a `STATUS` read |
 | `one_beat_after_full` | a one-beat tile in the cycle after beat 255 of a full tile, twice (also at the start of `core_reset`) |
 | `disabled_before_frame` | three beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset (also at the start of `core_reset`) |
 
@@ -139,5 +141,9 @@ The last frame of `tables` checks the reciprocal multiply where a single partial
 `disabled_before_frame` holds the same beats alone, as a short reproduction of a fixed intake defect that took no beat at all while the enable was 0 before the first frame. The current RTL passes it. Run it with `+case=disabled_before_frame +watchdog_cycles=20000`.
 
 `one_beat_after_full` holds the one-beat tiles after full tiles that `framing` also sends, as a short reproduction of a fixed intake defect. The current RTL passes it.
+
+A register write is taken at an edge of `s_axil_aclk` and executes at the next one, two `clk` edges later. TABLE_RESET therefore places the execution of its write at the first edge that samples `rst_n` low with a lead of 2, and at the second edge with a lead of 1. In `core_reset` the write with a lead of 2 carries the busiest entry of a new table for scale 1, between the writes of the entries before and after it. It must be answered OKAY, step `TBL_ADDR` and reach every lane before the next tile, so the six tiles that follow, one for each lane as `LANE_SYMBOLS` confirms, code with it. The write with a lead of 1 tries to put back the old value of that entry. It must be answered SLVERR and leave `TBL_ADDR` and the entry as they were, and the next six tiles code with the new value. The bench checks that the reset met each write at the intended edge.
+
+The last steps of `tables` set `CTRL.ENABLE` and clear it again at once while the first beat of a frame, with `tuser`, waits at the port and two beats sit in the skid buffer. The writes run beside the beats as BACKGROUND lines, with the enable taken at E and the clear at E+8, so the intake starts the tile and finishes it, as for a disable in mid-tile. In the first round a table write follows the clear at once (taken at E+14), and in the second a `STATUS` read taken at E+16 comes first. `STATUS.IDLE` and `DISABLE_ACK` must read 0 until the intake has acknowledged the clear behind the tile, and the table write must be answered SLVERR. Its entry is the one that the waiting tile uses most, so a write that reached a lane shows in the tile's bitstream.
 
 The bench has twelve runs at most, so neither reproduction is a run of its own. `core_reset` opens with both of them, built by the same steps of the generator, before its own frames, and two of the bench's runs (`+case=core_reset`, and `+case=core_reset +reset_phase=1 +probe=core`) take that case.
