@@ -92,6 +92,7 @@ class TopCase:
         self.taken = 0
         self.frames_done_earlier = 0
         self.earlier_frames = []
+        self.finished_frames = set()
         self.next_base = 0
         self.next_stride = 0
         self.next_tiles = 0
@@ -168,13 +169,14 @@ class TopCase:
         self._axil_reset_model()
 
     def _core_reset_model(self):
-        # Frames whose tiles were all checked before the reset have completed
+        # Frames whose tiles were all checked before the reset, or that the script waited for, have completed
         for frame in self.intake.frames:
             records = [r for r in self.records if r.epoch == self.epoch and r.tile.frame is frame]
-            if frame.closed and records and all(r.before for r in records):
+            checked = records and all(r.before for r in records)
+            if frame.closed and (checked or id(frame) in self.finished_frames):
                 self.frames_done_earlier += 1
         for record in self.records:
-            if record.epoch == self.epoch and not record.before:
+            if record.epoch == self.epoch and not record.before and id(record.tile.frame) not in self.finished_frames:
                 record.optional = True
         self.earlier_frames.extend((self.epoch, frame) for frame in self.intake.frames)
         self.intake.reset()
@@ -322,6 +324,7 @@ class TopCase:
 
     def finish_frames(self):
         self.wait_frames(self.frames_done())
+        self.finished_frames.update(id(frame) for frame in self.intake.frames if frame.closed)
 
     def check_memory(self):
         for record in self.records:

@@ -417,6 +417,12 @@ def replay_script(commands):
             while taken < len(intake.tiles):
                 tiles.append((intake.tiles[taken], list(table)))
                 taken += 1
+        elif opcode == tc.OP_TABLE_RESET:
+            if data >> 40 & 3 == 0:
+                table[table_address] = (data & 0xFFFFFFFF) << 32 | data_low
+                table_address = (table_address + 1) % 1024
+            intake.reset()
+            taken = 0
         elif opcode in (tc.OP_CORE_RESET, tc.OP_BOTH_RESET):
             intake.reset()
             taken = 0
