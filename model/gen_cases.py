@@ -698,9 +698,9 @@ def table_write_kept_steps(case, rng):
     case.table_window(first + busiest, replacement[busiest])
     case.table_entry_in_reset(replacement[busiest], lead=2, accepted=True)
 
-    # Finish the table once the core is out of reset
-    case.wait_idle()
-    case.read(tc.TBL_ADDR, first + busiest + 1)
+    # Finish the table as soon as the core has left reset, without writing TBL_ADDR again,
+    # so the next entry follows the held one closely and TBL_ADDR ends right only if that write stepped it
+    case.wait_core(tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK, RESET_STATUS_MASK)
     for n in range(busiest + 1, TABLE_ENTRIES):
         case.table_write(first + n, replacement[n])
     case.read(tc.TBL_ADDR, first + TABLE_ENTRIES)
@@ -718,7 +718,7 @@ def table_write_refused_steps(case, rng):
     case.wait_idle()
     case.table_window(address, refused)
     case.table_entry_in_reset(refused, lead=1, accepted=False)
-    case.wait_idle()
+    case.wait_core(tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK, RESET_STATUS_MASK)
     case.read(tc.TBL_ADDR, address)
 
     tiles = [latents.realistic_tile(rng, RESET_SCALE, RESET_SCALE) for _ in range(6)]
@@ -921,7 +921,7 @@ def enable_pulse(case, rng):
     other = [entry.pack() for entry in table_from_frequencies(laplace_frequencies(table_width(scale + 12)))]
     case.enable(False)
     case.wait_idle()
-    for n, read_status in enumerate((False, True)):
+    for n, clear in enumerate(("write", "read", "reset")):
         symbols = latents.realistic_tile(rng, scale, scale)
         index = busiest_index(case.table[scale * TABLE_ENTRIES:][:TABLE_ENTRIES])
         address = scale * TABLE_ENTRIES + index
@@ -930,14 +930,20 @@ def enable_pulse(case, rng):
         case.table_window(address, other[index])
 
         # The beats are sent while the register commands run beside them. The idle cycles place
-        # the clear 8 cycles and the STATUS read 16 cycles after the enable is taken.
+        # the clear 8 cycles and the STATUS read 16 cycles after the enable is taken. In the last
+        # round the register reset clears the enable at the edge where the write of 0 would.
         with case.background():
             case.idle(32)
             case.read(tc.STATUS, tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK, RESET_STATUS_MASK)
             case.enable()
             case.idle(2)
-            case.enable(False)
-            if read_status:
+            if clear == "reset":
+                case.axil_reset()
+                case.read(tc.STATUS, 0, RESET_STATUS_MASK)
+                case.table_window(address, other[index])
+            else:
+                case.enable(False)
+            if clear == "read":
                 case.idle(2)
                 case.read(tc.STATUS, 0, RESET_STATUS_MASK)
             case.table_entry(other[index], accepted=False)
@@ -947,6 +953,13 @@ def enable_pulse(case, rng):
         case.read(tc.TBL_ADDR, address)
         case.finish_frames()
     case.check_counters()
+
+    # Both resets clear the enable as well, and the core is idle from the first read that finds it out of reset
+    case.enable()
+    case.both_reset()
+    case.wait_core(tc.STATUS_IDLE | tc.STATUS_DISABLE_ACK, RESET_STATUS_MASK)
+    case.table_write(0, case.table[0])
+    case.read(tc.TBL_ADDR, 1)
 
 
 def one_beat_after_full_steps(case, rng):

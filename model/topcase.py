@@ -25,6 +25,7 @@ OP_STALL = 0x0D
 OP_RESUME = 0x0E
 OP_TABLE_RESET = 0x0F
 OP_BACKGROUND = 0x10
+OP_WAIT_CORE = 0x11
 
 # Register offsets
 ID = 0x000
@@ -120,6 +121,10 @@ class TopCase:
     def wait_idle(self, timeout=0):
         self.command(OP_WAIT_IDLE, 0, timeout << 32)
 
+    def wait_core(self, expected, mask=WORD_MASK):
+        # Poll STATUS until CORE_RESET is 0, and compare that read
+        self.command(OP_WAIT_CORE, 0, (expected & mask) | (mask << 32))
+
     def wait_irq(self, level, timeout=0):
         self.command(OP_WAIT_IRQ, 0, (timeout << 32) | level)
 
@@ -147,8 +152,8 @@ class TopCase:
         self.command(OP_BACKGROUND)
         yield
         lines = self.commands[start + 1:]
-        if not lines or any(line >> 152 not in (OP_IDLE, OP_WRITE, OP_READ) for line in lines):
-            raise ValueError("%s: only IDLE, WRITE and READ run in the background" % self.name)
+        if not lines or any(line >> 152 not in (OP_IDLE, OP_WRITE, OP_READ, OP_AXIL_RESET) for line in lines):
+            raise ValueError("%s: only IDLE, WRITE, READ and AXIL_RESET run in the background" % self.name)
         self.commands[start] |= len(lines) << 128
 
     # Reset sequences

@@ -57,6 +57,7 @@ module dateline_top_tb;
   localparam logic [7:0] OP_RESUME       = 8'h0E;
   localparam logic [7:0] OP_TABLE_RESET  = 8'h0F;
   localparam logic [7:0] OP_BACKGROUND   = 8'h10;
+  localparam logic [7:0] OP_WAIT_CORE    = 8'h11;
 
   typedef enum int {RESET_CORE, RESET_AXIL, RESET_BOTH} reset_kind_t;
   typedef enum int {ACCESS_WRITE, ACCESS_COMMIT, ACCESS_TABLE} access_kind_t;
@@ -574,6 +575,26 @@ module dateline_top_tb;
     end
   endtask
 
+  // Read STATUS back to back until the core has left reset, and check that first read
+  task automatic wait_core(input logic [31:0] expected, input logic [31:0] mask, input longint timeout, input string what);
+    logic [31:0] data;
+    longint start_cycle;
+    start_cycle = clk_cycles;
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (!data[0]) begin
+        break;
+      end
+      if (clk_cycles - start_cycle > timeout) begin
+        fail($sformatf("%s: STATUS reads %h after %0d cycles", what, data, timeout));
+      end
+    end
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: first STATUS read out of core reset %h, expected %h under mask %h", what, data, expected, mask));
+    end
+    reads_checked++;
+  endtask
+
   // Reset commands of the script
   task automatic core_reset(input int cycles);
     script_epoch++;
@@ -673,6 +694,11 @@ module dateline_top_tb;
       case (line[159:152])
         OP_IDLE: begin
           wait_cycles(int'(line[151:128]));
+        end
+
+        OP_AXIL_RESET: begin
+          axil_reset(int'(line[151:128]));
+          $display("%s background register reset for %0d cycles", now(), line[151:128]);
         end
 
         OP_WRITE: begin
@@ -1232,6 +1258,11 @@ module dateline_top_tb;
 
         OP_TABLE_RESET: begin
           table_write_in_reset(data[31:0], int'(argument[15:8]), int'(argument[7:0]), int'(data[41:40]));
+        end
+
+        OP_WAIT_CORE: begin
+          wait_core(data[31:0], data[63:32], 4000, $sformatf("script line %0d", n));
+          $display("%s core out of reset", now());
         end
 
         OP_BACKGROUND: begin

@@ -86,7 +86,8 @@ Each folder under `tests/cases/top/` holds `tables.hex` (the tables that the scr
 | 0x0D | STALL | data bit 16 set: `awready` low in data bits 7:0 percent of cycles and `wready` low in bits 15:8 percent; bit 16 clear: both back to `+stall` |
 | 0x0E | RESUME | in the background, poll `STATUS` until `IDLE` and `DISABLE_ACK` are set (time-out as WAIT_FRAMES), then write 1 to `CTRL`; the script goes on at once, and every later command other than BEAT and IDLE waits for it |
 | 0x0F | TABLE_RESET | write `TBL_DATA_HI` as WRITE does and pull `rst_n` low for arg bits 7:0 `clk` cycles, first sampled low arg bits 15:8 (1 or 2) edges after the edge that takes the write |
-| 0x10 | BACKGROUND | run the next arg lines (IDLE, WRITE and READ only) beside the script, which goes on at once; the frame-done watch pauses meanwhile, and every later command other than BEAT and IDLE waits for them |
+| 0x10 | BACKGROUND | run the next arg lines (IDLE, WRITE, READ and AXIL_RESET only) beside the script, which goes on at once; the frame-done watch pauses meanwhile, and every later command other than BEAT and IDLE waits for them |
+| 0x11 | WAIT_CORE | read `STATUS` back to back until `CORE_RESET` is 0, then compare that read as READ does (time-out 4,000 cycles) |
 
 A line is 160 bits: opcode in bits 159:152, arg in bits 151:128 and data in bits 127:0.
 
@@ -122,7 +123,7 @@ A frame counts as complete in memory once every one of its header lines has been
 | `all_bypass` | twelve tiles of escapes, five frames of six tiles of the most words, each drained before the next, then one tile cut at stride 512 |
 | `core_reset` | the steps of `disabled_before_frame` and `one_beat_after_full`, then a checked frame, a table write executed at the first edge of a core reset and another at the second edge, each followed by a frame of six tiles, a core reset in mid-frame, and a frame from the first cycle after reset |
 | `axil_reset` | a register reset in mid-tile, the frame completed with its own settings, then one more frame |
-| `tables` | beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset, with one scale table rewritten among them and used by the first frame; table writes refused while encoding and after a disable, then a new table used by the next frame, then 24 tiles of latents back to back with `awready` low in 60% of cycles and `wready` always high; then one entry rewritten with a reciprocal of 4096 and a frame of six tiles that use it near a carry; then `CTRL.ENABLE` set and cleared at once, twice, while a frame of one tile waits at the port, with a refused table write and a `STATUS` read |
+| `tables` | beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset, with one scale table rewritten among them and used by the first frame; table writes refused while encoding and after a disable, then a new table used by the next frame, then 24 tiles of latents back to back with `awready` low in 60% of cycles and `wready` always high; then one entry rewritten with a reciprocal of 4096 and a frame of six tiles that use it near a carry; then `CTRL.ENABLE` set and cleared at once, by a write twice and by a register reset once, while a frame of one tile waits at the port, with a refused table write and a `STATUS` read; then both resets while enabled and a table write as soon as the core is out of reset |
 | `one_beat_after_full` | a one-beat tile in the cycle after beat 255 of a full tile, twice (also at the start of `core_reset`) |
 | `disabled_before_frame` | three beats before the first `tuser` while `CTRL.ENABLE` is still 0 from reset (also at the start of `core_reset`) |
 
@@ -136,14 +137,14 @@ A `tuser` beat that waits at the port for a frame context may reach the intake a
 
 The run of `tables` opens with the sequence of the disable section of the specification: after reset `CTRL.ENABLE` is 0, and the intake still takes and discards the beats before the first frame. Three such beats come first, `STATUS` must then read `IDLE` and `DISABLE_ACK`, and 16 entries of scale table 9 are written. Each of the other 16 entries is written right after one more beat of the same run, so table writes meet arriving beats. Every write must be answered OKAY, `DROPPED` must read 1 and `IRQ_STATUS` must read `FRAMING`. The first frame then codes with the new table, so a write that was answered but never reached the lanes shows in its bitstream.
 
-The last frame of `tables` checks the reciprocal multiply where a single partial product bit decides the quotient. With the reciprocals of the specification no state can come that close to a carry, because x < f · 2^20 leaves every product at least 2^24 below the next multiple of 2^(32+s). The case therefore rewrites entry 30 of scale table 0 (value +15, frequency 1) with a reciprocal of 4096 in place of 0. That entry only meets states below 2^20, where x · 4096 stays below 2^32, so q = x and the bitstream is the one the standard entry gives. For the 64 states from 2^20 - 64 up, x · 4096 lies less than 2^18 below 2^32, and one more 2^18 (reciprocal bit 6 stuck at 1, state bit 12 set) makes q = x + 1. The generator searches latent tiles for such a state, codes that symbol with the entry, and checks that a quotient with the extra 2^18 differs there. Each of the six tiles carries one such symbol (states 0xFFFE5, 0xFFFC3, 0xFFFCA, 0xFFFD5, 0xFFFF7 and 0xFFFDE), so the case does not depend on which lane takes which tile.
+The frame of six carry tiles in `tables` checks the reciprocal multiply where a single partial product bit decides the quotient. With the reciprocals of the specification no state can come that close to a carry, because x < f · 2^20 leaves every product at least 2^24 below the next multiple of 2^(32+s). The case therefore rewrites entry 30 of scale table 0 (value +15, frequency 1) with a reciprocal of 4096 in place of 0. That entry only meets states below 2^20, where x · 4096 stays below 2^32, so q = x and the bitstream is the one the standard entry gives. For the 64 states from 2^20 - 64 up, x · 4096 lies less than 2^18 below 2^32, and one more 2^18 (reciprocal bit 6 stuck at 1, state bit 12 set) makes q = x + 1. The generator searches latent tiles for such a state, codes that symbol with the entry, and checks that a quotient with the extra 2^18 differs there. Each of the six tiles carries one such symbol (states 0xFFFE5, 0xFFFC3, 0xFFFCA, 0xFFFD5, 0xFFFF7 and 0xFFFDE), so the case does not depend on which lane takes which tile.
 
 `disabled_before_frame` holds the same beats alone, as a short reproduction of a fixed intake defect that took no beat at all while the enable was 0 before the first frame. The current RTL passes it. Run it with `+case=disabled_before_frame +watchdog_cycles=20000`.
 
 `one_beat_after_full` holds the one-beat tiles after full tiles that `framing` also sends, as a short reproduction of a fixed intake defect. The current RTL passes it.
 
-A register write is taken at an edge of `s_axil_aclk` and executes at the next one, two `clk` edges later. TABLE_RESET therefore places the execution of its write at the first edge that samples `rst_n` low with a lead of 2, and at the second edge with a lead of 1. In `core_reset` the write with a lead of 2 carries the busiest entry of a new table for scale 1, between the writes of the entries before and after it. It must be answered OKAY, step `TBL_ADDR` and reach every lane before the next tile, so the six tiles that follow, one for each lane as `LANE_SYMBOLS` confirms, code with it. The write with a lead of 1 tries to put back the old value of that entry. It must be answered SLVERR and leave `TBL_ADDR` and the entry as they were, and the next six tiles code with the new value. The bench checks that the reset met each write at the intended edge.
+A register write is taken at an edge of `s_axil_aclk` and executes at the next one, two `clk` edges later. TABLE_RESET therefore places the execution of its write at the first edge that samples `rst_n` low with a lead of 2, and at the second edge with a lead of 1. In `core_reset` the write with a lead of 2 carries the busiest entry of a new table for scale 1, between the writes of the entries before and after it. It must be answered OKAY, step `TBL_ADDR` and reach every lane before the next tile, so the six tiles that follow, one for each lane as `LANE_SYMBOLS` confirms, code with it. The write with a lead of 1 tries to put back the old value of that entry. It must be answered SLVERR and leave `TBL_ADDR` and the entry as they were, and the next six tiles code with the new value. The bench checks that the reset met each write at the intended edge. After each of these resets, the first `STATUS` read that finds the core out of reset must also find `IDLE` and `DISABLE_ACK` set, because `CTRL.ENABLE` is 0 and the core is empty. After the held write, the rest of the table is written from that read on.
 
-The last steps of `tables` set `CTRL.ENABLE` and clear it again at once while the first beat of a frame, with `tuser`, waits at the port and two beats sit in the skid buffer. The writes run beside the beats as BACKGROUND lines, with the enable taken at E and the clear at E+8, so the intake starts the tile and finishes it, as for a disable in mid-tile. In the first round a table write follows the clear at once (taken at E+14), and in the second a `STATUS` read taken at E+16 comes first. `STATUS.IDLE` and `DISABLE_ACK` must read 0 until the intake has acknowledged the clear behind the tile, and the table write must be answered SLVERR. Its entry is the one that the waiting tile uses most, so a write that reached a lane shows in the tile's bitstream.
+The last steps of `tables` set `CTRL.ENABLE` and clear it again at once while a frame of one tile waits at the latent stream, with its first two beats (the first with `tuser`) in the skid buffer. The writes run beside the beats as BACKGROUND lines, with the enable taken at E and the clear at E+8, so the intake starts the tile and finishes it, as for a disable in mid-tile. In the first round a table write follows the clear at once (taken at E+14), and in the second a `STATUS` read taken at E+16 comes first. In the third round `s_axil_aresetn` clears the enable at the edge where the write of 0 would execute, and the read and the table write follow the reset. Each comes before the intake can have acknowledged the clear behind the tile, so the read must find `IDLE` and `DISABLE_ACK` at 0 and the table write must be answered SLVERR. Its entry is the one that the waiting tile uses most, so a write that reached a lane shows in the tile's bitstream. Once the intake has stopped, `STATUS` must read `IDLE` and `DISABLE_ACK` again and `TBL_ADDR` must be unchanged. The case ends with both resets while the intake is enabled, after which the first `STATUS` read that finds the core out of reset must find it idle and a table write must be answered OKAY.
 
 The bench has twelve runs at most, so neither reproduction is a run of its own. `core_reset` opens with both of them, built by the same steps of the generator, before its own frames, and two of the bench's runs (`+case=core_reset`, and `+case=core_reset +reset_phase=1 +probe=core`) take that case.
