@@ -416,3 +416,14 @@ Area is the core area of the level.
      - 0 (signoff DRC)
      - 140,056
      - :doc:`release_1_1`
+   * - R10
+     - both levels from a clean clone with ``make signoff``: the table-write repair, signed off with the bench of ``5c86c70``
+     - e550358
+     - lane and top to GDS, views with the hand-off SDC check (passes), sign-off (lane SIGNOFF PASS; top SIGNOFF FAIL on slew at 4 nets, every other check passes), own checks and block figures (all pass)
+     - lane +19.8; top +2.2 (signoff)
+     - 0 (signoff)
+     - lane +2.8; top +5.5 at FF, +9.6 at TT (signoff, flat)
+     - 0
+     - 0 (signoff DRC and ECO router)
+     - 140,056
+     - :doc:`table_writes_r10`
