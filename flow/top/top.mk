@@ -10,7 +10,7 @@ LANE_SLOW := $(TOP_LANE_VIEWS)/dateline_lane_SS.lib
 TOP_SESSION := EXTRA_LEFS=$(LANE_LEF) $(foreach corner,SS FF TT,EXTRA_LIBS_$(corner)=$(TOP_LANE_VIEWS)/dateline_lane_$(corner).lib)
 
 .PHONY: synth-top floorplan-top grid-top global-place-top place-top picture-top check-floorplan lane-latency-top \
-	cts-top port-hold-top global-route-top route-top eco-top trim-top finish-top gds-top top
+	cts-top port-hold-top global-route-top route-top eco-top slew-top trim-top finish-top gds-top top
 
 # Synthesis with the lane as a black box, from its slow view
 synth-top: $(TOP)/synth.v
@@ -223,7 +223,28 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco
 	echo "$$(( $$(date +%s) - start ))" > $(TOP)/logs/eco.seconds; \
 	echo "flow: $(notdir $(TOP)) eco done in $$(cat $(TOP)/logs/eco.seconds) s"
 
-# Trim on the ECO's own wires, extracted in a session of their own: the register clock's pads at SS, then the last
+# Slew repair on the ECO's wires: buffers for the nets over 300 ps at any corner, placed and routed alone
+# (flow/top/slew.tcl), 20 ps inside the sign-off limit of 320 ps
+TOP_SLEW_FIND_PS := 300
+slew-top: $(TOP)/slew.odb
+
+$(TOP)/stamps/slew: $(TOP)/eco.odb $(TOP)/eco.spef FORCE
+	@$(STAMP) $@ $< $(TOP)/eco.spef flow/top/slew.tcl flow/top/block_edges.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) \
+		$(SESSION) -- $(TOP_SLEW_FIND_PS) $(ROUTE_THREADS) $(TOP_ROUTE_ITERATIONS)
+
+$(TOP)/slew.odb: $(TOP)/stamps/slew
+	$(call openroad_stage,$(TOP),slew,flow/top/slew.tcl,IN_DB=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef OUT_DB=$@ \
+		SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 CORNERS="SS TT FF" SLEW_FIND_PS=$(TOP_SLEW_FIND_PS) \
+		ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) REPORT_DIR=$(TOP)/reports/slew \
+		$(TOP_SESSION))
+
+$(TOP)/stamps/slew_spef: $(TOP)/slew.odb FORCE
+	@$(STAMP) $@ $< flow/lane/extract.tcl $(TOP_VIEWS) $(SESSION)
+
+$(TOP)/slew.spef: $(TOP)/stamps/slew_spef
+	$(call openroad_stage,$(TOP),slew_extract,flow/lane/extract.tcl,IN_DB=$(TOP)/slew.odb SPEF=$@ $(TOP_SESSION))
+
+# Trim on the slew stage's wires, extracted in a session of their own: the register clock's pads at SS, then the last
 # setup and hold misses at SS, TT and FF, by threshold voltage alone (flow/top/trim_balance.tcl, flow/top/trim.tcl).
 # The goals keep 5 ps at each corner, and the register clock within 6 ps of clk at SS (make check-targets: 20 ps).
 TOP_TRIM_GOALS := SETUP_GOAL_PS=5 HOLD_GOAL_PS=5 BALANCE_GOAL_PS=6
@@ -235,20 +256,20 @@ $(TOP)/stamps/eco_spef: $(TOP)/eco.odb FORCE
 $(TOP)/eco.spef: $(TOP)/stamps/eco_spef
 	$(call openroad_stage,$(TOP),eco_extract,flow/lane/extract.tcl,IN_DB=$(TOP)/eco.odb SPEF=$@ $(TOP_SESSION))
 
-$(TOP)/stamps/trim_balance: $(TOP)/eco.odb $(TOP)/eco.spef FORCE
-	@$(STAMP) $@ $< $(TOP)/eco.spef flow/top/trim_balance.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
+$(TOP)/stamps/trim_balance: $(TOP)/slew.odb $(TOP)/slew.spef FORCE
+	@$(STAMP) $@ $< $(TOP)/slew.spef flow/top/trim_balance.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) \
 		-- $(TOP_TRIM_GOALS)
 
 $(TOP)/trim_balance.odb: $(TOP)/stamps/trim_balance
-	$(call openroad_stage,$(TOP),trim_balance,flow/top/trim_balance.tcl,IN_DB=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef \
+	$(call openroad_stage,$(TOP),trim_balance,flow/top/trim_balance.tcl,IN_DB=$(TOP)/slew.odb SPEF=$(TOP)/slew.spef \
 		OUT_DB=$@ SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 CORNERS=SS $(TOP_TRIM_GOALS) REPORT_DIR=$(TOP)/reports/trim \
 		$(TOP_SESSION))
 
-$(TOP)/stamps/trim: $(TOP)/trim_balance.odb $(TOP)/eco.spef FORCE
-	@$(STAMP) $@ $< $(TOP)/eco.spef flow/top/trim.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) -- $(TOP_TRIM_GOALS)
+$(TOP)/stamps/trim: $(TOP)/trim_balance.odb $(TOP)/slew.spef FORCE
+	@$(STAMP) $@ $< $(TOP)/slew.spef flow/top/trim.tcl $(TIMING) $(TOP_SDC) $(TOP_VIEWS) $(SESSION) -- $(TOP_TRIM_GOALS)
 
 $(TOP)/trim.odb: $(TOP)/stamps/trim
-	$(call openroad_stage,$(TOP),trim,flow/top/trim.tcl,IN_DB=$(TOP)/trim_balance.odb SPEF=$(TOP)/eco.spef OUT_DB=$@ \
+	$(call openroad_stage,$(TOP),trim,flow/top/trim.tcl,IN_DB=$(TOP)/trim_balance.odb SPEF=$(TOP)/slew.spef OUT_DB=$@ \
 		SDC=$(TOP_SDC) SDC_EXPECTED=STA-1062 CORNERS="SS TT FF" $(TOP_TRIM_GOALS) REPORT_DIR=$(TOP)/reports/trim \
 		$(TOP_SESSION))
 
