@@ -427,3 +427,14 @@ Area is the core area of the level.
      - 0 (signoff DRC and ECO router)
      - 140,056
      - :doc:`table_writes_r10`
+   * - R11
+     - top: R10's build continued with the slew stage after the ECO, the trim, the finish and the views
+     - aa9d468
+     - slew stage (5 nets buffered, every net routed again in detail, 0 markers), trim, finish, views with the hand-off SDC check (passes), lane SIGNOFF PASS; top run beside the lane's: every layout and design check passes, slew included, and ``levels`` and ``record`` fail on the lanes read at 0 mW; own checks pass
+     - lane +19.8; top +8.1 (signoff)
+     - 0 (signoff)
+     - lane +2.8; top +5.8 at FF, +10.2 at TT (signoff, flat)
+     - 0
+     - 0 (signoff DRC and router)
+     - 140,056
+     - :doc:`slew_stage_r11`

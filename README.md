@@ -4,45 +4,47 @@ Dateline-EC is the six-lane rANS latent encoder of the camera SoC's learned imag
 Quantized latents arrive as 2,048-symbol tiles on a 128-bit AXI4-Stream, six identical lane partitions each encode one symbol a cycle with 48 interleaved 32-bit states, and a merge crossbar writes each tile back to front into its slot of the frame bitstream through a 128-bit AXI4 write master.
 The design has two hardened levels, `dateline_lane` (placed six times) and `dateline_top`, and 72 SRAM macros, none of them the withdrawn 256 x 64 shape.
 
-![Routed top of run R10, six lanes in a row](runs/pictures/top_r10.png)
+![Routed top of run R11, six lanes in a row](runs/pictures/top_r11.png)
 
 **Sign-off status.**
-The design at commit 5c86c70 is not signed off.
+The design at commit aa9d468 is not signed off.
 It repairs two table-write defects of release 1.1 in the RTL (commit e550358): a table write answered OKAY at the first edge of a core reset reached no lane, and `STATUS.IDLE` read the acknowledge of an earlier disable after a short enable, so a table write was taken while a tile was in a lane.
-Run R10, `make signoff` on a clean clone with `build/` empty, built it ([runs/table_writes_r10.rst](runs/table_writes_r10.rst)).
-The lane is R9's lane again and ends in SIGNOFF PASS (29 checks passed).
-The top passes 29 checks, the bench's two new cases and the throughput goal among them, and fails `electrical`: 38 pins at SS and 100 at FF are over the 320 ps slew limit, on four nets that the ECO's slew repair left over once it had routed every net again.
-That item stands in `signoff/pending`, and every own check and the hand-off SDC check pass on R10.
+Run R10, `make signoff` on a clean clone with `build/` empty, built the repair; the lane ended in SIGNOFF PASS (29 checks passed), and the top missed only the slew limit, on four nets that the ECO had left over ([runs/table_writes_r10.rst](runs/table_writes_r10.rst)).
+Run R11 continued R10's build with the slew stage that commit aa9d468 adds after the ECO ([runs/slew_stage_r11.rst](runs/slew_stage_r11.rst)).
+The lane again ends in SIGNOFF PASS, and the top's run passes slew and every other check of the layout and the design, but it ran beside the lane's run, which empties the lane's folder first, so it read the lanes at 0 mW: its power, IR and levels figures are void, and `levels` and `record` failed.
+A run of those four checks alone after the lane's passes (block 425.51 mW, top drop 1.44%), but it is a partial run, and no whole top sign-off run after the lane's has been made yet, so the top is not signed off; that run is the next step.
+Every own check passes on R11 but `block-figures`, which fails on the void power of that run, and `check-levels`, which passes on it but reads the same void drop.
+`signoff/pending` is empty, because no item is known to be unmet.
 Release 1.1 (commit 49cf65c) is the last signed-off build (see "Release 1.1" below).
 
 ## Targets and results
 
-Every figure comes from run R10, the clean build of commit e550358 signed off with the bench of 5c86c70, unless a row names another run, the runs named in [runs/index.rst](runs/index.rst), and the sign-off command's bench, coverage and mutant runs on the same RTL. Figures that pass through a macro rest on its typical-only view, so they are estimates.
+Every figure comes from run R11, run R10's clean build of the table-write repair continued with the slew stage of commit aa9d468, or from R10 where a row names it, unless a row names another run, the runs named in [runs/index.rst](runs/index.rst), and the sign-off command's bench, coverage and mutant runs on the same RTL. Figures that pass through a macro rest on its typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 6.4 G symbols/s (goal at least 6.39) | 6.397 G symbols/s | top bench, `+case=workload` |
 | Lane latency, buffer read to FIFO write | at most 12 cycles | 11 cycles | lane bench, all runs |
-| Coverage, lines and branches | at least 90% at each level | lane 100% / 100%, top 100% / 100% | R10 sign-off |
-| Core clock, setup at SS with OCV | 0.9375 ns, WNS at or above 0 | lane +19.8 ps; top +2.2 ps in func, +4.61 ns in shift; flat timing of both levels +2.2 ps in func, +2.85 ns in shift | R10 sign-off, `make check-flat-timing` |
-| AXI4-Lite clock | 1.875 ns | met | R10 sign-off |
-| Hold at SS and FF | at least 0 | lane +2.8 ps; top +5.5 ps at FF, +9.6 ps at TT, +13.3 ps at SS, in func and shift | R10 sign-off |
-| Slew | at most 320 ps | lane met; top 38 pins over at SS (worst 352.9 ps), 50 at TT and 100 at FF (worst 368.7 ps), on four nets, open | R10 sign-off |
-| Clock latency of the registers | derived in the specification, at most 700 ps mean at SS | 695.1 ps at SS over every `clk` register, 558.5 ps at TT, 483.8 ps at FF; R4's LVT tree: 774.6 ps at SS; T15: about 1,030 ps | `make check-targets` on R10 and R4 |
+| Coverage, lines and branches | at least 90% at each level | lane 100% / 100%, top 100% / 100% | R11 sign-off |
+| Core clock, setup at SS with OCV | 0.9375 ns, WNS at or above 0 | lane +19.8 ps; top +8.1 ps in func, +4.62 ns in shift; flat timing of both levels +8.1 ps in func, +2.85 ns in shift | R11 sign-off, `make check-flat-timing` |
+| AXI4-Lite clock | 1.875 ns | met | R11 sign-off |
+| Hold at SS and FF | at least 0 | lane +2.8 ps; top +5.8 ps at FF, +10.2 ps at TT, +14.2 ps at SS, in func and shift | R11 sign-off |
+| Slew | at most 320 ps | met at both levels; R10's top, before the slew stage, had 38 pins over at SS (worst 352.9 ps) and 100 at FF (worst 368.7 ps) | R11 sign-off |
+| Clock latency of the registers | derived in the specification, at most 700 ps mean at SS | 694.5 ps at SS over every `clk` register, 558.0 ps at TT, 483.3 ps at FF; R4's LVT tree: 774.6 ps at SS; T15: about 1,030 ps | `make check-targets` on R11 and R4 |
 | Lane cells | about 24,000 (16,000 after the first synthesis) | 15,896 after synthesis, 26,246 standard cells in the final database without fill, tap and decap cells (8,034 of them hold cells) | R10, `make block-figures` |
 | Top cells | about 16,000 (28,600 after the first synthesis) | 28,582 after synthesis, 50,462 in the final database without fill, tap and decap cells and with the lanes apart (12,775 of them hold cells) | R10, `make block-figures` |
 | Block cells | about 160,000 placed | 123,958 after synthesis and 207,938 in the final database with the six lanes, 60,979 of them hold cells; fill, tap and decap cells apart (112,606, 21,386 and 213,171) | R10, `make block-figures` |
-| SRAM macros | 72 | 72 (12 in each lane) | R10 |
+| SRAM macros | 72 | 72 (12 in each lane) | R11 |
 | Withdrawn 256 x 64 macro | in no netlist or database | none found in R10's build folder (158 files and databases) and views | `scripts/check_withdrawn_macro.py`, `make views` |
-| SLVT share | at most 32% of cells | lane 0.6%, top 2.2% | `make check-targets` on R10 |
+| SLVT share | at most 32% of cells | lane 0.6%, top 2.2% | `make check-targets` on R11 |
 | Lane utilization | 53%, placed, scan flip-flops in | 53.8% (57.4% after hold repair) | L2, L4 |
-| Outline | about 6:1, at most 17,900 um2 lane and 143,000 um2 top | lane 17,822 um2, top 935.1 x 152.3 um (142,400 um2), 6.1:1 | R10 sign-off |
+| Outline | about 6:1, at most 17,900 um2 lane and 143,000 um2 top | lane 17,822 um2, top 935.1 x 152.3 um (142,400 um2), 6.1:1 | R11 sign-off |
 | Pins | none on the long edges | none | `scripts/check_floorplan.py`, `make check-pin-order` |
 | Channels | at most 12 um | 11.835 um south, 11.925 um north | `scripts/check_floorplan.py` |
-| Routing layers | M6 in the lane, M7 at the top, M8 and M9 power | lane routed on M2 to M6, top on M2 to M7 | R10 sign-off |
-| DRC and router markers | none | lane 0, top 0 in sign-off DRC and 0 left by the top ECO's router | R10 |
+| Routing layers | M6 in the lane, M7 at the top, M8 and M9 power | lane routed on M2 to M6, top on M2 to M7 | R11 sign-off |
+| DRC and router markers | none | lane 0, top 0 in sign-off DRC, and 0 left by the router of the top's ECO and of its slew stage | R11 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.41%; top 1.44% on the worse rail; both levels added 1.81% VDD, 1.77% VSS | R10 sign-off, `make check-levels` |
-| Clock balance | channel registers within 50 ps of their lane, AXI4-Lite within 20 ps of `clk` | 27.3 ps; AXI4-Lite +1.8 ps at SS, -1.5 ps at TT, -5.5 ps at FF | `make check-targets` on R10 |
+| Clock balance | channel registers within 50 ps of their lane, AXI4-Lite within 20 ps of `clk` | 26.9 ps; AXI4-Lite -3.9 ps at SS, -3.7 ps at TT, -5.7 ps at FF | `make check-targets` on R11 |
 | Scan | every flip-flop on a chain | lane: four chains of 892 or 893; top: eight chains with lock-up latches; shift passes through every chain of both final netlists (33,520 flip-flops at the top) | R10, `make check-scan-shift` |
 
 ## What is closed and what is open
@@ -57,7 +59,7 @@ Closed this way in R8, and built again in one run by R9 and by R10:
 - The clock latency: 774.6 ps at SS with R4's LVT tree; the short tree, now the default (SLVT repeaters in the upper tree, the east units' node midway along its wire, no leaf buffer in front of the tree builder's root buffers), 682.3 ps in R7 and 686.7 ps in R8 and R9 ([runs/clock_latency.rst](runs/clock_latency.rst)).
 - The ECO's incremental global route routed the changed nets over the other nets' guides; in R7 that gave a changed net a staircase of one-cell M2 and M3 steps (14,030 ohm for two loads within 20 um) and cost 143.4 ps of setup. The ECO now routes every net again globally, with the global route stage's adjustments and lane gaps, which gave that net a straight run and ran through on R5's database, where the incremental route had stopped with GRT-0183.
 
-Open: the top's slew misses of run R10, in `signoff/pending`, and the weaknesses listed under "Table-write repair".
+Open: a top sign-off run of R11 after the lane's, and the weaknesses listed under "Table-write repair".
 
 ## Table-write repair
 
@@ -65,13 +67,16 @@ Commit 5c86c70 holds the design of release 1.1 with two table-write defects repa
 A table write taken at the first `clk` edge of a core reset is held and sent to the lanes when the core is ready, and writes from the second edge are refused.
 An enable generation travels with `CTRL.ENABLE` to the intake and back with its acknowledge, so `STATUS.DISABLE_ACK` and `STATUS.IDLE` count only an acknowledge given after the last write of `ENABLE` = 1.
 The new steps of the bench's `core_reset` and `tables` cases fail on release 1.1 and pass on the repair.
-Run R10 builds it: the lane passes, and the top fails only on slew (see "Sign-off status").
+Commit aa9d468 adds a slew stage after the top's ECO, which buffers the nets that the ECO's own wires read over 300 ps at any corner and routes every signal net again in detail.
+Runs R10 and R11 build it (see "Sign-off status").
 
 Open:
 
-- The top misses the slew limit on four nets in R10, worst 368.7 ps at FF on a BUFx24 to 123 loads in the latent stream's head, because the ECO decides its slew repair on the route stage's wires and then routes every net again.
-- The setup margin is +2.2 ps at SS, on the input-port path from `s_axis_tdata` to the latent stream's skid buffer.
-- The ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (+0.8 ps in R10's trim, +5.5 ps at FF in sign-off).
+- R11's top sign-off ran beside the lane's and read the lanes at 0 mW, so its power, IR and levels figures are void and `levels` and `record` failed; the top has no sign-off run after the lane's yet.
+- R11 continued R10's build from the slew stage on, rather than building from an empty folder.
+- The ECO still decides its slew repair on the route stage's wires and then routes every net again, so the slew stage after it routes every signal net again in detail too (79 minutes in R11), because with the other wires kept the router stopped with DRT-1231 on an unchanged net.
+- The setup margin is +8.1 ps at SS (+2.2 ps in R10).
+- The ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (-0.3 ps in R11's trim, +5.8 ps at FF in sign-off).
 - The ECO adds 2,423 hold cells decided on the route stage's wires and then routes every net again.
 - The ECO's slew repair puts the buffer of a one-load net beside its driver when the net's midpoint lies over a lane, so that it drives the whole wire (R5c: 358 um, 380 ps of slew at SS).
 - When the ECO's global route stops with GRT-0183 on a net, the flow runs the ECO again with that net at the default spacing, which keeps the flow running but is not a fix (R5c: 629 ps of slew).
@@ -82,7 +87,7 @@ Open:
 - The step of `tables` in which `s_axil_aresetn` clears the enable passes on release 1.1 too, so it guards the repair only.
 - A table write held through a core reset is dropped when both resets are low at the same time, as the specification states.
 - The lane's link proof covers functional mode from reset only.
-- The integration notes (`doc/integration.rst`) give run R9's figures; R10's lane is R9's, and the top's figures of R10 are in its run record.
+- The integration notes (`doc/integration.rst`) give run R9's figures; the lane of R10 and R11 is R9's, and the top's figures are in the run records.
 
 ## Release 1.1
 
@@ -102,7 +107,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 15.3 minutes through `.ci/run` on a clean clone of commit 5c86c70, with an empty home folder, beside run R10's global route on the same machine (12.6 minutes on commit 5f38e53 beside no other run).
+It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 16.7 minutes through `.ci/run` on a clean clone of commit 993f1b8, with an empty home folder, beside run R11's slew stage on the same machine (12.6 minutes on commit 5f38e53 beside no other run).
 Other targets are `make cases` (regenerate the test cases from the model), `make lane` (the lane to GDS and its views), `make top`, `make views` (GDS, LEF, Liberty, netlist, SPEF and hand-off SDC of each level at SS, TT and FF, into `build/views`, with `make check-handoff-sdc`, which times the views on the hand-off SDC alone against the flow's constraints), `make formal-link`, `make own-checks` (scan shift, flat timing, drop of both levels from the sign-off reports and with each lane's current spread over its via stacks, Vt and clock balance, the proof of the RTL against the top's synthesized netlist, the lane abstract against flat timing, and the pin order) `make block-figures` (cell counts and power by group, into `build/block_figures.rst`) and `make signoff`, which builds both levels to GDS and their views, runs `signoff` on each, then the own checks and the block figures.
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
