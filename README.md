@@ -13,7 +13,7 @@ Run R10, `make signoff` on a clean clone with `build/` empty, built the repair; 
 Run R11 continued R10's build with the slew stage that commit aa9d468 adds after the ECO ([runs/slew_stage_r11.rst](runs/slew_stage_r11.rst)).
 The lane again ends in SIGNOFF PASS, and the top's run passes slew and every other check of the layout and the design, but it ran beside the lane's run, which empties the lane's folder first, so it read the lanes at 0 mW: its power, IR and levels figures are void, and `levels` and `record` failed.
 A run of those four checks alone after the lane's passes (block 425.51 mW, top drop 1.44%), but it is a partial run, and no whole top sign-off run after the lane's has been made yet, so the top is not signed off; that run is the next step.
-Every own check passes on R11 but `block-figures`, which fails on the void power of that run, and `check-levels`, which passes on it but reads the same void drop.
+Every own check passes on R11, but `check-levels` read the void drop of that run, and `block-figures` failed on its void power.
 `signoff/pending` is empty, because no item is known to be unmet.
 Release 1.1 (commit 49cf65c) is the last signed-off build (see "Release 1.1" below).
 
