@@ -438,3 +438,14 @@ Area is the core area of the level.
      - 0 (signoff DRC and router)
      - 140,056
      - :doc:`slew_stage_r11`
+   * - Release 1.2
+     - both levels: run R11's build at commit ``85878cc``
+     - 85878cc
+     - ``signoff run --release`` on the lane and then the top (SIGNOFF PASS at each, ``record`` against R9), own checks and block figures (all pass)
+     - lane +19.8; top +8.1 (signoff)
+     - 0 (signoff)
+     - lane +2.8; top +5.8 at FF, +10.2 at TT (signoff, flat)
+     - 0
+     - 0 (signoff DRC and router)
+     - 140,056
+     - :doc:`release_1_2`

@@ -87,5 +87,5 @@ Router markers after the last route           0            0
 Placed cells                                  50,462       50,474
 ============================================  ===========  ===========
 
-What was not run: a top sign-off run after the lane's, ``signoff run --release``, and ``block-figures`` on a valid power report.
-The next step is that top run.
+What was not run here: a top sign-off run after the lane's, ``signoff run --release``, and ``block-figures`` on a valid power report.
+All three ran later on this build, for release 1.2, and passed (``runs/release_1_2.rst``).
