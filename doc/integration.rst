@@ -2,9 +2,9 @@ Integration notes
 =================
 
 Dateline-EC is delivered as one hardened block, ``dateline_top``, which contains six placements of the hardened lane ``dateline_lane``.
-The block is 935.1 um by 152.3 um in run R9, with its pins on the two short edges only.
+The block is 935.1 um by 152.3 um in run R11, with its pins on the two short edges only.
 The ports and registers are specified in :doc:`interface`, and the behaviour behind them in :doc:`spec`.
-The figures below name run R9, the clean build of commit 590f837, and the release 1.1 build of commit 49cf65c gave the same final databases, the same views byte for byte and the same sign-off and own-check figures again (``runs/release_1_1.rst``).
+The figures below come from run R11, which continued run R10's clean build of commit ``e550358`` from the ECO with the slew stage of commit ``aa9d468`` (``runs/slew_stage_r11.rst``).
 
 Clocks
 ------
@@ -24,9 +24,9 @@ The two clock ports may arrive at most 20 ps apart.
 The functional constraints count that skew by adding 20 ps to the uncertainty of every path between the clocks, which gives 76 ps for setup and 30 ps for hold in both directions, against 28 ps and 10 ps within ``clk`` and 56 ps and 10 ps within ``axil_clk``.
 
 The block's clock trees start at its ports.
-In run R9 the ``clk`` registers have a mean clock latency of 686.7 ps at SS and 479.7 ps at FF (``make check-targets``).
-The ``axil_clk`` registers are balanced to the ``clk`` registers that exchange data with them, within 4.4 ps at every corner in run R9.
-The block's timing models (see "Hand-off views") count this latency in every arc from a clock pin, so the clock-to-output of ``s_axis_tready`` is 839 ps at SS at the smallest load (1.44 fF) in run R9's model, and the SoC can time the block from its model with the clock at its ports.
+In run R11 the ``clk`` registers have a mean clock latency of 694.5 ps at SS and 483.3 ps at FF (``make check-targets``).
+The ``axil_clk`` registers are balanced to the ``clk`` registers that exchange data with them, within 5.7 ps at every corner in run R11.
+The block's timing models (see "Hand-off views") count this latency in every arc from a clock pin, so the clock-to-output of ``s_axis_tready`` is 851 ps rising and 848 ps falling at SS at the smallest load (1.44 fF) in run R11's model, and the SoC can time the block from its model with the clock at its ports.
 
 Resets
 ------
@@ -75,7 +75,7 @@ The north and south edges face the NPU cluster and the ISP and hold no pins.
 The latent stream is on the west edge.
 On the east edge you find, from north to south, the clocks, resets and scan ports in the top 16 um, then the AXI4-Lite slave and ``irq`` in the next 36 um, then the write master below them.
 The pins are on M4 and M6, signals are routed up to M7, and M8 and M9 carry the block's power straps only.
-The table below gives each port's span along its edge in run R9 (see "Bank arrangement and pin order" for how it is generated).
+The table below gives each port's span along its edge in run R11 (see "Bank arrangement and pin order" for how it is generated).
 
 .. list-table:: Top ports on the short edges, north to south, heights above the south edge (build/dateline_top/final.odb, die 935.1 x 152.3 um)
    :header-rows: 1
@@ -339,19 +339,19 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
      - Drop limit
      - Drop measured, VDD / VSS
    * - Lane
-     - 67.75 mW each (R9)
+     - 67.75 mW each (R11)
      - 1%
-     - 0.41% / 0.33% (R9)
+     - 0.41% / 0.33% (R11)
    * - Top
-     - 18.94 mW of its own cells (R9)
+     - 19.00 mW of its own cells (R11)
      - 2%
-     - 1.40% / 1.44% (R9)
+     - 1.40% / 1.44% (R11)
    * - Block
-     - 425.44 mW with the six lanes (R9)
+     - 425.51 mW with the six lanes (R11)
      - 3%
-     - 1.81% / 1.77%, the two levels added (R9)
+     - 1.81% / 1.77%, the two levels added (R11)
 
-The power figures come from the sign-off command's power check in run R9, at TT (0.7 V) on each level's workload run.
+The power figures come from the sign-off command's power check in run R11, at TT (0.7 V) on each level's workload run.
 The lane's figures come from its own testbench's workload run, and the top counts each of its six lanes at the lane's figure.
 Glitch power is left out, because the activity comes from a simulation without cell delays.
 ``make block-figures`` sums the check's power of each instance by group and writes the tables below into ``build/block_figures.rst``.
@@ -361,11 +361,11 @@ Power is in mW, and the top's columns hold its own cells.
 Group                        Lane cells  Lane   Top cells  Top    Block, top and six lanes
 ===========================  ==========  =====  =========  =====  ========================
 SRAM macros, Liberty models  12          35.98  none       none   215.88
-Clock tree                   1,178       3.36   3,224      11.22  31.37
-Registers                    3,571       2.49   12,086     6.58   21.50
-Logic                        13,463      2.67   22,405     1.05   17.04
-Hold cells                   8,034       0.26   12,654     0.09   1.65
-Total                        26,258      44.75  50,369     18.94  287.44
+Clock tree                   1,178       3.36   3,212      11.27  31.43
+Registers                    3,571       2.49   12,102     6.60   21.52
+Logic                        13,463      2.67   22,385     1.04   17.04
+Hold cells                   8,034       0.26   12,775     0.09   1.65
+Total                        26,258      44.75  50,474     19.00  287.51
 ===========================  ==========  =====  =========  =====  ========================
 
 The clock tree holds every cell that drives a clock, clock gates included, as the power check groups it.
@@ -373,14 +373,14 @@ The registers are the flip-flops and, at the top, eight lock-up latches.
 The hold cells are the buffers and delay cells that hold repair inserts, named ``hold<N>``, and logic is every other standard cell.
 Every figure that includes the SRAMs rests on their typical-only models and is an estimate.
 
-To size your supply, take the specification's SRAM power in place of the models', which gives 209.6 mW for the block, about 299 mA at 0.7 V.
+To size your supply, take the specification's SRAM power in place of the models', which gives 209.6 mW for the block, 299.5 mA at 0.7 V.
 
 ==================================================  ========  =========  ==============
 Power of                                            Lane      Block      Block at 0.7 V
 ==================================================  ========  =========  ==============
-Standard cells and SRAM models                      44.75 mW  287.44 mW  410.6 mA
-Drop checks                                         67.75 mW  425.44 mW  607.8 mA
-Standard cells and the specification's SRAM power   31.77 mW  209.56 mW  299.4 mA
+Standard cells and SRAM models                      44.75 mW  287.51 mW  410.7 mA
+Drop checks                                         67.75 mW  425.51 mW  607.9 mA
+Standard cells and the specification's SRAM power   31.77 mW  209.63 mW  299.5 mA
 ==================================================  ========  =========  ==============
 
 The drop checks take each lane at 67.75 mW, which counts every SRAM twice.
@@ -388,35 +388,36 @@ The SRAMs' Liberty models give 3.00 mW for each macro of either shape (35.98 mW 
 The lane's limits give the specification's SRAM power for the drop analysis (4 mW for each 256 x 128 and 1.5 mW for each 128 x 64 macro, 23.0 mW a lane), and the sign-off command adds it to each macro on top of its model's power rather than in its place.
 The top's drop check and ``make check-ir-levels`` take each lane at that figure of the lane's sign-off run.
 Every cell and macro draws at least as much current in the drop checks as in the other two rows, so their drop figures are conservative.
-The sign-off command feeds each lane's whole current into the top's grid at one node, where the layout has 1,090 via stacks on each net of each lane (R9), so the top's figure at that node overstates the drop that a lane sees.
-``make check-ir-levels`` spreads each lane's current over its via stacks instead, which gives 0.98% on VDD and 1.02% on VSS at the top level in run R9.
+The sign-off command feeds each lane's whole current into the top's grid at one node, where the layout has 1,090 via stacks on each net of each lane (R11), so the top's figure at that node overstates the drop that a lane sees.
+``make check-ir-levels`` spreads each lane's current over its via stacks instead, which gives 0.98% on VDD and 1.02% on VSS at the top level in run R11.
 The block's figure adds the lane's drop to the top's on each rail (``make check-levels``).
 
 Cell counts
 -----------
 
-In run R9 the block holds 207,845 standard cells with its six lanes, against the specification's estimate of about 160,000 placed cells, and 72 SRAM macros.
+In run R11 the block holds 207,950 standard cells with its six lanes, against the specification's estimate of about 160,000 placed cells, and 72 SRAM macros.
 The table gives each level's standard cells after synthesis and in the final database, and counts the fill, tap and decap cells apart.
 ``make block-figures`` counts them from each level's synthesis statistics and final DEF.
-The tap cells include those at the row ends, and the ECO's databases hold the same counts of standard and tap cells as the final ones.
+The tap cells include those at the row ends.
+The lane's ECO database holds the same counts of standard and tap cells as its final one, and the top's holds the same tap cells and 12 standard cells fewer, the buffers that the slew stage adds after the ECO.
 
 ========================  =========  =======  =======  ======  =======  ====
 Level                     Synthesis  Final    Fill     Tap     Decap    SRAM
 ========================  =========  =======  =======  ======  =======  ====
 Lane, each                15,896     26,246   14,434   2,895   22,594   12
-Top, own cells            28,595     50,369   25,842   4,016   77,756   none
-Block, top and six lanes  123,971    207,845  112,446  21,386  213,320  72
+Top, own cells            28,582     50,474   26,014   4,016   77,606   none
+Block, top and six lanes  123,958    207,950  112,618  21,386  213,170  72
 ========================  =========  =======  =======  ======  =======  ====
 
-Hold cells are 60,858 of the block's final standard cells, 8,034 in each lane and 12,654 at the top.
-By the count in each stage's database, the lane's hold cells all come from its global route stage, and the top's from the port hold stages (607), the global route stage (9,676) and the ECO (2,371).
-The flow's final report counts the fill and decap cells with the standard cells (153,967 at the top in run R9), so its figure is not a count of standard cells.
+Hold cells are 60,979 of the block's final standard cells, 8,034 in each lane and 12,775 at the top.
+By the count in each stage's database, the lane's hold cells all come from its global route stage, and the top's from the port hold stages (602), the global route stage (9,819) and the ECO (2,354).
+The flow's final report counts the fill and decap cells with the standard cells (154,094 at the top in run R11), so its figure is not a count of standard cells.
 
 Scan
 ----
 
-The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, of 4,185 to 4,189 flip-flops each in run R9.
-Each chain takes every eighth top register along the channels and the east and intake regions, and three of the 24 lane chains, which have 892 or 893 flip-flops each (run R9).
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, of 4,187 to 4,191 flip-flops each in run R11.
+Each chain takes every eighth top register along the channels and the east and intake regions, and three of the 24 lane chains, which have 892 or 893 flip-flops each (run R11).
 Every flip-flop is a scan flip-flop.
 ``scan_en`` drives a buffer tree from its port and is not registered, because a registered scan enable would itself shift chain data.
 In functional mode it must be held at 0.
@@ -437,7 +438,7 @@ The two ports may again arrive 20 ps apart, so paths between the two shift clock
 Every port is 4 ns from the tester, with a ``BUFx4_ASAP7_75t_L`` on every input and 10 fF on every output.
 
 A chain that passes from ``clk`` flip-flops to ``s_axil_aclk`` flip-flops does so through a lock-up latch, so shift keeps its hold margin across the two trees.
-Each chain ends with its 31 or 32 ``s_axil_aclk`` flip-flops behind one latch, eight latches in all (``scan_lock_up_latch_0`` to ``scan_lock_up_latch_7`` in run R9's netlist).
+Each chain ends with its 31 or 32 ``s_axil_aclk`` flip-flops behind one latch, eight latches in all (``scan_lock_up_latch_0`` to ``scan_lock_up_latch_7`` in run R11's netlist).
 
 SRAM set
 --------
@@ -454,23 +455,23 @@ Each table is therefore eight 128 x 64 banks and each FIFO two, at the specified
 The set-up script (``flow/common/kit.py``) builds the flow's macro set from the installed kit without that shape.
 ``scripts/check_withdrawn_macro.py`` shows that it is absent.
 It reads every netlist, DEF, LEF, Liberty file and macro list under the folders it is given, lists the masters of every database through OpenROAD, and fails if ``fakeram_256x64`` appears.
-``make check-withdrawn-macro`` runs it on the build folder, which in run R9 holds the databases of every stage of both levels, the sign-off command's copies of the final ones, the hand-off views and the macro set.
-On run R9's build folder it searched 214 files and databases and found none.
-It does not read GDS or SPEF, so ``make views`` also searches every hand-off view, the GDS included, for the name, and found it in none of the 30 views written from run R9's databases.
+``make check-withdrawn-macro`` runs it on the build folder, which in run R11 holds the databases of every stage of both levels, the sign-off command's copies of the final ones, the hand-off views and the macro set.
+On run R11's build folder it searched 176 files and databases and found none.
+It does not read GDS or SPEF, so ``make views`` also searches every hand-off view, the GDS included, for the name, and found it in none of the 30 views written from run R11's databases.
 
 The macros have typical views only.
 Timing derates them by 10%, and the following figures rest on those views and are estimates:
 
 - every setup and hold figure on a path through a macro pin, at every corner, in particular the table read below;
 - the lane's timing models at SS and FF, whose internal paths include the macros;
-- the power of each lane (the SRAM models give 35.98 of the lane's 44.75 mW in run R9, see "Supply") and the static IR drop of both levels.
+- the power of each lane (the SRAM models give 35.98 of the lane's 44.75 mW in run R11, see "Supply") and the static IR drop of both levels.
 
 
 Bank arrangement and pin order
 ------------------------------
 
 Inside a lane the data flows from north to south: the intake beats arrive at the north edge, the symbols are read from the symbol buffers, looked up in the table and encoded, and the fragments leave the FIFO at the south edge.
-The macros are placed for that flow, as the table below gives them in run R9 (lane outline 138.7 um by 128.5 um).
+The macros are placed for that flow, as the table below gives them in run R11 (lane outline 138.7 um by 128.5 um).
 
 - The two symbol buffer halves stand upright against the west and east edges, flush with the north edge of the core.
   Half 0 is mirrored (MY) and half 1 is not turned (R0), so both have their pins facing inward.
@@ -485,7 +486,7 @@ This keeps the table read within one cycle, from the symbol register to the regi
 The banks take the table address on the edge that loads the symbol register.
 In the next cycle each bank output runs along its column to the mux, at most about 45 um by the floorplan's design, and the mux output loads the entry register.
 
-The table below gives the worst slack at the table's endpoints in the lane's sign-off timing of run R9, whatever register each path starts from.
+The table below gives the worst slack at the table's endpoints in the lane's sign-off timing of run R11, whatever register each path starts from.
 
 ==============================================  ==============  ==============  ==============  ==============
 Endpoints                                       Setup at SS     Setup at FF     Hold at SS      Hold at FF
@@ -496,7 +497,8 @@ Whole lane                                      +19.8 ps        +262.0 ps       
 ==============================================  ==============  ==============  ==============  ==============
 
 The lane's worst setup path is in the state update (``u_update.sum_rows`` into the state file), not in the table.
-Run R9 is recorded in ``runs/clean_build_r9.rst``, and its sign-off figures are in ``runs/signoff.csv``.
+Run R11 is recorded in ``runs/slew_stage_r11.rst``.
+Its lane was built in run R10 (``runs/table_writes_r10.rst``) and signed off with the figures of run R9 that ``runs/signoff.csv`` holds.
 Every figure through a bank rests on the macros' typical view with 10% derate and is an estimate.
 
 .. list-table:: Lane macros, north to south, corners from the lane origin (build/dateline_lane/final.odb)
@@ -589,9 +591,9 @@ Each bus is placed in bit order, lowest bit to the west.
      - 89
      - 44.0 to 94.7
 
-The tables in this section and under "Pins" are written by ``scripts/pin_order.py`` from the final databases of run R9.
+The tables in this section and under "Pins" are written by ``scripts/pin_order.py`` from the final databases of run R11.
 ``make check-pin-order`` writes them into ``build/pin_order.rst`` and holds the databases to the plan: the lane's order on each edge to the port lists of ``flow/lane/floorplan.tcl``, the top's ports to the edge regions of ``flow/top/floorplan.tcl``, and both levels' pin sides to ``flow/floorplan_targets.json``.
-It passes on run R9.
+It passes on run R11.
 The order within each of the top's regions is the pin placer's.
 
 Hand-off views
@@ -606,12 +608,12 @@ The writer lists every view with its size and corner, and fails if a view is mis
    :header-rows: 1
 
    * - View
-     - Lane (R9)
-     - Top (R9)
+     - Lane (R11)
+     - Top (R11)
      - Written from
    * - GDS
      - 35.5 MB
-     - 125.2 MB
+     - 125.6 MB
      - ``final.gds``, the top's with the lane's layout merged
    * - LEF abstract
      - 50.9 kB
@@ -627,21 +629,21 @@ The writer lists every view with its size and corner, and fails if a view is mis
      - ``final.v``, without taps, fillers and decaps
    * - SPEF at SS, TT and FF
      - 38.8 MB each
-     - 101.6 MB each
+     - 102.3 MB each
      - the finish stage's extraction
    * - SDC, ``func`` and ``shift`` at SS, TT and FF
      - 136 to 144 kB
-     - 204 to 216 kB
+     - 205 to 225 kB
      - the flow's constraints as read on the final database at each corner (see "Hand-off constraints")
 
 Each Liberty view is written in a session with only its corner loaded, because with several corners loaded every view gets the slow clock-to-output.
 It is written from constraints without driving cells, because ``write_timing_model`` adds the driver's delay to every arc (about 25 ps on ASAP7).
 The lane's constraints leave their drivers out for views, and ``flow/top/views.tcl`` reads the top's constraints with ``set_driving_cell`` turned off.
 The top's timing model is written on the lane's Liberty view of the same corner.
-The lane's Liberty views come from the corrected writer described under "Lane abstract", and in run R9 they are byte for byte the views on which the top was built and signed off.
+The lane's Liberty views come from the corrected writer described under "Lane abstract", and in run R11 they are byte for byte the views on which the top was built and signed off.
 
 The platform's extraction rules hold one process corner, so the parasitics of all three corners are one extraction.
-Apart from its date line, it is the same as the sign-off command's extraction of each corner at both levels in run R9.
+Apart from its date line, it is the same as the sign-off command's extraction of each corner at both levels in run R11.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -666,7 +668,7 @@ It times each level's views in OpenSTA with the hand-off SDC alone, for each mod
 It fails when any of them differ by more than 0.5 ps, or when a session reports a warning while it reads the SDC.
 ``HANDOFF_SDC_FAULT=budget`` moves the latent stream's input budget in the top's functional constraints from 420 ps to 421 ps, and the check must then fail.
 
-On run R9's final databases all 24 worst slacks, both levels in both modes at SS, TT and FF, are the same on both sides to 0.01 ps, and they are the sign-off command's figures of run R9.
+On run R11's final databases all 24 worst slacks, both levels in both modes at SS, TT and FF, are the same on both sides to 0.01 ps, and they are the sign-off command's figures of run R11.
 The functional mode gives:
 
 =============  ======  ===========  ==========
@@ -675,39 +677,40 @@ Level          Corner  Setup        Hold
 Lane           SS      +19.79 ps    +2.79 ps
 Lane           TT      +207.40 ps   +4.41 ps
 Lane           FF      +261.98 ps   +3.21 ps
-Top            SS      +1.83 ps     +21.62 ps
-Top            TT      +131.00 ps   +12.94 ps
-Top            FF      +191.98 ps   +3.93 ps
+Top            SS      +8.14 ps     +14.15 ps
+Top            TT      +137.19 ps   +10.20 ps
+Top            FF      +207.51 ps   +5.82 ps
 =============  ======  ===========  ==========
 
-With ``HANDOFF_SDC_FAULT=budget`` the check failed on the top's setup at SS, which moved from +1.83 ps to +0.83 ps.
+With the fault of ``HANDOFF_SDC_FAULT=budget`` planted and the check's steps run on run R11's views, the check failed on the top's setup at SS, which moved from +8.14 ps to +7.14 ps, and at TT, which moved from +137.19 ps to +136.19 ps.
 
 Lane abstract
 ~~~~~~~~~~~~~
 
 The top's sign-off timing reads each lane from its Liberty view, and ``make check-lane-abstract`` compares that with the flat timing of both levels on the lane-to-channel paths: from the lanes' outputs into the top's channel registers, and from the channel registers into the lanes' inputs.
 It times both in functional mode at each corner, reports the worst slack of each kind and the difference, and fails when they differ by more than 10 ps.
-In run R9 it passes, with every difference within 6.4 ps:
+In run R11 it passes, with every difference within 6.4 ps:
 
 ======  ================  ======  =========  ===========  ==========
 Corner  Paths             Check   Flat       Abstract     Difference
 ======  ================  ======  =========  ===========  ==========
-SS      lane to channel   setup   +451.3 ps  +448.0 ps    -3.3 ps
-SS      lane to channel   hold    +44.7 ps   +49.0 ps     +4.3 ps
-SS      channel to lane   setup   +275.2 ps  +281.6 ps    +6.4 ps
-SS      channel to lane   hold    +145.9 ps  +140.5 ps    -5.4 ps
-TT      lane to channel   setup   +575.7 ps  +575.6 ps    -0.1 ps
-TT      lane to channel   hold    +28.6 ps   +31.1 ps     +2.5 ps
-TT      channel to lane   setup   +452.0 ps  +456.5 ps    +4.5 ps
-TT      channel to lane   hold    +85.2 ps   +81.7 ps     -3.5 ps
-FF      lane to channel   setup   +629.0 ps  +627.8 ps    -1.2 ps
-FF      lane to channel   hold    +14.5 ps   +16.0 ps     +1.5 ps
-FF      channel to lane   setup   +547.3 ps  +551.4 ps    +4.1 ps
-FF      channel to lane   hold    +47.7 ps   +44.8 ps     -2.9 ps
+SS      lane to channel   setup   +402.1 ps  +398.2 ps    -3.9 ps
+SS      lane to channel   hold    +48.7 ps   +55.0 ps     +6.3 ps
+SS      channel to lane   setup   +289.6 ps  +296.0 ps    +6.4 ps
+SS      channel to lane   hold    +137.4 ps  +132.0 ps    -5.4 ps
+TT      lane to channel   setup   +543.6 ps  +541.8 ps    -1.8 ps
+TT      lane to channel   hold    +35.4 ps   +37.1 ps     +1.7 ps
+TT      channel to lane   setup   +471.9 ps  +476.3 ps    +4.4 ps
+TT      channel to lane   hold    +75.2 ps   +71.6 ps     -3.6 ps
+FF      lane to channel   setup   +605.2 ps  +604.3 ps    -0.9 ps
+FF      lane to channel   hold    +20.5 ps   +20.7 ps     +0.2 ps
+FF      channel to lane   setup   +568.8 ps  +572.7 ps    +3.9 ps
+FF      channel to lane   hold    +37.1 ps   +34.1 ps     -3.0 ps
 ======  ================  ======  =========  ===========  ==========
 
 The largest difference is on the setup of lane 4's ``frag_grant`` input at SS, where the abstract reads 6.4 ps more slack than flat timing.
-The lane-to-channel hold path with the least slack runs from lane 5's ``u_link.frag_data[31]`` register into its channel stage (``u_link5_stage0.east_out[32]``) at every corner, at +14.5 ps flat at FF.
+The lane-to-channel hold path with the least slack runs from lane 5's ``u_link.frag_data[59]`` register into its channel stage (``u_link5_stage0.east_out[60]``) at TT and FF, at +20.5 ps flat at FF.
+At SS it runs from lane 0's ``stat_frag_word`` register into ``u_stage0.stat_held[1]``, at +48.7 ps flat.
 
 The lane's Liberty views are written by the corrected writer of ``flow/lane/views.tcl`` (``LANE_VIEW_WRITER=corrected``, the flow's setting).
 It starts from the model of ``write_timing_model`` and corrects four faults of that model:
@@ -719,4 +722,4 @@ It starts from the model of ``write_timing_model`` and corrects four faults of t
 
 The two clock-to-output arcs of an output belong to the cell mode ``arrival`` (values ``late`` and ``early``).
 Set no mode, so that the timer keeps both arcs and takes the later for setup and the earlier for hold.
-Neither the check nor the top's sign-off timing sets one, and in run R9 the check's hold path at FF takes 194.8 ps from lane 5's ``clk`` pin to ``frag_data[31]`` on the early arc (the falling tables of the FF view start at 194.9 ps on the early arc and 206.2 ps on the late arc).
+Neither the check nor the top's sign-off timing sets one, and in run R11 the check's hold path at FF takes 199.1 ps from lane 5's ``clk`` pin to ``frag_data[59]`` on the early arc (the falling tables of the FF view start at 198.9 ps on the early arc and 210.0 ps on the late arc).

@@ -83,7 +83,6 @@ Open:
 - The step of `tables` in which `s_axil_aresetn` clears the enable passes on release 1.1 too, so it guards the repair only.
 - A table write held through a core reset is dropped when both resets are low at the same time, as the specification states.
 - The lane's link proof covers functional mode from reset only.
-- The integration notes (`doc/integration.rst`) give run R9's figures; the lane of R10 and R11 is R9's, and the top's figures are in the run records.
 
 ## Release 1.2
 
