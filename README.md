@@ -108,7 +108,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 16.7 minutes through `.ci/run` on a clean clone of commit 993f1b8, with an empty home folder, beside run R11's slew stage on the same machine (12.6 minutes on commit 5f38e53 beside no other run).
+It runs the model's tests, the four-state reset check in Icarus, both benches, the coverage and the mutant check of both levels through `signoff`, the proof of the lane's link mutant, and the flow of the lane through placement and of the top through synthesis, with the floorplan checks, the check for the withdrawn macro and the early sign-off of both levels. It took 16.7 minutes through `.ci/run` on a clean clone of commit f4c5fad, with an empty home folder, beside the flow of another build on the same machine (12.6 minutes on commit 5f38e53 beside no other run).
 Other targets are `make cases` (regenerate the test cases from the model), `make lane` (the lane to GDS and its views), `make top`, `make views` (GDS, LEF, Liberty, netlist, SPEF and hand-off SDC of each level at SS, TT and FF, into `build/views`, with `make check-handoff-sdc`, which times the views on the hand-off SDC alone against the flow's constraints), `make formal-link`, `make own-checks` (scan shift, flat timing, drop of both levels from the sign-off reports and with each lane's current spread over its via stacks, Vt and clock balance, the proof of the RTL against the top's synthesized netlist, the lane abstract against flat timing, and the pin order) `make block-figures` (cell counts and power by group, into `build/block_figures.rst`) and `make signoff`, which builds both levels to GDS and their views, runs `signoff` on each, then the own checks and the block figures.
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh clone.
