@@ -449,3 +449,14 @@ Area is the core area of the level.
      - 0 (signoff DRC and router)
      - 140,056
      - :doc:`release_1_2`
+   * - R12
+     - both levels from a clean clone of release 1.2 with ``make signoff``, to compare with R11's build
+     - 85878cc
+     - lane to GDS and views, top through the ECO, compared with R11 (every database and view the same, GDS and SPEF apart from dates); the slew stage onward not compared
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 140,056
+     - :doc:`clean_build_r12`
