@@ -13,14 +13,16 @@ The stage outputs were compared with R11's by MD5, the GDS with its date records
    dateline_top   eco.spef                                                         same apart from the date line
    dateline_top   slew.odb                                                         same
    dateline_top   slew.spef                                                        same apart from the date line
+   dateline_top   trim_balance.odb, trim.odb, final.odb, final.def, final.v         same
+   dateline_top   final.spef                                                       same apart from the date line
 
 Stage times (s)::
 
    level          synth  floorplan  pdn/grid  global_place  place  cts  global_route  route  eco   finish
    dateline_lane     16         10        36            68     28   48           269    755   506      69
-   dateline_top      29          9       174           182     57  141          2014   3350  5483       -
+   dateline_top      29          9       174           182     57  141          2014   3350  5483     185
 
 The top's slew stage took 5,896 s, and its detailed route read the same counts of violations as R11's in each iteration.
 
-Not compared: the top's trim stages, finish and views, and the sign-off and own checks of R12, which were still to come when this record was written.
-Up to the slew stage, release 1.2's build is therefore the one that its flow gives from an empty folder, and R11's trim stages and finish ran on those same inputs.
+Not compared: the top's GDS and views, and the sign-off and own checks of R12, which were still to come when this record was written.
+Release 1.2's final databases, netlists and extraction are therefore the ones that its flow gives from an empty folder.

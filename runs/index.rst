@@ -452,7 +452,7 @@ Area is the core area of the level.
    * - R12
      - both levels from a clean clone of release 1.2 with ``make signoff``, to compare with R11's build
      - 85878cc
-     - lane to GDS and views, top through the slew stage, compared with R11 (every database and view the same, GDS and SPEF apart from dates); the trim stages onward not compared
+     - lane to GDS and views, top to its final database, compared with R11 (every database, netlist and view the same, GDS and SPEF apart from dates); the top's GDS, views and sign-off not compared
      - not judged
      - not judged
      - not judged

@@ -69,7 +69,7 @@ Runs R10 and R11 build it, and release 1.2 signs R11's build off (see "Sign-off 
 
 Open:
 
-- R11 continued R10's build from the slew stage on, rather than building from an empty folder. A clean build of commit 85878cc (run R12, [runs/clean_build_r12.rst](runs/clean_build_r12.rst)) gave R11's databases and lane views byte for byte up to the top's slew stage; its trim stages, finish, sign-off and own checks were not compared.
+- R11 continued R10's build from the slew stage on, rather than building from an empty folder. A clean build of commit 85878cc (run R12, [runs/clean_build_r12.rst](runs/clean_build_r12.rst)) gave R11's databases, netlists and lane views byte for byte through the top's final database; the top's GDS and views, and R12's sign-off and own checks, were not compared.
 - The ECO still decides its slew repair on the route stage's wires and then routes every net again, so the slew stage after it routes every signal net again in detail too (79 minutes in R11), because with the other wires kept the router stopped with DRT-1231 on an unchanged net.
 - The setup margin is +8.1 ps at SS (+2.2 ps in R10).
 - The ECO and the trim take the lanes' clock-to-output 15% early for hold on top of the corrected view's early arc, so they read hold on lane outputs about 20 ps low (-0.3 ps in R11's trim, +5.8 ps at FF in sign-off).
