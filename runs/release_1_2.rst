@@ -71,3 +71,4 @@ RTL register bits at the top                  12,078       12,094
 
 What was not run: the build was not made from an empty folder in one run, since R11 continued R10's from the top's ECO on.
 The lane's stages are R10's, and every lane sign-off figure of R10 was R9's to the last digit.
+A clean build of ``85878cc`` later gave the same final databases, netlists and extraction of both levels byte for byte (run R12, ``runs/clean_build_r12.rst``).
